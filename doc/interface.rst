@@ -1,0 +1,555 @@
+Popa-FDP interface
+==================
+
+Popa-FDP takes detector pixels on a 32-bit stream, accumulates a measurement of 1 to 32
+shots, fits every range gate and sends per-gate wind, center, width and amplitude on a
+32-bit result stream. It is configured and read back over a 16-bit command link that runs on
+its own clock. This document gives what is seen at the ports and in the registers, in enough
+detail to verify the block from it. Everything not stated here as fixed (latencies, the
+cycle in which a bit changes) is free within the rules given.
+
+Ports
+-----
+
+A transfer on any valid/ready port happens on a rising clock edge where valid and ready are
+both high. A source never drops valid before its transfer and holds its data meanwhile. A
+ready may change at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 62
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 7.5 ns
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asserted asynchronously, released on ``clk``
+   * - ``det_data``
+     - in
+     - 32
+     - ``clk``
+     - Two unsigned 16-bit pixels, [15:0] is pixel 2k and [31:16] is pixel 2k+1
+   * - ``det_valid``
+     - in
+     - 1
+     - ``clk``
+     - Detector beat valid
+   * - ``det_last``
+     - in
+     - 1
+     - ``clk``
+     - Last beat of a shot
+   * - ``det_ready``
+     - out
+     - 1
+     - ``clk``
+     - Detector beat accepted, driven by a register
+   * - ``res_data``
+     - out
+     - 32
+     - ``clk``
+     - Result beat (binary32), driven by a register
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - Result beat valid, driven by a register
+   * - ``res_last``
+     - out
+     - 1
+     - ``clk``
+     - Last beat of a measurement, driven by a register
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - Result beat accepted, goes into a skid buffer
+   * - ``cmd_clk``
+     - in
+     - 1
+     -
+     - Command link clock, 20 ns, asynchronous to ``clk``
+   * - ``cmd_rst_n``
+     - in
+     - 1
+     -
+     - Command link reset, active low, asserted asynchronously, released on ``cmd_clk``
+   * - ``cmd_rx_data``
+     - in
+     - 16
+     - ``cmd_clk``
+     - Received packet word
+   * - ``cmd_rx_first``
+     - in
+     - 1
+     - ``cmd_clk``
+     - Marks the first word (header) of a packet
+   * - ``cmd_rx_valid``
+     - in
+     - 1
+     - ``cmd_clk``
+     - Received word valid
+   * - ``cmd_rx_ready``
+     - out
+     - 1
+     - ``cmd_clk``
+     - Received word accepted, driven by a register
+   * - ``cmd_tx_data``
+     - out
+     - 16
+     - ``cmd_clk``
+     - Response word, driven by a register
+   * - ``cmd_tx_first``
+     - out
+     - 1
+     - ``cmd_clk``
+     - Marks the first word of a response, driven by a register
+   * - ``cmd_tx_valid``
+     - out
+     - 1
+     - ``cmd_clk``
+     - Response word valid, driven by a register
+   * - ``cmd_tx_ready``
+     - in
+     - 1
+     - ``cmd_clk``
+     - Response word accepted
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional mode. It bypasses the reset synchronizers and holds the
+       clock gates open
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs, chain 7 is on ``cmd_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+Clocks and resets
+-----------------
+
+The two clocks are asynchronous. Each reset is asserted asynchronously and released through
+two flip-flops on its own clock, so the logic leaves reset on the second rising edge of its
+clock after the reset input rises. Either reset can be applied alone at any time, for any
+length (a pulse shorter than a clock period included).
+
+No port accepts a transfer while the logic behind it is in reset. During a core reset
+``det_ready`` and ``res_valid`` are low. During a command link reset ``cmd_rx_ready`` and
+``cmd_tx_valid`` are low.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset stops both streams at once. The measurement being accumulated, the
+measurements being fitted and the results not yet sent are lost, and ``res_valid`` falls
+without a transfer. Every register returns to its reset value. The response table (TABLE)
+is not reset and keeps its contents.
+
+The command link keeps running. An access that reaches the core while it is in reset is
+answered CORE_IN_RESET and is not carried out. An access that was already inside the core
+when the reset arrived is either carried out before the reset or not at all, and the only
+lasting trace of one carried out is a TABLE write, since the registers are reset anyway. It
+is answered OK if its acknowledge crossed back before the reset, else CORE_IN_RESET. Software
+that gets CORE_IN_RESET for a TABLE write should therefore repeat the write.
+
+A request that was raised before a core reset is never carried out after it. After the
+reset the core keeps its ready level low for 31 ``clk`` cycles and then until it has seen
+the command side's request low. The 31 cycles (232 ns) cover the time the command side
+needs to see the ready level fall and withdraw its request (about 100 ns through both
+synchronizers), so even a request raised while the reset was on its way is answered
+CORE_IN_RESET and is dropped. Accesses sent in the first cycles after the core reset ends
+are answered CORE_IN_RESET until that ready level has crossed, which takes at most about
+0.4 us. Later accesses are carried out normally.
+
+After a core reset the detector stream discards beats up to and including the first
+``det_last``, so the first measurement starts on a shot boundary.
+
+Command link reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A command link reset leaves the core running and every register unchanged. A packet that
+was being received is dropped. An access that had been handed to the core is carried out
+whole or not at all, never in part, and its response is not sent. A response that was being
+sent is cut off.
+
+After the reset ``cmd_rx_ready`` rises within three ``cmd_clk`` cycles, and the link
+discards received words until one marked first. A packet sent from the first cycle after
+the reset, header marked first, is taken and answered normally.
+
+Detector stream
+---------------
+
+A shot is GATES x 8 beats (16 pixels a gate, two a beat), with ``det_last`` on its last
+beat. A measurement is SHOTS shots. ``det_ready`` is high while CTRL.RUN is 0 and while
+beats are being discarded, in which case the beats are dropped. After a core reset and
+after RUN is set, beats are discarded up to and including the first ``det_last``.
+``det_ready`` is low while both accumulation buffers are taken, and for single cycles while
+the beat holding register is full. A shot whose length disagrees with GATES is counted in
+CNT_SHOT_ERROR and restarts the measurement. Clearing RUN stops acquisition after the
+measurement in progress, meaning one that has accepted at least one beat.
+
+Result stream
+-------------
+
+Every gate below GATES that is not set in the background mask is fitted. Once the last
+gate of a measurement has been fitted, its results are sent in ascending gate order, four
+beats a gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Beat
+     - Contents (binary32)
+   * - 0
+     - Line-of-sight wind
+   * - 1
+     - Fitted center (pixel position)
+   * - 2
+     - Fitted width
+   * - 3
+     - Fitted amplitude
+
+``res_last`` is high on beat 3 of the last fitted gate and nowhere else. An invalid fit
+gives 0x7FC00000 in all four beats. When the reference fit of a measurement is invalid, every
+gate of it gives 0x7FC00000 as wind and keeps its other three values. Measurements are sent in the order in
+which they were fitted, and one measurement is sent completely before the next begins.
+While ``res_ready`` is low the beat on ``res_data`` stays unchanged. A measurement with no
+fitted gate (every gate below GATES is a background gate) sends nothing but is still
+counted in CNT_MEAS_DONE.
+
+The result buffer holds two measurements. A measurement is counted in CNT_MEAS_DONE when
+its last beat has left, and its half of the buffer is then free again.
+
+Command link
+------------
+
+The link carries one register access at a time. A packet is a header word marked first,
+followed for a write by two data words that are not marked. The link takes no new header
+until the last word of the previous response has been sent, so ``cmd_rx_ready`` is low
+from the last word of a packet until then.
+
+.. list-table:: Header word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Meaning
+   * - [15]
+     - 1 for a write, 0 for a read
+   * - [14:12]
+     - Must be 0. Otherwise the packet is answered BAD_ADDRESS and no access is made
+   * - [11:0]
+     - Register word address
+
+A write is followed by data[15:0] and then data[31:16]. A word marked first always starts a
+new packet, and an unfinished packet is then dropped without a response. A word not marked
+first where a header is expected is discarded.
+
+.. list-table:: Response header word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Meaning
+   * - [15:14]
+     - Status (see below)
+   * - [13:12]
+     - 0
+   * - [11:0]
+     - Address of the packet
+
+A read answered OK is followed by data[15:0] and then data[31:16], not marked first. Every
+other response is the header word alone.
+
+.. list-table:: Response status
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     - The access was carried out
+   * - 1
+     - REFUSED
+     - A write that may not change the register now (a setup register while RUN or BUSY
+       is set, or a read-only register). The register is unchanged
+   * - 2
+     - CORE_IN_RESET
+     - The core was in reset, the access was not carried out after the reset
+   * - 3
+     - BAD_ADDRESS
+     - No register at this address, or header bits [14:12] not 0
+
+Examples (words in hexadecimal, an asterisk marks a word sent as first):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - Packet
+     - Response
+   * - Write 0x00000005 to CTRL (RUN and ECC_INJECT_EN)
+     - \*8000 0005 0000
+     - \*0000
+   * - Read STATUS while idle
+     - \*0001
+     - \*0001 0008 0000
+   * - Write 4 to SHOTS while RUN is set
+     - \*8002 0004 0000
+     - \*4002
+   * - Read TABLE[5] holding 0x3F800000
+     - \*0105
+     - \*0105 0000 3F80
+   * - Read address 0x200
+     - \*0200
+     - \*C200
+   * - Read SHOTS with a header bit 12 set
+     - \*1002
+     - \*C002
+   * - Read CTRL during a core reset
+     - \*0000
+     - \*8000
+
+Registers
+---------
+
+Registers are 32 bits wide at 12-bit word addresses. Writes to bits outside the fields are
+ignored, and those bits read 0. Setup registers (S) can be written only while CTRL.RUN
+and STATUS.BUSY are both 0. Otherwise the write is answered REFUSED and changes nothing, so
+a measurement never sees its setup change. A write to a read-only register (RO) is also
+answered REFUSED. Any write to a counter (RC) clears it, whatever the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 7 50 13
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - CTRL
+     - RW
+     - [0] RUN, [1] ABORT (write 1, reads 0), [2] ECC_INJECT_EN
+     - 0
+   * - 0x001
+     - STATUS
+     - RO
+     - [0] BUSY, [1] RUN, [2] active buffer (0 is A), [3] fit engine idle
+     - 0x8 when idle
+   * - 0x002
+     - SHOTS
+     - S
+     - [5:0] shots per measurement, 1 to 32
+     - 1
+   * - 0x003
+     - GATES
+     - S
+     - [6:0] gates per shot, 1 to 64
+     - 1
+   * - 0x004
+     - REF_GATE
+     - S
+     - [5:0] index of the reference-pulse gate
+     - 0
+   * - 0x005
+     - BG_MASK_LO
+     - S
+     - [31:0] background gates 31 to 0
+     - 0
+   * - 0x006
+     - BG_MASK_HI
+     - S
+     - [31:0] background gates 63 to 32
+     - 0
+   * - 0x007
+     - BG_RECIP
+     - S
+     - [23:0] 2^24 divided by the total background gate length, rounded by software
+     - 0
+   * - 0x008
+     - FIT_THRESHOLD
+     - S
+     - [31:0] binary32, a fit stops early when the center step is below it in magnitude
+     - 0
+   * - 0x009
+     - TBL_SCALE
+     - S
+     - [31:0] binary32, table position per pixel of center offset
+     - 0
+   * - 0x00A
+     - TBL_OFFSET
+     - S
+     - [31:0] binary32, table position at zero offset
+     - 0
+   * - 0x00B
+     - ECC_INJECT
+     - RW
+     - [5:0] check-bit mask, [13:8] gate
+     - 0
+   * - 0x010
+     - CNT_ECC_SINGLE
+     - RC
+     - [15:0] corrected single-bit errors
+     - 0
+   * - 0x011
+     - CNT_ECC_DOUBLE
+     - RC
+     - [15:0] double-bit errors
+     - 0
+   * - 0x012
+     - CNT_SHOT_ERROR
+     - RC
+     - [15:0] shots of the wrong length
+     - 0
+   * - 0x013
+     - CNT_STALL
+     - RC
+     - [15:0] measurements that had to wait for a free buffer
+     - 0
+   * - 0x014
+     - CNT_REF_INVALID
+     - RC
+     - [15:0] measurements whose reference fit was invalid
+     - 0
+   * - 0x015
+     - CNT_TBL_CLAMP
+     - RC
+     - [15:0] table positions clamped
+     - 0
+   * - 0x016
+     - CNT_FIT_INVALID
+     - RC
+     - [15:0] fits that ended invalid
+     - 0
+   * - 0x017
+     - CNT_MEAS_DONE
+     - RC
+     - [15:0] measurements whose results have all left
+     - 0
+   * - 0x018
+     - FIT_CYCLES
+     - RO
+     - [31:0] ``clk`` cycles from the first fit start to the last result write of the most
+       recently completed measurement
+     - 0
+   * - 0x019
+     - FIT_GATES
+     - RO
+     - [6:0] gates fitted in that measurement
+     - 0
+   * - 0x040 + g
+     - GATE_LEN[g]
+     - S
+     - [7:0] length of gate g in range bins, g from 0 to 63
+     - 0
+   * - 0x080 + p
+     - DARK[p]
+     - S
+     - [15:0] dark level of pixel p per shot, p from 0 to 15
+     - 0
+   * - 0x100 + i
+     - TABLE[i]
+     - S write, R
+     - [31:0] binary32 wind of table entry i, i from 0 to 255
+     - not reset
+
+Every other address is answered BAD_ADDRESS, for reads and writes alike.
+
+SHOTS and GATES keep the count as it is used, which is also what reads return. For SHOTS
+only bits [5:0] of the written word are looked at. A written 0 is stored as 1 and a value
+above 32 as 32 (writing 0x41 stores 1, writing 40 stores 32). For GATES only bits [6:0]
+are looked at, 0 is stored as 1 and a value above 64 as 64.
+
+CTRL. Writing RUN = 1 starts acquisition at the next shot boundary, and writing RUN = 0
+stops it after the measurement in progress. Writing ABORT = 1 clears RUN whatever RUN is
+written as, and discards the measurement being accumulated (its buffer is freed without a
+fit). The measurements already handed to fitting go on, and BUSY clears once they are done
+and their results have left. ECC_INJECT_EN = 1 makes every write of gate ECC_INJECT[13:8]
+into the accumulators invert the check bits in ECC_INJECT[5:0] of its lower codeword
+(pixel 2k).
+
+STATUS follows the units one cycle late. BUSY is set while any unit holds work: a
+measurement being accumulated, a buffer being corrected or fitted, or results not yet sent.
+With the core idle STATUS reads 0x8.
+
+Counters count up by one for each event and stop at 0xFFFF. A clear and an event in the
+same cycle leave the counter at 1, so no event is lost. FIT_CYCLES and FIT_GATES are
+written together when a measurement's last result is written.
+
+TABLE lives in the response table memory that wind mapping reads. Reads are allowed at any
+time. Writes are setup writes.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - TABLE write against a wind-step read
+     - Cannot meet. Wind steps run only while BUSY is set, and then a TABLE write is
+       answered REFUSED and the entry is unchanged, so every wind of a measurement uses the
+       table as it stood when the measurement started.
+   * - TABLE read (command) against a wind-step read
+     - Wind mapping has priority on the table memory. The command read waits for a free
+       cycle, and its response waits with it. It returns the entry, which cannot change
+       meanwhile. Only the response time varies.
+   * - Setup write while RUN or BUSY is set
+     - Answered REFUSED, register unchanged. CTRL, ECC_INJECT and counter clears are not
+       setup writes and are carried out.
+   * - Command access during a core reset
+     - Answered CORE_IN_RESET and not carried out, also when it is sent during the 31
+       cycles after the reset or was pending when the reset arrived. An access already
+       inside the core is carried out before the reset or not at all (see Core reset
+       alone).
+   * - Both streams back-pressured at once
+     - Each stream holds its beat and loses nothing. A stalled result stream fills the
+       result buffer, the fits then wait for a free half, the accumulation buffer of the
+       waiting measurement is not freed, and ``det_ready`` falls when the next measurement
+       has filled the other buffer (counted in CNT_STALL). Releasing ``res_ready`` undoes
+       the chain in order. A detector source that pauses never holds the result stream.
+   * - Overrun (a measurement waiting for a free buffer)
+     - ``det_ready`` stays low until a buffer is freed. No beat is lost or added, and the
+       waiting measurement is counted once in CNT_STALL. A fitted measurement waiting for a
+       free result half holds its fit the same way.
+   * - Command link reset in mid-packet
+     - The packet is dropped without a response and no access is made. Words are discarded
+       until one marked first. An access already handed to the core is carried out whole
+       or not at all, and its response is lost.
+   * - ABORT
+     - RUN is cleared and the measurement being accumulated is discarded. Measurements
+       handed to fitting finish and are sent. ABORT written together with RUN = 1 leaves
+       RUN at 0.
+   * - Counter clear against an event
+     - The counter reads 1 afterwards.
+   * - Register read against a change of that register
+     - The read returns the value before or after the change, the order is free.
