@@ -1,0 +1,47 @@
+# Popa-FDP build: models, unit benches, sign-off bench, flow and hand-off views
+
+SHELL := /bin/bash
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/popa_fdp.toml
+export TMPDIR ?= /tmp
+
+.PHONY: all model units bench mutants coverage ci ci-flow early check-floorplan signoff views clean cases
+
+all: model bench
+
+# Reference model self-tests
+model:
+	$(PYTHON) model/test_fp32.py
+	$(PYTHON) model/test_front.py
+	$(PYTHON) model/test_fit.py
+
+# Generated test inputs (committed); rerun after a model change
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# Unit benches of the arithmetic, front end, fit engine and control path
+units:
+	bash tests/units/run_fp.sh
+	bash tests/units/run_front.sh
+	bash tests/units/run_fit.sh
+	bash tests/units/run_ctrl.sh
+
+# Sign-off groups that need only the sources
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/bench --only lock,design,bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/mutants --only mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/coverage --only coverage
+
+include flow/flow.mk
+
+# Continuous integration: sources, then the flow through global placement
+ci:
+	bash .ci/checks.sh
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff
