@@ -35,7 +35,7 @@ step model make model
 step units make units
 step signoff_sources signoff_verdict build/ci/sources signoff/popa_fdp.toml -j 8 --out build/signoff/ci_sources --only lock,design,bench,mutants
 step flow_place make ci-flow
-step signoff_early signoff_verdict build/ci/early signoff/popa_fdp.toml -j 8 --out build/signoff/ci_early --early build/flow/global_place.odb
+step signoff_early signoff_verdict build/ci/early signoff/popa_fdp.toml -j 8 --out build/signoff/ci_early --early build/flow/stitch.odb
 step floorplan_check make check-floorplan
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
