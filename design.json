@@ -72,7 +72,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=reference",
+      "+test=busy",
+      "+test=shots",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=ecc",
+      "+test=limits",
+      "+test=table",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,7 +37,7 @@ covers it. Rows R12 to R16 come from a second reading of the plan. The bench run
        matched, and a table rewrite lands during the last fits.
      - ``STATUS.BUSY`` stays set until the last result has left. Setup and table writes are refused unless both
        RUN and BUSY are clear.
-     - Bench run ``test=control`` (setup and table writes while busy, RUN cleared mid-measurement).
+     - Bench run ``test=busy`` (setup and table writes while busy, RUN cleared mid-measurement).
    * - R4
      - critical
      - With 3 parameters and 9 sums resident, 4 free registers hold one pixel in flight, the FMA is about 47%
@@ -99,7 +99,7 @@ covers it. Rows R12 to R16 come from a second reading of the plan. The bench run
      - A command read of the response table meets a wind-step read of ``u_tbl`` in the same cycle. If the
        command wins, the gate interpolates with the wrong entry and sends a plausible wrong wind.
      - Wind mapping has priority on ``u_tbl``. A command access waits, with its response, for a free cycle.
-     - Bench run ``test=collide`` (table reads forced against wind steps during a run, bit-exact winds and
+     - Bench run ``test=table`` (table reads forced against wind steps during a run, bit-exact winds and
        read-back).
    * - R13
      - major
@@ -108,7 +108,7 @@ covers it. Rows R12 to R16 come from a second reading of the plan. The bench run
        stops in mid-measurement.
      - An ABORT bit in ``CTRL`` discards the measurement being accumulated. BUSY then clears once earlier
        measurements have been fitted and their results have left.
-     - Bench run ``test=control`` (ABORT after a wrong gate count and after a stopped detector, then a
+     - Bench run ``test=busy`` (ABORT after a wrong gate count and after a stopped detector, then a
        reconfigured measurement).
    * - R14
      - major

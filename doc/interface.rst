@@ -361,8 +361,8 @@ answered REFUSED. Any write to a counter (RC) clears it, whatever the data.
    * - 0x001
      - STATUS
      - RO
-     - [0] BUSY, [1] RUN, [2] active buffer (0 is A), [3] fit engine idle
-     - 0x8 when idle
+     - [0] BUSY, [1] RUN, [2] buffer being filled or last filled (0 is A), [3] fit engine idle
+     - 0xC after reset
    * - 0x002
      - SHOTS
      - S
@@ -431,7 +431,8 @@ answered REFUSED. Any write to a counter (RC) clears it, whatever the data.
    * - 0x013
      - CNT_STALL
      - RC
-     - [15:0] measurements that had to wait for a free buffer
+     - [15:0] hand-overs of a filled buffer that found the other buffer still taken, so that the
+       next measurement had to wait (counted even if no further beat arrives)
      - 0
    * - 0x014
      - CNT_REF_INVALID
@@ -497,7 +498,9 @@ into the accumulators invert the check bits in ECC_INJECT[5:0] of its lower code
 
 STATUS follows the units one cycle late. BUSY is set while any unit holds work: a
 measurement being accumulated, a buffer being corrected or fitted, or results not yet sent.
-With the core idle STATUS reads 0x8.
+Bit 2 names the buffer that the measurement in progress fills, or else the one that was filled
+last. A reset leaves it at 1 (buffer B), so the first measurement after a reset fills buffer A,
+and STATUS reads 0xC after a reset.
 
 Counters count up by one for each event and stop at 0xFFFF. A clear and an event in the
 same cycle leave the counter at 1, so no event is lost. FIT_CYCLES and FIT_GATES are

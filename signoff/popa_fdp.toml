@@ -42,3 +42,5 @@ reason = "both resets are released through reset_sync in their own domain"
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -1,0 +1,244 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``tb/popa_fdp_tb.sv``. It is written from
+:doc:`interface`, :doc:`front_end` and :doc:`fit_engine` and never looks inside the design. Every result beat is
+compared bit for bit with the reference model, and the counters and STATUS are compared at the end of each
+scenario. The testbench prints ``BENCH PASS`` as its last line only when every check of the run has passed.
+
+Expected values
+---------------
+
+``model/popa_model.py`` models the block as seen from its ports. It feeds the detector beats through the front-end
+model of ``model/accum.py`` (shot framing, restarts, the read-modify-write with SEC-DED and ECC injection), reads
+each measurement back through ``model/background.py`` in the order of the background stage, fits every gate with
+``model/fit.py`` and maps the winds with its wind step. All arithmetic goes through
+``model/fp32.py``. The model returns the result stream of each measurement and the counters.
+
+``tests/gen_cases.py`` makes the detector data and writes every file that the testbench reads into
+``tests/cases``. Each range gate carries a Lorentzian fringe on top of a dark level per pixel and a solar
+background per range bin scaled by the gate length, with Gaussian noise. The reference gate is strong and narrow,
+and the other gates are shifted by up to 2.6 pixels. Every run has its own seed, so the files are the same on
+every machine. The generator also checks that each scenario does what it is meant to do (for example that the
+flat-topped reference really ends invalid, or that two table positions are clamped) and stops with a message if
+not.
+
+.. list-table:: Case files of run NAME
+   :header-rows: 1
+   :widths: 25 75
+
+   * - file
+     - one line holds
+   * - ``NAME_cfg.hex``
+     - a register write, address [43:32] and data [31:0]
+   * - ``NAME_det.hex``
+     - a detector beat, idle cycles before it [43:36], ``det_last`` [32] and ``det_data`` [31:0]
+   * - ``NAME_exp.hex``
+     - an expected result beat, measurement [55:48], field [47:44], ``res_last`` [40], gate [39:32], data [31:0]
+   * - ``NAME_idx.hex``
+     - a header (0x504F5041 and the number of phases), then 16 words per phase: the ranges of the three files
+       above, the eight expected counters, the mask of counters to check (bit 8 clears them afterwards) and one
+       parameter
+
+A run is a sequence of phases. The testbench decides when each phase's writes and beats are sent and what
+happens around them (resets, ABORT, RUN cleared, back-pressure), and the generator feeds the model the same
+events in the same order. The counters expected at a check are those counted since the last clear or core reset.
+
+Testbench
+---------
+
+The testbench runs ``clk`` at the period given by ``+period_ns`` and ``cmd_clk`` at 20 ns with an offset that
+walks its edges across those of ``clk``. Inputs change on the falling edge of their clock and outputs are
+sampled on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - part
+     - function
+   * - detector driver
+     - sends the beats of a phase, with the idle cycles of the file, and holds each beat until ``det_ready``
+   * - result checker
+     - compares every transfer with the next expected beat, data and ``res_last``, and fails on a beat beyond
+       the expected ones. ``res_ready`` is high, random (70%) or low in bursts
+   * - command driver
+     - sends packets, parses responses, checks the header's address, the marker bits and the status.
+       ``cmd_tx_ready`` is high or random (50%)
+   * - stream rules
+     - a result or response word may not change or drop before its transfer, and ``cmd_rx_ready`` stays low
+       from the last word of a packet until the last word of its response
+   * - reset rules
+     - ``det_ready`` and ``res_valid`` are low at every ``clk`` edge during a core reset, ``cmd_rx_ready`` and
+       ``cmd_tx_valid`` at every ``cmd_clk`` edge during a command link reset
+   * - watchdog
+     - ends the run as failed after 4 ms of simulated time (``+timeout_ns`` changes it), and every wait for a
+       beat, a response or BUSY has its own limit
+
+A mismatch is reported with the run, the step, the measurement, the gate and the field, for example
+``measurement 2 gate 3 wind: expected 7fc00000 got 41a2c3d0``. ``+verbose`` also prints every result beat and
+every stretch of ``det_ready`` low.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 8 20
+
+   * - run
+     - scenario
+     - review
+     - cases of :doc:`interface`
+   * - ``+test=workload``
+     - 18 gates (reference 0, background 16 and 17, 16 fitted) by 4 shots, three measurements back to back,
+       FIT_THRESHOLD 0 so every fit runs six iterations. Reads FIT_CYCLES and FIT_GATES and prints
+       ``FIGURE gate_cycles``. The clocks run at their real periods, so this run gives the activity for power
+     - R4, R9
+     - overrun
+   * - ``+test=gaps``
+     - random ``det_valid`` gaps (0 to 60 cycles) with one-gate shots, 32 shots and 1 shot a measurement, then
+       three gates of five shots
+     - R1
+     -
+   * - ``+test=reference``
+     - reference flat-topped over pixels 0 to 2, peaked below pixel 0 and above pixel 15, and flat-topped
+       inside, each followed by a normal measurement. Winds of a bad measurement are 0x7FC00000 and the other
+       results are kept. Then REF_GATE beyond GATES and REF_GATE in the background mask
+     - R2
+     -
+   * - ``+test=busy``
+     - RUN cleared and set again in mid-measurement, setup and TABLE writes while RUN is set and while BUSY is
+       set after RUN is cleared (REFUSED, values unchanged, winds from the old table), RUN cleared in
+       mid-measurement (acquisition stops after it, later beats are dropped, BUSY clears after its last result),
+       RUN set and cleared without a beat, ABORT on endless wrong shots and on a stopped detector while an
+       earlier measurement is still fitted, then a new setup and table
+     - R3
+     - setup write while busy, TABLE write against a wind step, ABORT
+   * - ``+test=shots``
+     - core reset in mid-shot, then RUN set while the detector sends the rest of the shot (discarded up to
+       ``det_last``), registers back at their reset values, a short and a long shot (counted, the measurement
+       restarts), RUN cleared while the rest of a long shot is skipped
+     - R7
+     -
+   * - ``+test=resets``
+     - core reset during a write and during a read, a 3 ns core reset during a write (CORE_IN_RESET, not
+       carried out), an access and a detector beat in the first cycle after a core reset, a core reset moved
+       across a TABLE write in 64 steps of 3.1 ns, a core reset while results wait (lost, no beat after the
+       reset), command link resets in mid-packet and during a read, a link reset moved across a write in 20
+       steps of 9.1 ns (done whole or not at all), a header in the first cycle after a link reset
+       (``cmd_rx_ready`` within three cycles), a link reset during a measurement (results unaffected)
+     - R8
+     - command access during a core reset, link reset in mid-packet
+   * - ``+test=backpressure``
+     - five one-shot measurements with no gaps while ``res_ready`` is held low for 80 us and then in long
+       bursts, RUN cleared and set again while both buffers are taken, then three measurements with gaps and
+       random ``res_ready``. ``det_ready`` holds the detector and CNT_STALL counts
+     - R1
+     - both streams back-pressured, overrun
+   * - ``+test=ecc``
+     - injected single errors (check bits 0 and 5), double errors in a fitted, a background and the reference
+       gate, then no injection. CNT_ECC_SINGLE and CNT_ECC_DOUBLE as the model counts every codeword read
+     -
+     -
+   * - ``+test=limits``
+     - 64 gates by 32 shots with an all-zero gate, a gate whose fit walks past pixel 15, and table positions
+       clamped at both ends, then GATES written 0 with SHOTS 40 (1 gate by 32 shots), GATES written 0x7F with
+       SHOTS 0 (64 gates by 1 shot), measurements without a fitted gate, and TBL_SCALE set to infinity (NaN
+       positions), to 1.2e-38 (underflow) and to 3e38 (overflow)
+     -
+     -
+   * - ``+test=table``
+     - command TABLE reads back to back during three measurements of 17 fitted gates, each read checked.
+       TBL_OFFSET is 128.0, so the reference gate's position is a whole number
+     - R9
+     - TABLE read against a wind step
+   * - ``+test=registers``
+     - reset values, read-back of every setup register and TABLE entry, stored counts of SHOTS and GATES,
+       read-only and unmapped addresses, header bits [14:12], words without a header, a packet cut by a
+       header, ABORT with RUN, a counter cleared by a write, CNT_SHOT_ERROR stopping at 0xFFFF after 65,540
+       one-beat shots
+     -
+     - register read against a change (order free, not timed)
+
+The stall counts in the back-pressure run follow from the rule that a stall is counted when a hand-over finds
+the other buffer taken. Every measurement there fills in about 32 cycles while a fit takes thousands, so every
+hand-over from the second on finds the other buffer taken, the last one included, for the measurement that
+never comes.
+
+Run times
+---------
+
+Wall time of each run on the development machine, built with Verilator's default optimization, and the simulated
+time it covers. All eleven runs take about 16 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - run
+     - simulated (us)
+     - wall (s)
+   * - ``+test=workload``
+     - 689
+     - 1.9
+   * - ``+test=gaps``
+     - 276
+     - 0.8
+   * - ``+test=reference``
+     - 320
+     - 1.1
+   * - ``+test=busy``
+     - 380
+     - 1.1
+   * - ``+test=shots``
+     - 259
+     - 0.8
+   * - ``+test=resets``
+     - 437
+     - 1.4
+   * - ``+test=backpressure``
+     - 439
+     - 1.3
+   * - ``+test=ecc``
+     - 264
+     - 0.8
+   * - ``+test=limits``
+     - 573
+     - 1.7
+   * - ``+test=table``
+     - 383
+     - 1.3
+   * - ``+test=registers``
+     - 1038
+     - 3.9
+
+The workload run prints ``FIGURE gate_cycles 1581`` with two contexts. It also prints ``workload_start_ns`` and
+``workload_end_ns``, the window from RUN to the last result, which the power analysis can use to leave out the
+setup writes.
+
+What is not covered
+-------------------
+
+The testbench does not measure latencies, which the interface leaves free, and it checks STATUS only when the
+block should be idle or running. It cannot see from the ports the cycle of a counter event or of a register
+change, so it does not force a counter clear or a register read into that cycle. The collision of a command TABLE
+read with a wind-step read is not forced either. The table run sends about 900 reads while the winds of 51 gates
+read the table in 102 cycles, and in the current design four of the reads meet a wind-step read. A change of the
+fit timing can move them, which line coverage of the wait in wind mapping would show. Counter saturation is
+tested on CNT_SHOT_ERROR only. The scan ports and ``shift`` mode belong to the scan shift simulation.
+
+Line coverage of all runs together leaves a few lines of the RTL unreached: the default arms of two state
+machines, a core reset that arrives exactly while the acknowledge of an access crosses back (the sweep in the
+reset run does not meet that window), a measurement start that waits because its result half is still in use,
+an infinite product in ``fp_mul``, and the step test taken from ``fp_fma``.
+
+Review findings R5, R6, R10 and R11 concern the layout and are covered by the flow and sign-off, not by
+simulation.
+
+Running
+-------
+
+``python3 tests/gen_cases.py`` rewrites ``tests/cases``. The testbench is built with Verilator
+(``--binary --timing``) from the design files, the SRAM models and ``tb/popa_fdp_tb.sv``, and each run is the
+binary started from the repository root with its plusargs and ``+period_ns=7.5``.

@@ -1,0 +1,1560 @@
+// Self-checking top-level testbench for popa_fdp
+
+`timescale 1ns/1ps
+
+module popa_fdp_tb;
+
+  localparam int CFG_DEPTH = 4096;
+  localparam int DET_DEPTH = 32768;
+  localparam int EXP_DEPTH = 8192;
+  localparam int IDX_DEPTH = 1024;
+  localparam int PHASE_WORDS = 16;
+  localparam logic [31:0] IDX_MAGIC = 32'h504F5041;
+  localparam longint RESULT_LIMIT_NS = 3_000_000;
+  localparam longint IDLE_LIMIT_NS = 1_000_000;
+
+  localparam logic [1:0] OK = 2'd0;
+  localparam logic [1:0] REFUSED = 2'd1;
+  localparam logic [1:0] CORE_IN_RESET = 2'd2;
+  localparam logic [1:0] BAD_ADDRESS = 2'd3;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h001;
+  localparam logic [11:0] SHOTS = 12'h002;
+  localparam logic [11:0] GATES = 12'h003;
+  localparam logic [11:0] REF_GATE = 12'h004;
+  localparam logic [11:0] BG_MASK_LO = 12'h005;
+  localparam logic [11:0] BG_MASK_HI = 12'h006;
+  localparam logic [11:0] BG_RECIP = 12'h007;
+  localparam logic [11:0] FIT_THRESHOLD = 12'h008;
+  localparam logic [11:0] TBL_SCALE = 12'h009;
+  localparam logic [11:0] TBL_OFFSET = 12'h00A;
+  localparam logic [11:0] ECC_INJECT = 12'h00B;
+  localparam logic [11:0] COUNTER_BASE = 12'h010;
+  localparam logic [11:0] FIT_CYCLES = 12'h018;
+  localparam logic [11:0] FIT_GATES = 12'h019;
+  localparam logic [11:0] GATE_LEN_BASE = 12'h040;
+  localparam logic [11:0] DARK_BASE = 12'h080;
+  localparam logic [11:0] TABLE_BASE = 12'h100;
+
+  localparam logic [31:0] RUN = 32'h1;
+  localparam logic [31:0] ABORT = 32'h2;
+  localparam logic [31:0] ECC_INJECT_EN = 32'h4;
+
+  // Clocks and run selection
+  real clk_period = 7.5;
+  real cmd_period = 20.0;
+  string test = "workload";
+  bit verbose = 1'b0;
+  longint timeout_ns = 0;
+  logic clk = 1'b0;
+  logic cmd_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    verbose = $test$plusargs("verbose");
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The command clock starts at an odd offset so that its edges walk across the core clock edges.
+  initial begin
+    #3.1;
+    forever #(cmd_period / 2.0) cmd_clk = ~cmd_clk;
+  end
+
+  // Design under test
+  logic rst_n = 1'b1;
+  logic cmd_rst_n = 1'b1;
+  logic [31:0] det_data = '0;
+  logic det_valid = 1'b0;
+  logic det_last = 1'b0;
+  logic det_ready;
+  logic [31:0] res_data;
+  logic res_valid;
+  logic res_last;
+  logic res_ready = 1'b0;
+  logic [15:0] cmd_rx_data = '0;
+  logic cmd_rx_first = 1'b0;
+  logic cmd_rx_valid = 1'b0;
+  logic cmd_rx_ready;
+  logic [15:0] cmd_tx_data;
+  logic cmd_tx_first;
+  logic cmd_tx_valid;
+  logic cmd_tx_ready = 1'b0;
+  logic [7:0] scan_out;
+
+  popa_fdp dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .det_data     (det_data),
+    .det_valid    (det_valid),
+    .det_last     (det_last),
+    .det_ready    (det_ready),
+    .res_data     (res_data),
+    .res_valid    (res_valid),
+    .res_last     (res_last),
+    .res_ready    (res_ready),
+    .cmd_clk      (cmd_clk),
+    .cmd_rst_n    (cmd_rst_n),
+    .cmd_rx_data  (cmd_rx_data),
+    .cmd_rx_first (cmd_rx_first),
+    .cmd_rx_valid (cmd_rx_valid),
+    .cmd_rx_ready (cmd_rx_ready),
+    .cmd_tx_data  (cmd_tx_data),
+    .cmd_tx_first (cmd_tx_first),
+    .cmd_tx_valid (cmd_tx_valid),
+    .cmd_tx_ready (cmd_tx_ready),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      (8'h00),
+    .scan_out     (scan_out)
+  );
+
+  // Error reporting
+  int errors = 0;
+  string step = "start";
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR [%s] %0.1f ns: %s", step, $realtime, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("%s: %0d result beats checked, %0d detector beats sent, %0d stalled cycles", test, result_beats,
+             det_accepted, det_stalled);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test, errors);
+    end
+    $finish(0);
+  endtask
+
+  task automatic abandon(input string message);
+    fail(message);
+    $display("BENCH FAIL %s: %s", test, message);
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    if (!$value$plusargs("timeout_ns=%d", timeout_ns)) begin
+      timeout_ns = 4_000_000;
+    end
+    #(timeout_ns * 1.0);
+    abandon($sformatf("watchdog after %0d ns", timeout_ns));
+  end
+
+  // Case data
+  logic [43:0] cfg_mem [CFG_DEPTH];
+  logic [43:0] det_mem [DET_DEPTH];
+  logic [55:0] exp_mem [EXP_DEPTH];
+  logic [31:0] idx_mem [IDX_DEPTH];
+  int phases = 0;
+
+  task automatic load_case();
+    string base;
+    base = {"tests/cases/", test};
+    for (int i = 0; i < IDX_DEPTH; i++) begin
+      idx_mem[i] = '0;
+    end
+    $readmemh({base, "_cfg.hex"}, cfg_mem);
+    $readmemh({base, "_det.hex"}, det_mem);
+    $readmemh({base, "_exp.hex"}, exp_mem);
+    $readmemh({base, "_idx.hex"}, idx_mem);
+    if (idx_mem[0] != IDX_MAGIC) begin
+      abandon({"no case data for test ", test});
+    end
+    phases = idx_mem[1];
+    if (phases < 1 || phases > IDX_DEPTH / PHASE_WORDS - 1) begin
+      abandon($sformatf("case data of test %s holds %0d phases", test, phases));
+    end
+  endtask
+
+  task automatic need_phases(input int count);
+    if (phases != count) begin
+      abandon($sformatf("test %s needs %0d phases, the case data holds %0d", test, count, phases));
+    end
+  endtask
+
+  function automatic int phase_word(input int phase, input int index);
+    return idx_mem[PHASE_WORDS * (phase + 1) + index];
+  endfunction
+
+  function automatic int cfg_start(input int phase);
+    return phase_word(phase, 0);
+  endfunction
+
+  function automatic int cfg_count(input int phase);
+    return phase_word(phase, 1);
+  endfunction
+
+  function automatic int det_start(input int phase);
+    return phase_word(phase, 2);
+  endfunction
+
+  function automatic int det_count(input int phase);
+    return phase_word(phase, 3);
+  endfunction
+
+  function automatic int exp_start(input int phase);
+    return phase_word(phase, 4);
+  endfunction
+
+  function automatic int exp_count(input int phase);
+    return phase_word(phase, 5);
+  endfunction
+
+  function automatic int counter_expected(input int phase, input int counter);
+    return phase_word(phase, 6 + counter);
+  endfunction
+
+  function automatic int counter_mask(input int phase);
+    return phase_word(phase, 14);
+  endfunction
+
+  function automatic int phase_param(input int phase);
+    return phase_word(phase, 15);
+  endfunction
+
+  function automatic string field_name(input int field);
+    case (field)
+      0: return "wind";
+      1: return "center";
+      2: return "width";
+      3: return "amplitude";
+      default: return "?";
+    endcase
+  endfunction
+
+  // Reset monitors, armed once the power-on reset has acted
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (armed && !rst_n && det_ready) begin
+      fail("det_ready high during core reset");
+    end
+    if (armed && !rst_n && res_valid) begin
+      fail("res_valid high during core reset");
+    end
+  end
+
+  always @(posedge cmd_clk) begin
+    if (armed && !cmd_rst_n && cmd_rx_ready) begin
+      fail("cmd_rx_ready high during command-link reset");
+    end
+    if (armed && !cmd_rst_n && cmd_tx_valid) begin
+      fail("cmd_tx_valid high during command-link reset");
+    end
+  end
+
+  // Result stream
+  int exp_pointer = 0;
+  int exp_limit = 0;
+  longint result_beats = 0;
+  int res_ready_mode = 0;
+  logic res_holding = 1'b0;
+  logic [32:0] res_held;
+
+  always @(negedge clk) begin
+    case (res_ready_mode)
+      0: res_ready <= 1'b1;
+      1: res_ready <= ($urandom_range(0, 99) < 70);
+      2: begin
+        if (res_ready && $urandom_range(0, 99) < 2) begin
+          res_ready <= 1'b0;
+        end else if (!res_ready && $urandom_range(0, 399) == 0) begin
+          res_ready <= 1'b1;
+        end
+      end
+      default: res_ready <= 1'b0;
+    endcase
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_holding <= 1'b0;
+    end else begin
+      if (res_holding && (!res_valid || {res_last, res_data} != res_held)) begin
+        fail("result beat withdrawn or changed before its transfer");
+      end
+      res_holding <= res_valid && !res_ready;
+      res_held <= {res_last, res_data};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && res_valid && res_ready) begin
+      check_result({res_last, res_data});
+    end
+  end
+
+  function automatic void check_result(input logic [32:0] beat);
+    logic [55:0] expected;
+    result_beats++;
+    if (verbose) begin
+      $display("%0.1f ns: result %0d = %08h%s", $realtime, exp_pointer, beat[31:0], beat[32] ? " last" : "");
+    end
+    if (exp_pointer >= exp_limit) begin
+      fail($sformatf("unexpected result beat %08h (last %0d)", beat[31:0], beat[32]));
+      return;
+    end
+    expected = exp_mem[exp_pointer];
+    if (beat[31:0] !== expected[31:0] || beat[32] !== expected[40]) begin
+      fail($sformatf("measurement %0d gate %0d %s: expected %08h got %08h, res_last expected %0d got %0d",
+                     expected[55:48], expected[39:32], field_name(int'(expected[47:44])), expected[31:0],
+                     beat[31:0], expected[40], beat[32]));
+    end
+    exp_pointer++;
+  endfunction
+
+  // Detector stream
+  longint det_accepted = 0;
+  longint det_stalled = 0;
+  logic det_run = 1'b0;
+  int stall_run = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && det_valid && !det_ready) begin
+      stall_run++;
+    end else begin
+      if (verbose && stall_run > 1) begin
+        $display("%0.1f ns: detector held %0d cycles before beat %0d", $realtime, stall_run, det_accepted);
+      end
+      stall_run = 0;
+    end
+    if (rst_n && det_valid && det_ready) begin
+      det_accepted++;
+    end
+    if (rst_n && det_valid && !det_ready && det_run) begin
+      det_stalled++;
+    end
+  end
+
+  task automatic send_beats(input int first, input int count);
+    int waited;
+    for (int i = first; i < first + count; i++) begin
+      for (int gap = 0; gap < int'(det_mem[i][43:36]); gap++) begin
+        @(negedge clk);
+        det_valid = 1'b0;
+        det_data = 32'hDEAD0000 | i;
+        det_last = 1'b0;
+      end
+      @(negedge clk);
+      det_valid = 1'b1;
+      det_data = det_mem[i][31:0];
+      det_last = det_mem[i][32];
+      waited = 0;
+      @(posedge clk);
+      while (!(det_ready && rst_n)) begin
+        waited++;
+        if (waited > 400_000) begin
+          abandon($sformatf("detector beat %0d never accepted", i));
+        end
+        @(posedge clk);
+      end
+    end
+    @(negedge clk);
+    det_valid = 1'b0;
+    det_last = 1'b0;
+  endtask
+
+  // The detector stream has its own server process for the same reason.
+  logic beats_request = 1'b0;
+  int beats_first;
+  int beats_count;
+  int beats_repeat;
+
+  initial begin
+    forever begin
+      wait (beats_request);
+      for (int i = 0; i < beats_repeat; i++) begin
+        send_beats(beats_first, beats_count);
+      end
+      beats_request = 1'b0;
+    end
+  end
+
+  task automatic send_phase(input int phase);
+    send_phase_repeated(phase, 1);
+  endtask
+
+  task automatic send_phase_repeated(input int phase, input int times);
+    beats_first = det_start(phase);
+    beats_count = det_count(phase);
+    beats_repeat = times;
+    beats_request = 1'b1;
+    wait (!beats_request);
+  endtask
+
+  task automatic expect_phase(input int phase);
+    if (exp_pointer != exp_start(phase)) begin
+      fail($sformatf("result pointer at %0d when phase %0d opens at %0d", exp_pointer, phase, exp_start(phase)));
+      exp_pointer = exp_start(phase);
+    end
+    exp_limit = exp_start(phase) + exp_count(phase);
+  endtask
+
+  task automatic wait_results(input longint limit_ns);
+    longint start;
+    start = longint'($realtime);
+    while (exp_pointer < exp_limit) begin
+      if (longint'($realtime) - start > limit_ns) begin
+        abandon($sformatf("results stopped at beat %0d of %0d", exp_pointer, exp_limit));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Command link
+  logic [16:0] link_queue [$];
+  logic tx_holding = 1'b0;
+  logic [16:0] tx_held;
+  int tx_ready_mode = 0;
+  int link_timeout_cycles = 4000;
+
+  always @(negedge cmd_clk) begin
+    case (tx_ready_mode)
+      0: cmd_tx_ready <= 1'b1;
+      1: cmd_tx_ready <= ($urandom_range(0, 99) < 50);
+      default: cmd_tx_ready <= 1'b0;
+    endcase
+  end
+
+  always @(posedge cmd_clk or negedge cmd_rst_n) begin
+    if (!cmd_rst_n) begin
+      tx_holding <= 1'b0;
+    end else begin
+      if (tx_holding && (!cmd_tx_valid || {cmd_tx_first, cmd_tx_data} != tx_held)) begin
+        fail("response word withdrawn or changed before its transfer");
+      end
+      tx_holding <= cmd_tx_valid && !cmd_tx_ready;
+      tx_held <= {cmd_tx_first, cmd_tx_data};
+    end
+  end
+
+  // The link takes no word between the end of a packet and the last word of its response.
+  logic response_pending = 1'b0;
+  int response_words = 0;
+
+  always @(posedge cmd_clk or negedge cmd_rst_n) begin
+    if (!cmd_rst_n) begin
+      response_pending = 1'b0;
+    end else begin
+      if (response_pending && cmd_rx_ready) begin
+        fail($sformatf("cmd_rx_ready high while the response to %03h is due", server_address));
+      end
+      if (cmd_tx_valid && cmd_tx_ready) begin
+        link_queue.push_back({cmd_tx_first, cmd_tx_data});
+        if (response_pending && cmd_tx_first) begin
+          response_words = (!server_write && cmd_tx_data[15:14] == OK) ? 2 : 0;
+        end else if (response_pending) begin
+          response_words--;
+        end
+        response_pending = response_pending && response_words > 0;
+      end
+    end
+  end
+
+  logic word_request = 1'b0;
+  logic word_first;
+  logic [15:0] word_data;
+
+  initial begin
+    forever begin
+      wait (word_request);
+      put_word(word_first, word_data);
+      word_request = 1'b0;
+    end
+  end
+
+  task automatic link_put(input logic first, input logic [15:0] data);
+    word_first = first;
+    word_data = data;
+    word_request = 1'b1;
+    wait (!word_request);
+  endtask
+
+  task automatic put_word(input logic first, input logic [15:0] data);
+    int waited;
+    @(negedge cmd_clk);
+    cmd_rx_valid = 1'b1;
+    cmd_rx_first = first;
+    cmd_rx_data = data;
+    waited = 0;
+    @(posedge cmd_clk);
+    while (!cmd_rx_ready) begin
+      waited++;
+      if (waited > link_timeout_cycles) begin
+        abandon($sformatf("command word %04h never accepted", data));
+      end
+      @(posedge cmd_clk);
+    end
+  endtask
+
+  task automatic link_idle();
+    @(negedge cmd_clk);
+    cmd_rx_valid = 1'b0;
+    cmd_rx_first = 1'b0;
+    cmd_rx_data = 16'hA5C3;
+  endtask
+
+  task automatic link_get(output logic [16:0] word, output bit received);
+    int waited;
+    waited = 0;
+    while (link_queue.size() == 0) begin
+      if (waited > link_timeout_cycles) begin
+        received = 1'b0;
+        word = '0;
+        return;
+      end
+      @(posedge cmd_clk);
+      waited++;
+    end
+    word = link_queue.pop_front();
+    received = 1'b1;
+  endtask
+
+  task automatic link_response(input logic write, input logic [11:0] address, output logic [1:0] status,
+                               output logic [31:0] data);
+    logic [16:0] word;
+    bit received;
+    data = '0;
+    status = BAD_ADDRESS;
+    link_get(word, received);
+    if (!received) begin
+      abandon($sformatf("no response to %s of %03h", write ? "write" : "read", address));
+    end
+    if (!word[16] || word[13:12] != 2'b00 || word[11:0] != address) begin
+      fail($sformatf("bad response header %05h to %s of %03h", word, write ? "write" : "read", address));
+    end
+    status = word[15:14];
+    if (!write && status == OK) begin
+      for (int half = 0; half < 2; half++) begin
+        link_get(word, received);
+        if (!received) begin
+          abandon($sformatf("read of %03h lost its data words", address));
+        end
+        if (word[16]) begin
+          fail($sformatf("read data word of %03h marked first", address));
+        end
+        data[16 * half +: 16] = word[15:0];
+      end
+    end
+  endtask
+
+  // Accesses, setup, counter checks and BUSY polls run in one server process, so their code is compiled once
+  // and not at every call site, which would make the compiled testbench many times larger.
+  typedef enum int {
+    OP_ACCESS,
+    OP_CONFIGURE,
+    OP_COUNTERS,
+    OP_IDLE
+  } operation_t;
+
+  logic server_request = 1'b0;
+  operation_t server_operation;
+  longint server_argument;
+  logic server_write;
+  logic [11:0] server_address;
+  logic [31:0] server_wdata;
+  logic server_check_status;
+  logic [1:0] server_expected_status;
+  logic server_check_data;
+  logic [31:0] server_expected_data;
+  logic [31:0] server_mask;
+  logic [1:0] server_status;
+  logic [31:0] server_rdata;
+  logic [31:0] table_shadow [256];
+
+  initial begin
+    forever begin
+      wait (server_request);
+      case (server_operation)
+        OP_ACCESS: perform_access();
+        OP_CONFIGURE: configure_now(int'(server_argument));
+        OP_COUNTERS: check_counters_now(int'(server_argument));
+        default: wait_idle_now(server_argument);
+      endcase
+      server_request = 1'b0;
+    end
+  end
+
+  task automatic request(input operation_t operation, input longint argument);
+    server_operation = operation;
+    server_argument = argument;
+    server_request = 1'b1;
+    wait (!server_request);
+  endtask
+
+  task automatic perform_access();
+    link_transfer(server_write, server_address, server_wdata, server_status, server_rdata);
+    if (server_check_status && server_status != server_expected_status) begin
+      fail($sformatf("%s of %03h answered %s, expected %s", server_write ? "write" : "read", server_address,
+                     status_name(server_status), status_name(server_expected_status)));
+    end
+    if (server_check_data && server_status == OK &&
+        (server_rdata & server_mask) != (server_expected_data & server_mask)) begin
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", server_address, server_rdata,
+                     server_expected_data, server_mask));
+    end
+    if (server_write && server_status == OK && server_address >= TABLE_BASE && server_address < TABLE_BASE + 256)
+    begin
+      table_shadow[server_address - TABLE_BASE] = server_wdata;
+    end
+  endtask
+
+  function automatic void set_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                     input logic check_status, input logic [1:0] expected_status,
+                                     input logic check_data, input logic [31:0] expected_data,
+                                     input logic [31:0] mask);
+    server_write = write;
+    server_address = address;
+    server_wdata = wdata;
+    server_check_status = check_status;
+    server_expected_status = expected_status;
+    server_check_data = check_data;
+    server_expected_data = expected_data;
+    server_mask = mask;
+  endfunction
+
+  task automatic serve(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                       input logic check_status, input logic [1:0] expected_status, input logic check_data,
+                       input logic [31:0] expected_data, input logic [31:0] mask);
+    set_access(write, address, wdata, check_status, expected_status, check_data, expected_data, mask);
+    request(OP_ACCESS, 0);
+  endtask
+
+  task automatic link_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                             output logic [1:0] status, output logic [31:0] rdata);
+    serve(write, address, wdata, 1'b0, OK, 1'b0, '0, '0);
+    status = server_status;
+    rdata = server_rdata;
+  endtask
+
+  task automatic link_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                               output logic [1:0] status, output logic [31:0] rdata);
+    if (link_queue.size() != 0) begin
+      fail($sformatf("%0d stray response words before an access to %03h", link_queue.size(), address));
+      link_queue.delete();
+    end
+    link_put(1'b1, {write, 3'b000, address});
+    if (write) begin
+      link_put(1'b0, wdata[15:0]);
+      link_put(1'b0, wdata[31:16]);
+    end
+    link_idle();
+    response_pending = 1'b1;
+    link_response(write, address, status, rdata);
+  endtask
+
+  function automatic string status_name(input logic [1:0] status);
+    case (status)
+      OK: return "OK";
+      REFUSED: return "REFUSED";
+      CORE_IN_RESET: return "CORE_IN_RESET";
+      default: return "BAD_ADDRESS";
+    endcase
+  endfunction
+
+  // Register accesses
+
+  task automatic write_status(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected);
+    serve(1'b1, address, data, 1'b1, expected, 1'b0, '0, '0);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    serve(1'b1, address, data, 1'b1, OK, 1'b0, '0, '0);
+  endtask
+
+  task automatic read_status(input logic [11:0] address, input logic [1:0] expected, output logic [31:0] data);
+    serve(1'b0, address, '0, 1'b1, expected, 1'b0, '0, '0);
+    data = server_rdata;
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    serve(1'b0, address, '0, 1'b1, OK, 1'b0, '0, '0);
+    data = server_rdata;
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    serve(1'b0, address, '0, 1'b1, OK, 1'b1, expected, mask);
+  endtask
+
+  task automatic configure(input int phase);
+    request(OP_CONFIGURE, phase);
+  endtask
+
+  task automatic check_counters(input int phase);
+    request(OP_COUNTERS, phase);
+  endtask
+
+  task automatic wait_idle(input longint limit_ns);
+    request(OP_IDLE, limit_ns);
+  endtask
+
+  task automatic configure_now(input int phase);
+    int first;
+    int last;
+    first = cfg_start(phase);
+    last = first + cfg_count(phase);
+    for (int i = first; i < last; i++) begin
+      set_access(1'b1, cfg_mem[i][43:32], cfg_mem[i][31:0], 1'b1, OK, 1'b0, '0, '0);
+      perform_access();
+    end
+  endtask
+
+  task automatic check_counters_now(input int phase);
+    int mask;
+    mask = counter_mask(phase);
+    for (int counter = 0; counter < 8; counter++) begin
+      if (mask[counter]) begin
+        set_access(1'b0, COUNTER_BASE + counter, '0, 1'b1, OK, 1'b1, counter_expected(phase, counter), 32'hFFFF);
+        perform_access();
+      end
+    end
+    for (int counter = 0; counter < 8 && mask[8]; counter++) begin
+      set_access(1'b1, COUNTER_BASE + counter, '0, 1'b1, OK, 1'b0, '0, '0);
+      perform_access();
+    end
+  endtask
+
+  // Polls until BUSY clears. Every idle read is also a check that no result of the window is still due.
+  task automatic wait_idle_now(input longint limit_ns);
+    longint start;
+    start = longint'($realtime);
+    forever begin
+      set_access(1'b0, STATUS, '0, 1'b1, OK, 1'b0, '0, '0);
+      perform_access();
+      if (!server_rdata[0]) begin
+        if (exp_pointer != exp_limit) begin
+          fail($sformatf("BUSY clear with %0d result beats still due", exp_limit - exp_pointer));
+        end
+        return;
+      end
+      if (longint'($realtime) - start > limit_ns) begin
+        abandon("BUSY never cleared");
+      end
+      #1000;
+    end
+  endtask
+
+  task automatic check_status(input logic [31:0] expected, input logic [31:0] mask);
+    check_register(STATUS, expected, mask);
+  endtask
+
+  task automatic start_run();
+    write_register(CTRL, RUN);
+    det_run = 1'b1;
+  endtask
+
+  task automatic stop_run();
+    write_register(CTRL, 32'h0);
+    det_run = 1'b0;
+  endtask
+
+  // One measurement group: setup, RUN, stream, results, idle, counters
+  task automatic measure(input int phase);
+    step = $sformatf("phase %0d", phase);
+    configure(phase);
+    expect_phase(phase);
+    start_run();
+    send_phase(phase);
+    wait_results(RESULT_LIMIT_NS);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(phase);
+  endtask
+
+  // Resets
+  task automatic core_reset_pulse(input real width_ns);
+    rst_n = 1'b0;
+    #(width_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic link_reset_pulse(input real width_ns);
+    cmd_rst_n = 1'b0;
+    #(width_ns);
+    cmd_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    #1.0;
+    rst_n = 1'b0;
+    cmd_rst_n = 1'b0;
+    repeat (2) @(posedge cmd_clk);
+    armed = 1'b1;
+    repeat (2) @(posedge cmd_clk);
+    #1.3;
+    rst_n = 1'b1;
+    cmd_rst_n = 1'b1;
+    repeat (4) @(posedge cmd_clk);
+    wait_core_ready();
+  endtask
+
+  // The link answers CORE_IN_RESET until the core side is seen out of reset.
+  task automatic wait_core_ready();
+    logic [1:0] status;
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      link_access(1'b0, STATUS, '0, status, data);
+      if (status == OK) begin
+        return;
+      end
+      if (status != CORE_IN_RESET) begin
+        fail($sformatf("STATUS read after a reset answered %s", status_name(status)));
+      end
+    end
+    abandon("core never left reset");
+  endtask
+
+  // Sustained workload, with the window of measurement activity printed for the power analysis
+  task automatic test_workload();
+    logic [31:0] cycles;
+    logic [31:0] gates;
+
+    need_phases(1);
+    step = "workload";
+    configure(0);
+    expect_phase(0);
+    start_run();
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    send_phase(0);
+    wait_results(RESULT_LIMIT_NS);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(0);
+    read_register(FIT_CYCLES, cycles);
+    read_register(FIT_GATES, gates);
+    if (gates != phase_param(0)) begin
+      fail($sformatf("FIT_GATES reads %0d, expected %0d", gates, phase_param(0)));
+    end
+    if (gates == 0) begin
+      abandon("no gate_cycles figure without fitted gates");
+    end
+    $display("FIGURE gate_cycles %0d", cycles / gates);
+    check_status(32'h8, 32'hB);
+  endtask
+
+  // Detector gaps and one-gate shots
+  task automatic test_gaps();
+    for (int phase = 0; phase < phases; phase++) begin
+      measure(phase);
+    end
+  endtask
+
+  // Invalid reference fits
+  task automatic test_reference();
+    for (int phase = 0; phase < phases; phase++) begin
+      measure(phase);
+    end
+  endtask
+
+  // Refused writes while busy, RUN cleared, ABORT
+  task automatic test_busy();
+    logic [31:0] shots_value;
+    logic [31:0] gates_value;
+    logic [31:0] dark_value;
+    logic [31:0] threshold_value;
+    int entry;
+
+    need_phases(6);
+    step = "busy: RUN cleared and set again in mid-measurement";
+    configure(0);
+    entry = phase_param(0);
+    read_register(SHOTS, shots_value);
+    read_register(GATES, gates_value);
+    read_register(DARK_BASE + 3, dark_value);
+    read_register(FIT_THRESHOLD, threshold_value);
+    expect_phase(0);
+    exp_limit = exp_start(2) + exp_count(2);
+    start_run();
+    send_phase(0);
+    stop_run();
+    start_run();
+
+    step = "busy: setup writes while running";
+    send_phase(1);
+    write_status(SHOTS, shots_value + 1, REFUSED);
+    write_status(GATES, gates_value + 1, REFUSED);
+    write_status(DARK_BASE + 3, dark_value + 7, REFUSED);
+    write_status(FIT_THRESHOLD, 32'h3F800000, REFUSED);
+    write_status(TABLE_BASE + entry, 32'h42C80000, REFUSED);
+    write_status(TABLE_BASE + entry + 1, 32'hC2C80000, REFUSED);
+    check_register(TABLE_BASE + entry, table_shadow[entry], 32'hFFFFFFFF);
+
+    step = "busy: RUN cleared mid-measurement";
+    stop_run();
+    check_status(32'h1, 32'h3);
+    send_phase(2);
+    check_status(32'h1, 32'h3);
+    write_status(SHOTS, shots_value + 2, REFUSED);
+    write_status(TABLE_BASE + entry, 32'h42C80000, REFUSED);
+    write_status(BG_MASK_LO, 32'h1, REFUSED);
+    wait_results(RESULT_LIMIT_NS);
+    wait_idle(IDLE_LIMIT_NS);
+    check_register(SHOTS, shots_value, 32'hFFFFFFFF);
+    check_register(GATES, gates_value, 32'hFFFFFFFF);
+    check_register(DARK_BASE + 3, dark_value, 32'hFFFFFFFF);
+    check_register(FIT_THRESHOLD, threshold_value, 32'hFFFFFFFF);
+    check_register(TABLE_BASE + entry, table_shadow[entry], 32'hFFFFFFFF);
+    check_counters(2);
+
+    step = "busy: RUN set and cleared without a beat";
+    start_run();
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_status(32'h8, 32'hB);
+
+    step = "busy: ABORT with wrong gate count";
+    expect_phase(3);
+    start_run();
+    send_phase(3);
+    check_status(32'h2, 32'h2);
+    write_register(CTRL, ABORT);
+    det_run = 1'b0;
+    check_register(CTRL, 32'h0, 32'h3);
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(3);
+
+    step = "busy: ABORT with a stopped detector";
+    expect_phase(4);
+    start_run();
+    send_phase(4);
+    write_register(CTRL, ABORT);
+    det_run = 1'b0;
+    wait_results(RESULT_LIMIT_NS);
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(4);
+
+    step = "busy: reconfigured";
+    measure(5);
+  endtask
+
+  // Core reset in mid-shot, short and long shots
+  task automatic test_shots();
+    need_phases(6);
+    step = "shots: first measurement";
+    configure(0);
+    expect_phase(0);
+    start_run();
+    send_phase(0);
+    wait_results(RESULT_LIMIT_NS);
+
+    step = "shots: core reset in mid-shot";
+    send_phase(1);
+    #(17.3);
+    core_reset_pulse(150.0);
+    det_run = 1'b0;
+    repeat (4) @(posedge cmd_clk);
+    check_register_after_reset(SHOTS, 32'h1);
+    check_register(GATES, 32'h1, 32'hFFFFFFFF);
+    check_register(CTRL, 32'h0, 32'hFFFFFFFF);
+    check_status(32'h0, 32'h3);
+    check_counters(1);
+
+    step = "shots: after the reset";
+    configure(2);
+    expect_phase(2);
+    start_run();
+    send_phase(2);
+    wait_results(RESULT_LIMIT_NS);
+    check_counters(2);
+
+    step = "shots: short and long shots";
+    expect_phase(3);
+    send_phase(3);
+    wait_results(RESULT_LIMIT_NS);
+    check_counters(3);
+
+    step = "shots: RUN cleared while a long shot is skipped";
+    expect_phase(4);
+    send_phase(4);
+    stop_run();
+    send_phase(5);
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(5);
+  endtask
+
+  task automatic check_register_after_reset(input logic [11:0] address, input logic [31:0] expected);
+    logic [1:0] status;
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      link_access(1'b0, address, '0, status, data);
+      if (status != CORE_IN_RESET) begin
+        break;
+      end
+    end
+    if (status != OK) begin
+      fail($sformatf("read of %03h after a core reset answered %s", address, status_name(status)));
+    end else if (data != expected) begin
+      fail($sformatf("register %03h reads %08h after a core reset, expected %08h", address, data, expected));
+    end
+  endtask
+
+  // Resets of either domain alone
+  task automatic send_write_packet(input logic [11:0] address, input logic [31:0] data);
+    link_put(1'b1, {1'b1, 3'b000, address});
+    link_put(1'b0, data[15:0]);
+    link_put(1'b0, data[31:16]);
+  endtask
+
+  task automatic expect_response(input logic write, input logic [11:0] address, input logic [1:0] expected);
+    logic [1:0] status;
+    logic [31:0] data;
+    link_response(write, address, status, data);
+    if (status != expected) begin
+      fail($sformatf("%s of %03h answered %s, expected %s", write ? "write" : "read", address, status_name(status),
+                     status_name(expected)));
+    end
+  endtask
+
+  // A TABLE write is the one access whose trace outlives a core reset, so the reset is moved across it in
+  // steps of 3.1 ns. OK means it was carried out, CORE_IN_RESET that it may or may not have been.
+  task automatic sweep_core_reset();
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [31:0] saved [6];
+    logic [31:0] written;
+    int entry;
+    int done_count;
+    int refused_count;
+    done_count = 0;
+    refused_count = 0;
+    for (int i = 0; i < 6; i++) begin
+      saved[i] = table_shadow[250 + i];
+    end
+    for (int offset = 0; offset < 64; offset++) begin
+      entry = 250 + offset % 6;
+      written = table_shadow[entry] ^ (32'h00FF_FF00 + offset);
+      send_write_packet(TABLE_BASE + entry, written);
+      fork
+        link_idle();
+        begin
+          #(0.5 + 3.1 * offset);
+          core_reset_pulse(20.0);
+        end
+      join
+      link_response(1'b1, TABLE_BASE + entry, status, data);
+      wait_core_ready();
+      read_register(TABLE_BASE + entry, data);
+      if (status == OK) begin
+        done_count++;
+        if (data != written) begin
+          fail($sformatf("TABLE[%0d] write answered OK before a core reset but reads %08h", entry, data));
+        end
+      end else if (status == CORE_IN_RESET) begin
+        refused_count++;
+        if (data != written && data != table_shadow[entry]) begin
+          fail($sformatf("TABLE[%0d] reads %08h after a cut write, neither old nor new", entry, data));
+        end
+      end else begin
+        fail($sformatf("table write cut by a core reset answered %s", status_name(status)));
+      end
+      table_shadow[entry] = data;
+    end
+    $display("core reset sweep: %0d writes answered OK, %0d CORE_IN_RESET", done_count, refused_count);
+    for (int i = 0; i < 6; i++) begin
+      write_register(TABLE_BASE + 250 + i, saved[i]);
+    end
+  endtask
+
+  // The link reset is moved across a write in steps of 9.1 ns. The write is done whole or not at all.
+  task automatic sweep_link_reset();
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] data;
+    int done_count;
+    done_count = 0;
+    read_register(TBL_SCALE, previous);
+    for (int offset = 0; offset < 20; offset++) begin
+      written = previous ^ (32'h5A5A_A5A5 + offset);
+      send_write_packet(TBL_SCALE, written);
+      fork
+        link_idle();
+        begin
+          #(0.5 + 9.1 * offset);
+          link_reset_pulse(25.0);
+        end
+      join
+      repeat (40) @(posedge cmd_clk);
+      link_queue.delete();
+      read_register(TBL_SCALE, data);
+      if (data == written) begin
+        done_count++;
+      end else if (data != previous) begin
+        fail($sformatf("write cut by a link reset left %08h, neither old %08h nor new %08h", data, previous, written));
+      end
+      previous = data;
+    end
+    $display("link reset sweep: %0d of 20 writes carried out", done_count);
+  endtask
+
+  task automatic test_resets();
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [31:0] scale_value;
+    logic [31:0] offset_value;
+    int waited;
+
+    need_phases(3);
+    step = "resets: setup";
+    configure(0);
+    read_register(TBL_SCALE, scale_value);
+    read_register(TBL_OFFSET, offset_value);
+
+    step = "resets: core reset during a write";
+    send_write_packet(SHOTS, 32'h7);
+    #2.0;
+    rst_n = 1'b0;
+    link_idle();
+    expect_response(1'b1, SHOTS, CORE_IN_RESET);
+    read_status(SHOTS, CORE_IN_RESET, data);
+    @(negedge clk);
+    det_valid = 1'b1;
+    det_last = 1'b1;
+    det_data = 32'h00010001;
+    @(posedge cmd_clk);
+    #2.0;
+    rst_n = 1'b1;
+    write_status(GATES, 32'h5, CORE_IN_RESET);
+    check_register_after_reset(GATES, 32'h1);
+    check_register(SHOTS, 32'h1, 32'hFFFFFFFF);
+    while (!det_ready) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    det_valid = 1'b0;
+    det_last = 1'b0;
+
+    step = "resets: 3 ns core reset during a write";
+    send_write_packet(SHOTS, 32'h9);
+    #4.1;
+    core_reset_pulse(3.0);
+    link_idle();
+    expect_response(1'b1, SHOTS, CORE_IN_RESET);
+    check_register_after_reset(SHOTS, 32'h1);
+
+    step = "resets: core reset during a read";
+    link_put(1'b1, {1'b0, 3'b000, GATES});
+    #1.0;
+    core_reset_pulse(40.0);
+    link_idle();
+    expect_response(1'b0, GATES, CORE_IN_RESET);
+    check_register_after_reset(GATES, 32'h1);
+    configure(0);
+
+    step = "resets: link reset in mid-packet";
+    link_put(1'b1, {1'b1, 3'b000, TBL_SCALE});
+    link_put(1'b0, 16'h0FDB);
+    #2.0;
+    cmd_rst_n = 1'b0;
+    link_idle();
+    repeat (3) @(posedge cmd_clk);
+    #2.0;
+    cmd_rst_n = 1'b1;
+    link_put(1'b0, 16'h4049);
+    link_idle();
+    repeat (20) @(posedge cmd_clk);
+    if (link_queue.size() != 0) begin
+      fail("response to a packet cut by a link reset");
+      link_queue.delete();
+    end
+    check_register(TBL_SCALE, scale_value, 32'hFFFFFFFF);
+
+    step = "resets: header in the first cycle after a link reset";
+    link_put(1'b1, {1'b1, 3'b000, TBL_OFFSET});
+    #2.0;
+    cmd_rst_n = 1'b0;
+    link_idle();
+    repeat (2) @(posedge cmd_clk);
+    #2.0;
+    cmd_rst_n = 1'b1;
+    fork
+      begin
+        waited = 0;
+        @(posedge cmd_clk);
+        while (!cmd_rx_ready && waited < 10) begin
+          waited++;
+          @(posedge cmd_clk);
+        end
+        if (waited > 3) begin
+          fail($sformatf("cmd_rx_ready rose %0d cycles after a link reset", waited));
+        end
+      end
+    join_none
+    link_access(1'b0, TBL_OFFSET, '0, status, data);
+    if (status != OK || data != offset_value) begin
+      fail($sformatf("first read after a link reset answered %s with %08h, expected OK with %08h",
+                     status_name(status), data, offset_value));
+    end
+
+    step = "resets: link reset during a write";
+    send_write_packet(TBL_SCALE, 32'h40490FDB);
+    #2.0;
+    cmd_rst_n = 1'b0;
+    link_idle();
+    repeat (3) @(posedge cmd_clk);
+    #2.0;
+    cmd_rst_n = 1'b1;
+    repeat (40) @(posedge cmd_clk);
+    link_queue.delete();
+    read_register(TBL_SCALE, data);
+    if (data != scale_value && data != 32'h40490FDB) begin
+      fail($sformatf("write cut by a link reset left %08h, neither old %08h nor new 40490fdb", data, scale_value));
+    end
+    write_register(TBL_SCALE, scale_value);
+
+    step = "resets: link reset during a read";
+    link_put(1'b1, {1'b0, 3'b000, TBL_OFFSET});
+    link_idle();
+    @(posedge cmd_clk);
+    #2.0;
+    cmd_rst_n = 1'b0;
+    repeat (2) @(posedge cmd_clk);
+    #2.0;
+    cmd_rst_n = 1'b1;
+    repeat (40) @(posedge cmd_clk);
+    link_queue.delete();
+    check_register(TBL_OFFSET, offset_value, 32'hFFFFFFFF);
+
+    step = "resets: core reset swept across a table write";
+    sweep_core_reset();
+
+    step = "resets: link reset swept across a write";
+    sweep_link_reset();
+
+    step = "resets: core reset while results wait";
+    configure(1);
+    expect_phase(1);
+    res_ready_mode = 3;
+    start_run();
+    send_phase(1);
+    waited = 0;
+    while (!res_valid && waited < 400_000) begin
+      waited++;
+      @(posedge clk);
+    end
+    repeat (5) @(posedge clk);
+    #1.7;
+    core_reset_pulse(60.0);
+    det_run = 1'b0;
+    exp_pointer = exp_limit;
+    res_ready_mode = 0;
+    repeat (200) @(posedge clk);
+    wait_core_ready();
+    check_status(32'h8, 32'hB);
+    check_counters(1);
+
+    step = "resets: link reset during a measurement";
+    configure(2);
+    expect_phase(2);
+    start_run();
+    send_phase(2);
+    link_reset_pulse(100.0);
+    repeat (2) @(posedge cmd_clk);
+    wait_results(RESULT_LIMIT_NS);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(2);
+  endtask
+
+  // Back-pressure on both streams
+  task automatic test_backpressure();
+    need_phases(4);
+    step = "backpressure: results held, detector flooding";
+    configure(0);
+    expect_phase(0);
+    res_ready_mode = 3;
+    start_run();
+    fork
+      begin
+        #80_000;
+        res_ready_mode = 2;
+      end
+    join_none
+    send_phase(0);
+    wait_results(RESULT_LIMIT_NS);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(0);
+    if (det_stalled == 0) begin
+      fail("det_ready never held the detector");
+    end
+
+    step = "backpressure: RUN set again while both buffers are taken";
+    configure(1);
+    expect_phase(1);
+    exp_limit = exp_start(2) + exp_count(2);
+    start_run();
+    send_phase(1);
+    stop_run();
+    start_run();
+    send_phase(2);
+    wait_results(RESULT_LIMIT_NS);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(2);
+
+    res_ready_mode = 1;
+    measure(3);
+  endtask
+
+  // SEC-DED error injection
+  task automatic test_ecc();
+    step = "ecc: setup";
+    configure(0);
+    det_run = 1'b1;
+    for (int phase = 1; phase < phases; phase++) begin
+      step = $sformatf("ecc: phase %0d", phase);
+      configure(phase);
+      expect_phase(phase);
+      send_phase(phase);
+      wait_results(RESULT_LIMIT_NS);
+      check_counters(phase);
+    end
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+  endtask
+
+  // Limits of the setup
+  task automatic test_limits();
+    for (int phase = 0; phase < phases; phase++) begin
+      measure(phase);
+    end
+  endtask
+
+  // Command table reads against wind-step table reads
+  int table_reads = 0;
+
+  task automatic read_table_until_done();
+    logic [31:0] data;
+    int entry;
+    int low;
+    int high;
+    low = phase_param(0) & 255;
+    high = (phase_param(0) >> 8) & 255;
+    while (exp_pointer < exp_limit) begin
+      if (table_reads % 2 == 0) begin
+        entry = $urandom_range(low, high);
+      end else begin
+        entry = $urandom_range(0, 255);
+      end
+      read_register(TABLE_BASE + entry, data);
+      if (data != table_shadow[entry]) begin
+        fail($sformatf("TABLE[%0d] reads %08h during a run, expected %08h", entry, data, table_shadow[entry]));
+      end
+      table_reads++;
+    end
+  endtask
+
+  task automatic test_table();
+    need_phases(1);
+    step = "table: reads during a run";
+    configure(0);
+    expect_phase(0);
+    start_run();
+    fork
+      send_phase(0);
+      read_table_until_done();
+    join
+    wait_results(RESULT_LIMIT_NS);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(0);
+    $display("table reads during the run: %0d", table_reads);
+    if (table_reads < 100) begin
+      fail($sformatf("only %0d table reads during the run", table_reads));
+    end
+  endtask
+
+  // Register map and link framing
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0] status;
+    logic [31:0] pattern;
+
+    need_phases(4);
+    step = "registers: reset values";
+    tx_ready_mode = 1;
+    check_register(CTRL, 32'h0, 32'hFFFFFFFF);
+    check_status(32'hC, 32'hFFFFFFFF);
+    check_register(SHOTS, 32'h1, 32'hFFFFFFFF);
+    check_register(GATES, 32'h1, 32'hFFFFFFFF);
+    for (int address = REF_GATE; address <= ECC_INJECT; address++) begin
+      check_register(address, 32'h0, 32'hFFFFFFFF);
+    end
+    for (int counter = 0; counter < 8; counter++) begin
+      check_register(COUNTER_BASE + counter, 32'h0, 32'hFFFFFFFF);
+    end
+    for (int gate = 0; gate < 64; gate++) begin
+      check_register(GATE_LEN_BASE + gate, 32'h0, 32'hFFFFFFFF);
+    end
+    for (int pixel = 0; pixel < 16; pixel++) begin
+      check_register(DARK_BASE + pixel, 32'h0, 32'hFFFFFFFF);
+    end
+
+    step = "registers: counts as stored";
+    write_register(SHOTS, 32'h41);
+    check_register(SHOTS, 32'h1, 32'hFFFFFFFF);
+    write_register(SHOTS, 32'd40);
+    check_register(SHOTS, 32'd32, 32'hFFFFFFFF);
+    write_register(SHOTS, 32'h0);
+    check_register(SHOTS, 32'h1, 32'hFFFFFFFF);
+    write_register(GATES, 32'h0);
+    check_register(GATES, 32'h1, 32'hFFFFFFFF);
+    write_register(GATES, 32'h7F);
+    check_register(GATES, 32'd64, 32'hFFFFFFFF);
+    write_register(GATES, 32'h85);
+    check_register(GATES, 32'h5, 32'hFFFFFFFF);
+
+    step = "registers: read-only";
+    write_status(STATUS, 32'h0, REFUSED);
+    write_status(FIT_CYCLES, 32'h1234, REFUSED);
+    write_status(FIT_GATES, 32'h1, REFUSED);
+    check_register(FIT_CYCLES, 32'h0, 32'hFFFFFFFF);
+    check_register(FIT_GATES, 32'h0, 32'hFFFFFFFF);
+
+    step = "registers: setup read-back";
+    write_register(SHOTS, 32'h15);
+    check_register(SHOTS, 32'h15, 32'h3F);
+    write_register(GATES, 32'h2A);
+    check_register(GATES, 32'h2A, 32'h7F);
+    write_register(REF_GATE, 32'hFFFFFFFF);
+    check_register(REF_GATE, 32'h3F, 32'hFFFFFFFF);
+    write_register(BG_MASK_LO, 32'hA5C3_0F96);
+    check_register(BG_MASK_LO, 32'hA5C3_0F96, 32'hFFFFFFFF);
+    write_register(BG_MASK_HI, 32'h5A3C_F069);
+    check_register(BG_MASK_HI, 32'h5A3C_F069, 32'hFFFFFFFF);
+    write_register(BG_RECIP, 32'hFFFFFFFF);
+    check_register(BG_RECIP, 32'h00FF_FFFF, 32'hFFFFFFFF);
+    write_register(FIT_THRESHOLD, 32'h3A83126F);
+    check_register(FIT_THRESHOLD, 32'h3A83126F, 32'hFFFFFFFF);
+    write_register(TBL_SCALE, 32'hC1200000);
+    check_register(TBL_SCALE, 32'hC1200000, 32'hFFFFFFFF);
+    write_register(TBL_OFFSET, 32'h43000000);
+    check_register(TBL_OFFSET, 32'h43000000, 32'hFFFFFFFF);
+    write_register(ECC_INJECT, 32'hFFFFFFFF);
+    check_register(ECC_INJECT, 32'h0000_3F3F, 32'hFFFFFFFF);
+    write_register(ECC_INJECT, 32'h0);
+    for (int gate = 0; gate < 64; gate++) begin
+      write_register(GATE_LEN_BASE + gate, 32'hFFFF_FF00 | (gate * 37 + 11));
+    end
+    for (int pixel = 0; pixel < 16; pixel++) begin
+      write_register(DARK_BASE + pixel, 32'hFFFF_0000 | (pixel * 4099 + 257));
+    end
+    for (int entry = 0; entry < 256; entry++) begin
+      write_register(TABLE_BASE + entry, {entry[7:0], ~entry[7:0], 16'h0} ^ (entry * 32'h9E3779B9));
+    end
+    for (int gate = 0; gate < 64; gate++) begin
+      check_register(GATE_LEN_BASE + gate, (gate * 37 + 11) & 255, 32'hFFFFFFFF);
+    end
+    for (int pixel = 0; pixel < 16; pixel++) begin
+      check_register(DARK_BASE + pixel, (pixel * 4099 + 257) & 16'hFFFF, 32'hFFFFFFFF);
+    end
+    for (int entry = 0; entry < 256; entry++) begin
+      check_register(TABLE_BASE + entry, table_shadow[entry], 32'hFFFFFFFF);
+    end
+
+    step = "registers: bad addresses";
+    foreach (bad_addresses[i]) begin
+      read_status(bad_addresses[i], BAD_ADDRESS, data);
+      write_status(bad_addresses[i], 32'h1, BAD_ADDRESS);
+    end
+    link_put(1'b1, 16'h4002);
+    link_idle();
+    expect_response(1'b0, SHOTS, BAD_ADDRESS);
+    link_put(1'b1, 16'hA003);
+    link_put(1'b0, 16'h0007);
+    link_put(1'b0, 16'h0000);
+    link_idle();
+    expect_response(1'b1, GATES, BAD_ADDRESS);
+    check_register(GATES, 32'h2A, 32'hFFFFFFFF);
+
+    step = "registers: framing";
+    link_put(1'b0, 16'h8002);
+    link_put(1'b0, 16'h0009);
+    link_idle();
+    repeat (20) @(posedge cmd_clk);
+    if (link_queue.size() != 0) begin
+      fail("response to words without a header");
+      link_queue.delete();
+    end
+    link_put(1'b1, {1'b1, 3'b000, SHOTS});
+    link_put(1'b0, 16'h0003);
+    link_put(1'b1, {1'b0, 3'b000, SHOTS});
+    link_idle();
+    link_response(1'b0, SHOTS, status, data);
+    if (status != OK || data != 32'h15) begin
+      fail($sformatf("read after a cut packet answered %s with %08h", status_name(status), data));
+    end
+    repeat (20) @(posedge cmd_clk);
+    if (link_queue.size() != 0) begin
+      fail("response to a cut packet");
+      link_queue.delete();
+    end
+
+    step = "registers: control";
+    write_register(CTRL, ABORT | ECC_INJECT_EN);
+    check_register(CTRL, ECC_INJECT_EN, 32'hFFFFFFFF);
+    write_register(CTRL, RUN | ABORT);
+    check_register(CTRL, 32'h0, 32'hFFFFFFFF);
+    check_status(32'hC, 32'hFFFFFFFF);
+
+    step = "registers: counter clear";
+    configure(0);
+    expect_phase(0);
+    start_run();
+    send_phase(0);
+    check_counters(0);
+    write_register(CTRL, ABORT);
+    det_run = 1'b0;
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(1);
+    tx_ready_mode = 0;
+
+    step = "registers: counter saturation";
+    configure(2);
+    expect_phase(2);
+    start_run();
+    send_phase(2);
+    send_phase_repeated(3, phase_param(3));
+    write_register(CTRL, ABORT);
+    det_run = 1'b0;
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(3);
+  endtask
+
+  logic [11:0] bad_addresses [] = '{12'h00C, 12'h00F, 12'h01A, 12'h01F, 12'h020, 12'h03F, 12'h090, 12'h0FF,
+                                   12'h200, 12'h7FF, 12'h800, 12'hFFF};
+
+  // Run selection
+  initial begin
+    load_case();
+    for (int i = 0; i < 256; i++) begin
+      table_shadow[i] = '0;
+    end
+    power_on();
+    case (test)
+      "workload": test_workload();
+      "gaps": test_gaps();
+      "reference": test_reference();
+      "busy": test_busy();
+      "shots": test_shots();
+      "resets": test_resets();
+      "backpressure": test_backpressure();
+      "ecc": test_ecc();
+      "limits": test_limits();
+      "table": test_table();
+      "registers": test_registers();
+      default: abandon({"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+endmodule
