@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/popa_fdp.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all model units bench mutants coverage ci ci-flow early check-floorplan signoff views clean cases
+.PHONY: all model units bench mutants coverage xcheck scan-check ci ci-flow early check-floorplan signoff views clean cases
 
 all: model bench
 
@@ -36,6 +36,17 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/coverage --only coverage
+
+# Four-state Icarus run: no control output unknown after reset
+# The self-test plants a reset fault and must fail
+xcheck:
+	bash tests/xcheck/run_xcheck.sh
+	! bash tests/xcheck/run_xcheck.sh --selftest > $(BUILD)/xcheck_selftest.log 2>&1
+
+# Scan shift through every chain of the stitched (or final) netlist
+SCAN_DB ?= $(BUILD)/flow/stitch.odb
+scan-check: $(SCAN_DB)
+	bash tests/scan/run_scan.sh $(SCAN_DB)
 
 include flow/flow.mk
 
