@@ -300,6 +300,13 @@ different phases, mostly one in pass 2 while the other runs the latency-bound pa
 the FMA slots that the other leaves. A decision step (iteration start, end check, reference wait, table wait) takes the
 context's cycle without a unit. A result write takes both units' operand ports for one cycle.
 
+Each context looks two operations ahead of its head, and it takes every decision the way a valid fit takes it
+(the next iteration or the end after six, the table base for a reference, a valid reference, a table position that
+is not NaN). A decision that goes the other way (an invalid fit, an early stop, an invalid reference or a NaN
+position) refills the lookahead. Its next operation is then seen a cycle later and can issue three cycles after the
+decision instead of one, and the cycle model charges the same delay. The sustained workload never takes such a
+turn, so its figures below are the same as without the lookahead.
+
 The loops are software-pipelined. Pass 1 has a body of seven operations over six stages, so six pixels are in flight,
 each with a pair of registers (kd and h share one, the reciprocal the other) chosen by pixel modulo 6, and q in the
 scratch. Pass 2 has a body of ten operations over two stages, with t and g in two registers each chosen by pixel
@@ -364,7 +371,7 @@ Pipeline and bypass
      - work
    * - issue
      - 1
-     - readiness of each context's head, arbitration, one-hot operand selects into the issue registers
+     - arbitration among the heads' registered readiness, one-hot operand selects into the issue registers
    * - operand
      - 1
      - register-file read, bypass from both unit output registers, scratch, sample, immediate or 1.0, into the
@@ -385,6 +392,13 @@ cycle 7 on the dependent reads the register file. For the multiplier the distanc
 has a 3-bit count loaded with 6 or 4 at issue, and a source or destination is ready when its count is at most 1. A
 count of exactly 1 selects the bypass of the unit that wrote the register, so the operand stage never compares
 addresses.
+
+The issue decision starts from flops. In the cycle before, each context works out whether its head, or the operation
+after it if the head leaves now, will be ready, from the counts that will still be above 1 and from the head's own
+destination, and registers one ready bit per unit. The late issue signal then only selects between the two. The
+arbiter's priority is registered the same way from the next age order and phases, and the scratch and sample port
+use of each head is kept in flops beside it. The state after the following operation is stepped and decoded in
+different cycles, so no path both steps and decodes a state.
 
 Hazards
 -------
@@ -445,7 +459,7 @@ uncertainty and 5 % late derate. They are estimates until the flow's placed figu
    * - ``u_regfile``
      - 3,222
      - 6,509
-     - 9,789
+     - 9,791
      - 1,024
    * - ``u_samples``
      - 2,579
@@ -453,14 +467,14 @@ uncertainty and 5 % late derate. They are estimates until the flow's placed figu
      - 7,852
      - 2,048
    * - ``u_seq``
-     - 3,781
-     - 6,489
-     - 9,095
-     - 896
+     - 4,400
+     - 7,824
+     - 11,103
+     - 1,081
    * - ``u_operand``
-     - 1,582
+     - 1,591
      - 1,571
-     - 1,580
+     - 1,589
      - 194
    * - ``u_wind``
      - 951
@@ -468,20 +482,21 @@ uncertainty and 5 % late derate. They are estimates until the flow's placed figu
      - 951
      - 248
    * - ``u_fma``, ``u_mul``
-     - 15,938
-     - 15,929
-     - 15,939
+     - 15,967
+     - 15,951
+     - 15,916
      - 935
    * - total
-     - 28,065
-     - 36,685
-     - 45,220
-     - 5,345
+     - 28,734
+     - 38,055
+     - 47,230
+     - 5,530
 
-At two contexts the longest register-to-register path is 5.97 ns, in ``fp_fma``, followed by 5.95 ns from a
-context's head through the arbiter back into the context state. The register-file read into an operand register
-takes 2.05 ns, the bypass from the FMA output 1.16 ns, the scratch read 2.12 ns and the write-back into the register
-file 1.14 ns. At three contexts the arbiter path grows to 6.28 ns.
+At two contexts the longest register-to-register path is 6.26 ns, in ``fp_fma``. The longest path of ``u_seq`` is
+4.34 ns at two and three contexts (4.41 ns at one), from the lookahead state through the decode into the following operation, and the
+path from the registered readiness through the arbiter into the context state takes 3.80 ns (4.16 ns at three
+contexts). The register-file read into an operand register takes 2.05 ns, the bypass from the FMA output 1.16 ns,
+the scratch read 2.12 ns and the write-back into the register file 1.14 ns.
 
 Verification
 ------------

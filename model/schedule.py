@@ -16,6 +16,9 @@ MUL_LATENCY = 4
 REGISTERS = 16
 LOAD_CYCLES = 40
 RESULT_GAP = 3
+# The sequencer takes every decision the way a valid fit goes. A decision that goes the other way
+# refills the lookahead, so its next operation is seen two cycles after it and issues a cycle later.
+DIVERT_HIDDEN = 2
 
 
 @dataclass
@@ -279,6 +282,7 @@ def program(context):
     while True:
         yield Op("CHECK")
         if context.invalid or iteration == fit.ITERATIONS or context.stop:
+            context.diverted = context.invalid or iteration != fit.ITERATIONS
             break
         iteration += 1
         context.iterations = iteration
@@ -297,6 +301,7 @@ def program(context):
         for op in end_ops(gate.peak):
             yield op
         yield Op("CHECK")
+        context.diverted = context.invalid
     if context.invalid:
         engine.events["fit_invalid"] += 1
         if gate.reference:
@@ -310,6 +315,7 @@ def program(context):
             yield op
     yield Op("REFWAIT")
     if not engine.reference_valid(gate.parity):
+        context.diverted = True
         yield Op("RESULT", imm="windnan")
         return
     for op in wind_position_ops():
@@ -317,6 +323,7 @@ def program(context):
     yield Op("WINDWAIT")
     if engine.wind.nan:
         engine.wind.release()
+        context.diverted = True
         yield Op("RESULT", imm="windnan")
         return
     for op in wind_table_ops():
@@ -377,6 +384,9 @@ class Context:
         self.started = None
         self.phase = "idle"
         self.age = (0, index)
+        self.diverted = False
+        self.visible_at = 0
+        self.issue_from = 0
 
     def enter(self, phase):
         """Phase change: the context becomes the youngest in the arbiter's age order, ties by index."""
@@ -458,7 +468,7 @@ class Engine:
     # Readiness of a context's head
     def ready(self, context, cycle):
         op = context.head
-        if op.unit == "LOADING":
+        if op.unit == "LOADING" or cycle < context.issue_from:
             return False
         if op.unit == "CHECK":
             return cycle >= context.checks_at
@@ -549,7 +559,8 @@ class Engine:
         if self.candidate is not None and self.candidate.head is not None and self.candidate.head.unit == "RESULT":
             self.next_candidate = self.candidate
             return
-        waiting = [c for c in self.contexts if c.head is not None and c.head.unit == "RESULT"]
+        waiting = [c for c in self.contexts
+                   if c.head is not None and c.head.unit == "RESULT" and cycle >= c.visible_at]
         self.next_candidate = waiting[0] if waiting else None
 
     def candidate_settled(self):
@@ -582,6 +593,10 @@ class Engine:
                         continue
                     self.wind.owner = context
                 context.advance()
+                if context.diverted:
+                    context.diverted = False
+                    context.visible_at = cycle + DIVERT_HIDDEN
+                    context.issue_from = cycle + DIVERT_HIDDEN + 1
                 ready[context.index] = False
 
         # Pass-2 ops have the lowest priority, and among equals the context longest in its phase wins

@@ -1,8 +1,9 @@
 // One fit context: the fixed operation sequence of a gate, issued in order, with its scoreboard.
 // The sequence is a chain of phases (start, Gauss-Newton passes and solve, width, wind) whose
-// pixel loops are software-pipelined, and the head operation is decoded one cycle ahead from the
-// state it will have. A head is ready when its sources and destination have no write pending
-// later than the bypass, and the sequencer's arbiter decides whether it issues.
+// pixel loops are software-pipelined. We keep the head, the decoded operation after it and the
+// state after that in registers, with every decision assumed to go the way of a valid fit, and
+// register the head's readiness a cycle ahead, so the arbiter starts from flops. A decision that
+// goes the other way costs two cycles to refill.
 
 module fit_context
   import fit_pkg::*;
@@ -42,17 +43,22 @@ module fit_context
 
   // Head and its operand selects
   output op_t         head,
-  output logic        ready,
+  output logic        fma_ready,
+  output logic        mul_ready,
+  output logic        result_ready,
+  output logic        waiting_done,
   output logic [SELECTS-1:0] select [5],
   output logic [15:0] read_select [5],
   output logic [15:0] scratch_select,
   output logic [15:0] sample_select,
+  output logic        scratch_port,
+  output logic        sample_port,
   output tag_t        tag,
 
   // Status
   output logic        idle,
   output logic        quiet,
-  output logic        bulk,
+  output logic        bulk_next,
   output logic        entered,
   output logic        wants_lock,
   output logic        releases_lock,
@@ -84,6 +90,7 @@ module fit_context
     logic [5:0] step;
     logic [4:0] loop;
     logic [2:0] set;
+    logic [2:0] iteration;
     result_t    result;
   } state_t;
 
@@ -434,232 +441,318 @@ module fit_context
     end
   endfunction
 
-  // State
+  // State of the head, of the operation after it and of the one after that
   state_t     state;
-  state_t     advanced;
-  state_t     loaded;
-  op_t        head_next;
-  logic [2:0] iteration;
+  state_t     after;
+  state_t     later;
+  op_t        following;
+  logic       after_enters;
+  logic       later_enters;
+  logic [1:0] refill;
   logic       invalid;
   logic       stop;
   logic [3:0] peak;
   logic       reference;
   logic [2:0] count [16];
-  logic       busy [16];
   logic       near [16];
   logic       from_mul [16];
   logic [15:0] pending;
   logic [2:0] checks;
-  logic       advance;
-  logic       entering;
 
-  assign advance = issue || pass;
+  // Next state, taking every decision the way a valid fit takes it
+  typedef struct packed {
+    logic   entering;
+    state_t state;
+  } move_t;
 
-  // Next step of each loop: the next step of the body that holds a pixel, else the next body
-  logic [6:0] mask1_now;
-  logic [6:0] mask1_next;
-  logic [9:0] mask2_now;
-  logic [9:0] mask2_next;
-  logic [2:0] next_set;
+  function automatic move_t follow(input state_t s, input logic gate_reference);
+    logic [6:0] mask1_now;
+    logic [6:0] mask1_next;
+    logic [9:0] mask2_now;
+    logic [9:0] mask2_next;
 
-  assign mask1_now = pass1_mask(state.loop);
-  assign mask1_next = pass1_mask(state.loop + 5'd1);
-  assign mask2_now = pass2_mask(state.loop);
-  assign mask2_next = pass2_mask(state.loop + 5'd1);
-  assign next_set = (state.set == 3'd5) ? 3'd0 : state.set + 3'd1;
-
-  always_comb begin
-    advanced = state;
-    entering = 1'b0;
-    case (state.phase)
+    mask1_now = pass1_mask(s.loop);
+    mask1_next = pass1_mask(s.loop + 5'd1);
+    mask2_now = pass2_mask(s.loop);
+    mask2_next = pass2_mask(s.loop + 5'd1);
+    follow.state = s;
+    follow.entering = 1'b0;
+    case (s.phase)
       PHASE_START: begin
-        if (state.step == 6'(START_LAST)) begin
-          advanced.phase = PHASE_DECIDE;
+        if (s.step == 6'(START_LAST)) begin
+          follow.state.phase = PHASE_DECIDE;
         end else begin
-          advanced.step = state.step + 6'd1;
+          follow.state.step = s.step + 6'd1;
         end
       end
 
       PHASE_DECIDE: begin
-        advanced.step = 6'd0;
-        advanced.loop = 5'd0;
-        advanced.set = 3'd0;
-        entering = 1'b1;
-        if (invalid) begin
-          advanced.phase = PHASE_RESULT;
-          advanced.result = RESULT_NAN;
-          entering = 1'b0;
-        end else if ((iteration == 3'(ITERATIONS)) || stop) begin
-          advanced.phase = PHASE_END;
+        follow.state.step = 6'd0;
+        follow.state.loop = 5'd0;
+        follow.state.set = 3'd0;
+        follow.entering = 1'b1;
+        if (s.iteration == 3'(ITERATIONS)) begin
+          follow.state.phase = PHASE_END;
         end else begin
-          advanced.phase = PHASE_PASS1;
+          follow.state.phase = PHASE_PASS1;
+          follow.state.iteration = s.iteration + 3'd1;
         end
       end
 
+      // Next step of a loop: the next step of the body that holds a pixel, else the next body
       PHASE_PASS1: begin
-        advanced.step = 6'd7;
+        follow.state.step = 6'd7;
         for (int k = 6; k >= 0; k--) begin
-          if ((k > int'(state.step)) && mask1_now[k]) begin
-            advanced.step = 6'(k);
+          if ((k > int'(s.step)) && mask1_now[k]) begin
+            follow.state.step = 6'(k);
           end
         end
-        if (advanced.step == 6'd7) begin
-          advanced.loop = state.loop + 5'd1;
-          advanced.set = next_set;
+        if (follow.state.step == 6'd7) begin
+          follow.state.loop = s.loop + 5'd1;
+          follow.state.set = (s.set == 3'd5) ? 3'd0 : s.set + 3'd1;
           for (int k = 6; k >= 0; k--) begin
             if (mask1_next[k]) begin
-              advanced.step = 6'(k);
+              follow.state.step = 6'(k);
             end
           end
-          if (state.loop == 5'(PASS1_LAST_LOOP)) begin
-            advanced.phase = PHASE_PASS2;
-            advanced.step = 6'd0;
-            advanced.loop = 5'd0;
-            entering = 1'b1;
+          if (s.loop == 5'(PASS1_LAST_LOOP)) begin
+            follow.state.phase = PHASE_PASS2;
+            follow.state.step = 6'd0;
+            follow.state.loop = 5'd0;
+            follow.entering = 1'b1;
           end
         end
       end
 
       PHASE_PASS2: begin
-        advanced.step = 6'd10;
+        follow.state.step = 6'd10;
         for (int k = 9; k >= 0; k--) begin
-          if ((k > int'(state.step)) && mask2_now[k]) begin
-            advanced.step = 6'(k);
+          if ((k > int'(s.step)) && mask2_now[k]) begin
+            follow.state.step = 6'(k);
           end
         end
-        if (advanced.step == 6'd10) begin
-          advanced.loop = state.loop + 5'd1;
+        if (follow.state.step == 6'd10) begin
+          follow.state.loop = s.loop + 5'd1;
           for (int k = 9; k >= 0; k--) begin
             if (mask2_next[k]) begin
-              advanced.step = 6'(k);
+              follow.state.step = 6'(k);
             end
           end
-          if (state.loop == 5'(PASS2_LAST_LOOP)) begin
-            advanced.phase = PHASE_SOLVE;
-            advanced.step = 6'd0;
-            advanced.loop = 5'd0;
-            entering = 1'b1;
+          if (s.loop == 5'(PASS2_LAST_LOOP)) begin
+            follow.state.phase = PHASE_SOLVE;
+            follow.state.step = 6'd0;
+            follow.state.loop = 5'd0;
+            follow.entering = 1'b1;
           end
         end
       end
 
       PHASE_SOLVE: begin
-        if (state.step == 6'(SOLVE_LAST)) begin
-          advanced.phase = PHASE_DECIDE;
+        if (s.step == 6'(SOLVE_LAST)) begin
+          follow.state.phase = PHASE_DECIDE;
         end else begin
-          advanced.step = state.step + 6'd1;
+          follow.state.step = s.step + 6'd1;
         end
       end
 
       PHASE_END: begin
-        if (state.step == 6'(END_LAST)) begin
-          advanced.phase = PHASE_DECIDE_END;
+        if (s.step == 6'(END_LAST)) begin
+          follow.state.phase = PHASE_DECIDE_END;
         end else begin
-          advanced.step = state.step + 6'd1;
+          follow.state.step = s.step + 6'd1;
         end
       end
 
       PHASE_DECIDE_END: begin
-        advanced.step = 6'd0;
-        entering = !invalid;
-        if (invalid) begin
-          advanced.phase = PHASE_RESULT;
-          advanced.result = RESULT_NAN;
-        end else if (reference) begin
-          advanced.phase = PHASE_BASE;
-        end else begin
-          advanced.phase = PHASE_REFWAIT;
-        end
+        follow.state.step = 6'd0;
+        follow.entering = 1'b1;
+        follow.state.phase = gate_reference ? PHASE_BASE : PHASE_REFWAIT;
       end
 
       PHASE_BASE: begin
-        if (state.step == 6'd1) begin
-          advanced.phase = PHASE_REFWAIT;
+        if (s.step == 6'd1) begin
+          follow.state.phase = PHASE_REFWAIT;
         end else begin
-          advanced.step = state.step + 6'd1;
+          follow.state.step = s.step + 6'd1;
         end
       end
 
       PHASE_REFWAIT: begin
-        advanced.step = 6'd0;
-        if (reference_valid[parity]) begin
-          advanced.phase = PHASE_WINDPOS;
-        end else begin
-          advanced.phase = PHASE_RESULT;
-          advanced.result = RESULT_WIND_NAN;
-        end
+        follow.state.step = 6'd0;
+        follow.state.phase = PHASE_WINDPOS;
       end
 
       PHASE_WINDPOS: begin
-        if (state.step == 6'd1) begin
-          advanced.phase = PHASE_WINDWAIT;
+        if (s.step == 6'd1) begin
+          follow.state.phase = PHASE_WINDWAIT;
         end else begin
-          advanced.step = state.step + 6'd1;
+          follow.state.step = s.step + 6'd1;
         end
       end
 
       PHASE_WINDWAIT: begin
-        advanced.step = 6'd0;
-        if (words_nan) begin
-          advanced.phase = PHASE_RESULT;
-          advanced.result = RESULT_WIND_NAN;
-        end else begin
-          advanced.phase = PHASE_WINDTABLE;
-        end
+        follow.state.step = 6'd0;
+        follow.state.phase = PHASE_WINDTABLE;
       end
 
       PHASE_WINDTABLE: begin
-        if (state.step == 6'd2) begin
-          advanced.phase = PHASE_RESULT;
-          advanced.result = RESULT_NORMAL;
+        if (s.step == 6'd2) begin
+          follow.state.phase = PHASE_RESULT;
+          follow.state.result = RESULT_NORMAL;
         end else begin
-          advanced.step = state.step + 6'd1;
+          follow.state.step = s.step + 6'd1;
         end
       end
 
       default: begin
-        advanced.phase = PHASE_IDLE;
-        advanced.step = 6'd0;
+        follow.state.phase = PHASE_IDLE;
+        follow.state.step = 6'd0;
+      end
+    endcase
+  endfunction
+
+  // Decisions that leave that path: an invalid fit, an early stop, an invalid reference or a NaN position
+  state_t diverted;
+  logic   divert;
+  logic   divert_enters;
+
+  always_comb begin
+    diverted = state;
+    diverted.step = 6'd0;
+    diverted.loop = 5'd0;
+    diverted.set = 3'd0;
+    divert = 1'b0;
+    divert_enters = 1'b0;
+    case (state.phase)
+      PHASE_DECIDE: begin
+        if (invalid) begin
+          divert = 1'b1;
+          diverted.phase = PHASE_RESULT;
+          diverted.result = RESULT_NAN;
+        end else if (stop && (state.iteration != 3'(ITERATIONS))) begin
+          divert = 1'b1;
+          divert_enters = 1'b1;
+          diverted.phase = PHASE_END;
+        end
+      end
+      PHASE_DECIDE_END: begin
+        if (invalid) begin
+          divert = 1'b1;
+          diverted.phase = PHASE_RESULT;
+          diverted.result = RESULT_NAN;
+        end
+      end
+      PHASE_REFWAIT: begin
+        if (!reference_valid[parity]) begin
+          divert = 1'b1;
+          diverted.phase = PHASE_RESULT;
+          diverted.result = RESULT_WIND_NAN;
+        end
+      end
+      PHASE_WINDWAIT: begin
+        if (words_nan) begin
+          divert = 1'b1;
+          diverted.phase = PHASE_RESULT;
+          diverted.result = RESULT_WIND_NAN;
+        end
+      end
+      default: begin
       end
     endcase
   end
 
   // A gate in error goes straight to its result
+  state_t loaded;
+  state_t load_after;
+  state_t load_later;
+
   always_comb begin
     loaded = '0;
     loaded.phase = load_error ? PHASE_RESULT : PHASE_START;
     loaded.result = RESULT_NAN;
+    load_after = '0;
+    load_after.phase = load_error ? PHASE_IDLE : PHASE_START;
+    load_after.step = load_error ? 6'd0 : 6'd1;
+    load_later = '0;
+    load_later.phase = load_error ? PHASE_IDLE : PHASE_START;
+    load_later.step = load_error ? 6'd0 : 6'd2;
   end
 
-  always_comb begin
-    if (advance) begin
-      head_next = decode(advanced, peak);
-    end else if (load) begin
-      head_next = decode(loaded, load_peak);
-    end else begin
-      head_next = head;
-    end
-  end
+  // Scratch and sample port use of an operation, kept in flops beside the head for the arbiter
+  function automatic logic [1:0] port_use(input op_t op);
+    logic unit;
+
+    unit = (op.kind == KIND_FMA) || (op.kind == KIND_MUL);
+    port_use[0] = unit && ((op.src_a == SRC_SCRATCH) || (op.src_b == SRC_SCRATCH) || (op.src_c == SRC_SCRATCH));
+    port_use[1] = unit && ((op.src_a == SRC_SAMPLE) || (op.src_b == SRC_SAMPLE) || (op.src_c == SRC_SAMPLE));
+  endfunction
+
+  logic [1:0] head_ports;
+
+  assign scratch_port = head_ports[0];
+  assign sample_port = head_ports[1];
+
+  // The lookahead shifts by one operation on every issue or decision. A diverted decision refills
+  // it from the new state over two cycles, one stage each, so no cycle steps and decodes at once.
+  logic   shift;
+  state_t source;
+  move_t  moved;
+  op_t    decoded;
+
+  assign shift = issue || (pass && !divert);
+  assign source = (refill == 2'd2) ? state : ((refill == 2'd1) ? after : later);
+  assign moved = follow(source, reference);
+  assign decoded = decode(source, peak);
 
   // A context entering a phase becomes the youngest in the arbiter's age order
-  assign entered = (advance && entering) || (load && !load_error);
+  assign entered = (shift && after_enters) || (pass && divert && divert_enters) || (load && !load_error);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= '0;
+      after <= '0;
+      later <= '0;
       head <= '0;
-      iteration <= 3'd0;
-    end else begin
-      if (advance) begin
-        state <= advanced;
-        if ((state.phase == PHASE_DECIDE) && (advanced.phase == PHASE_PASS1)) begin
-          iteration <= iteration + 3'd1;
-        end
-      end else if (load) begin
-        state <= loaded;
-        iteration <= 3'd0;
-      end
-      head <= head_next;
+      head_ports <= 2'd0;
+      following <= '0;
+      after_enters <= 1'b0;
+      later_enters <= 1'b0;
+      refill <= 2'd0;
+    end else if (shift) begin
+      state <= after;
+      head <= following;
+      head_ports <= port_use(following);
+      after <= later;
+      after_enters <= later_enters;
+      following <= decoded;
+      later <= moved.state;
+      later_enters <= moved.entering;
+    end else if (pass) begin
+      state <= diverted;
+      head <= pseudo(KIND_NONE);
+      head_ports <= 2'd0;
+      refill <= 2'd2;
+    end else if (load) begin
+      state <= loaded;
+      head <= decode(loaded, load_peak);
+      head_ports <= port_use(decode(loaded, load_peak));
+      after <= load_after;
+      following <= decode(load_after, load_peak);
+      later <= load_later;
+      after_enters <= 1'b0;
+      later_enters <= 1'b0;
+      refill <= 2'd0;
+    end else if (refill == 2'd2) begin
+      head <= decoded;
+      head_ports <= port_use(decoded);
+      after <= moved.state;
+      after_enters <= moved.entering;
+      refill <= 2'd1;
+    end else if (refill == 2'd1) begin
+      following <= decoded;
+      later <= moved.state;
+      later_enters <= moved.entering;
+      refill <= 2'd0;
     end
   end
 
@@ -678,13 +771,11 @@ module fit_context
   assign fit_invalid = pass && ((state.phase == PHASE_DECIDE) || (state.phase == PHASE_DECIDE_END)) && invalid;
   assign reference_fail = fit_invalid && reference;
 
-  // Scoreboard: a register can be read or written once its count is at most one. The compares are
-  // kept in flops beside the count to shorten the readiness path.
+  // Scoreboard: a register can be read or written once its count is at most one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < 16; n++) begin
         count[n] <= 3'd0;
-        busy[n] <= 1'b0;
         near[n] <= 1'b0;
         from_mul[n] <= 1'b0;
       end
@@ -692,12 +783,10 @@ module fit_context
       for (int n = 0; n < 16; n++) begin
         if (issue && (head.dest == DEST_REG) && (head.dest_reg == 4'(n))) begin
           count[n] <= (head.kind == KIND_FMA) ? 3'd6 : 3'd4;
-          busy[n] <= 1'b1;
           near[n] <= 1'b0;
           from_mul[n] <= head.kind == KIND_MUL;
         end else if (count[n] != 3'd0) begin
           count[n] <= count[n] - 3'd1;
-          busy[n] <= count[n] > 3'd2;
           near[n] <= count[n] == 3'd2;
         end
       end
@@ -705,18 +794,22 @@ module fit_context
   end
 
   // Scratch words written by an operation still in a unit
+  logic [15:0] written;
+  logic [15:0] claimed;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      written[n] = (fma_done && (fma_tag.dest == DEST_SCRATCH) && (fma_tag.index == 4'(n))) ||
+                   (mul_done && (mul_tag.dest == DEST_SCRATCH) && (mul_tag.index == 4'(n)));
+      claimed[n] = issue && (head.dest == DEST_SCRATCH) && (head.pixel == 4'(n));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 16'd0;
     end else begin
-      for (int n = 0; n < 16; n++) begin
-        if (issue && (head.dest == DEST_SCRATCH) && (head.pixel == 4'(n))) begin
-          pending[n] <= 1'b1;
-        end else if ((fma_done && (fma_tag.dest == DEST_SCRATCH) && (fma_tag.index == 4'(n))) ||
-                     (mul_done && (mul_tag.dest == DEST_SCRATCH) && (mul_tag.index == 4'(n)))) begin
-          pending[n] <= 1'b0;
-        end
-      end
+      pending <= claimed | (pending & ~written);
     end
   end
 
@@ -747,50 +840,99 @@ module fit_context
     end
   end
 
-  // Readiness of the head
-  logic [3:0] result_regs [4];
-  logic       source_busy [5];
+  // Readiness one cycle ahead: of the following operation if the head leaves now, else of the
+  // head. A register stays busy next cycle while its count is above two, or when the head now
+  // issues a write to it.
+  function automatic logic clear(input op_t op, input logic [15:0] held, input logic [15:0] words);
+    logic a;
+    logic b;
+    logic c;
+    logic wind;
+    logic dest;
+    logic scratch;
+
+    a = (op.src_a == SRC_REG) && held[op.reg_a];
+    b = (op.src_b == SRC_REG) && held[op.reg_b];
+    c = (op.src_c == SRC_REG) && held[op.reg_c];
+    wind = (op.result == RESULT_NORMAL) && held[R_WIND];
+    dest = (op.dest == DEST_REG) && held[op.dest_reg];
+    scratch = ((op.src_a == SRC_SCRATCH) || (op.src_b == SRC_SCRATCH) || (op.src_c == SRC_SCRATCH) ||
+               (op.dest == DEST_SCRATCH)) && words[op.pixel];
+    case (op.kind)
+      KIND_FMA:    clear = !a && !b && !c && !dest && !scratch;
+      KIND_MUL:    clear = !a && !b && !dest && !scratch;
+      KIND_RESULT: clear = !a && !b && !c && !wind;
+      default:     clear = 1'b0;
+    endcase
+  endfunction
+
+  logic [15:0] held;
+  logic [15:0] held_after;
+  logic [15:0] words;
+  logic [15:0] words_after;
+  logic        head_clear;
+  logic        following_clear;
+
+  // The head's own write is taken as issued here, so the late issue only selects the result
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      held[n] = count[n] > 3'd2;
+      held_after[n] = held[n] || ((head.dest == DEST_REG) && (head.dest_reg == 4'(n)));
+      words_after[n] = words[n] || ((head.dest == DEST_SCRATCH) && (head.pixel == 4'(n)));
+    end
+  end
+
+  assign words = pending & ~written;
+
+  assign head_clear = clear(head, held, words);
+  assign following_clear = clear(following, held_after, words_after);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fma_ready <= 1'b0;
+      mul_ready <= 1'b0;
+      result_ready <= 1'b0;
+    end else if (shift) begin
+      fma_ready <= following_clear && (following.kind == KIND_FMA);
+      mul_ready <= following_clear && (following.kind == KIND_MUL);
+      result_ready <= following_clear && (following.kind == KIND_RESULT);
+    end else if (pass || (refill == 2'd2)) begin
+      fma_ready <= 1'b0;
+      mul_ready <= 1'b0;
+      result_ready <= 1'b0;
+    end else if (load) begin
+      fma_ready <= 1'b0;
+      mul_ready <= !load_error;
+      result_ready <= load_error;
+    end else begin
+      fma_ready <= head_clear && (head.kind == KIND_FMA);
+      mul_ready <= head_clear && (head.kind == KIND_MUL);
+      result_ready <= head_clear && (head.kind == KIND_RESULT);
+    end
+  end
+
+  // Decisions wait for their unit results or for wind mapping
+  always_comb begin
+    case (head.kind)
+      KIND_CHECK:    waiting_done = checks == 3'd0;
+      KIND_REFWAIT:  waiting_done = reference_done[parity];
+      KIND_WINDWAIT: waiting_done = words_ready;
+      default:       waiting_done = 1'b0;
+    endcase
+  end
+
+  // Operand selects for the issue registers: the FMA view on ports 0-2, the multiplier view on 3-4
   logic [3:0] source_reg [5];
-  logic       source_is_reg [5];
-  logic       dest_busy;
-  logic       scratch_busy;
   logic       uses_scratch;
+  source_t    port_kind [5];
+  logic       port_active [5];
 
   assign source_reg[0] = head.reg_a;
   assign source_reg[1] = head.reg_b;
   assign source_reg[2] = head.reg_c;
   assign source_reg[3] = (head.kind == KIND_RESULT) ? R_WIND : head.reg_a;
   assign source_reg[4] = head.reg_b;
-  assign source_is_reg[0] = head.src_a == SRC_REG;
-  assign source_is_reg[1] = head.src_b == SRC_REG;
-  assign source_is_reg[2] = head.src_c == SRC_REG;
-  assign source_is_reg[3] = (head.kind == KIND_RESULT) ? (head.result == RESULT_NORMAL) : (head.src_a == SRC_REG);
-  assign source_is_reg[4] = head.src_b == SRC_REG;
-
-  for (genvar p = 0; p < 5; p++) begin : g_source
-    assign source_busy[p] = source_is_reg[p] && busy[source_reg[p]];
-  end
-
-  assign dest_busy = (head.dest == DEST_REG) && busy[head.dest_reg];
   assign uses_scratch = (head.src_a == SRC_SCRATCH) || (head.src_b == SRC_SCRATCH) || (head.src_c == SRC_SCRATCH);
-  assign scratch_busy = (uses_scratch || (head.dest == DEST_SCRATCH)) && pending[head.pixel];
-
-  always_comb begin
-    case (head.kind)
-      KIND_FMA:      ready = !source_busy[0] && !source_busy[1] && !source_busy[2] && !dest_busy && !scratch_busy;
-      KIND_MUL:      ready = !source_busy[3] && !source_busy[4] && !dest_busy && !scratch_busy;
-      KIND_CHECK:    ready = checks == 3'd0;
-      KIND_REFWAIT:  ready = reference_done[parity];
-      KIND_WINDWAIT: ready = words_ready;
-      KIND_RESULT:   ready = !source_busy[0] && !source_busy[1] && !source_busy[2] && !source_busy[3];
-      default:       ready = 1'b0;
-    endcase
-  end
-
-  // Operand selects for the issue registers: the FMA view on ports 0-2, the multiplier view on 3-4
-  source_t    port_kind [5];
-  logic       port_active [5];
-
   assign port_active[0] = (head.kind == KIND_FMA) || (head.kind == KIND_RESULT);
   assign port_active[1] = port_active[0];
   assign port_active[2] = port_active[0];
@@ -857,7 +999,7 @@ module fit_context
 
   assign idle = state.phase == PHASE_IDLE;
   assign quiet = !busy_count && (pending == 16'd0) && (checks == 3'd0);
-  assign bulk = state.phase == PHASE_PASS2;
+  assign bulk_next = shift ? (after.phase == PHASE_PASS2) : (!pass && !load && (state.phase == PHASE_PASS2));
   assign wants_lock = (head.kind == KIND_REFWAIT) && reference_done[parity] && reference_valid[parity];
   assign releases_lock = (issue && (head.imm == IMM_FRACTION)) || (pass && (head.kind == KIND_WINDWAIT) && words_nan);
 

@@ -83,15 +83,20 @@ module fit_sequencer
 
   // Contexts
   op_t                head [N];
-  logic [N-1:0]       ready;
+  logic [N-1:0]       fma_ready;
+  logic [N-1:0]       mul_ready;
+  logic [N-1:0]       result_ready;
+  logic [N-1:0]       waiting_done;
   logic [SELECTS-1:0] select [N][5];
   logic [15:0]        context_read [N][5];
   logic [15:0]        context_scratch [N];
   logic [15:0]        context_sample [N];
+  logic [N-1:0]       scratch_port;
+  logic [N-1:0]       sample_port;
   tag_t               tag [N];
   logic [N-1:0]       idle;
   logic [N-1:0]       quiet;
-  logic [N-1:0]       bulk;
+  logic [N-1:0]       bulk_next;
   logic [N-1:0]       entered;
   logic [N-1:0]       wants_lock;
   logic [N-1:0]       releases_lock;
@@ -154,15 +159,20 @@ module fit_sequencer
       .words_ready     (words_ready),
       .words_nan       (words_nan),
       .head            (head[c]),
-      .ready           (ready[c]),
+      .fma_ready       (fma_ready[c]),
+      .mul_ready       (mul_ready[c]),
+      .result_ready    (result_ready[c]),
+      .waiting_done    (waiting_done[c]),
       .select          (select[c]),
       .read_select     (context_read[c]),
       .scratch_select  (context_scratch[c]),
       .sample_select   (context_sample[c]),
+      .scratch_port    (scratch_port[c]),
+      .sample_port     (sample_port[c]),
       .tag             (tag[c]),
       .idle            (idle[c]),
       .quiet           (quiet[c]),
-      .bulk            (bulk[c]),
+      .bulk_next       (bulk_next[c]),
       .entered         (entered[c]),
       .wants_lock      (wants_lock[c]),
       .releases_lock   (releases_lock[c]),
@@ -173,37 +183,41 @@ module fit_sequencer
     );
   end
 
-  // Age order, older[a][b] when a entered its phase before b, ties to the lower index
+  // Age order, older[a][b] when a entered its phase before b, ties to the lower index. The
+  // priority beats[a][b] that the arbiter uses is registered from the next age order and phases.
   logic older [N][N];
+  logic older_next [N][N];
+  logic beats [N][N];
+
+  always_comb begin
+    for (int a = 0; a < N; a++) begin
+      for (int b = 0; b < N; b++) begin
+        older_next[a][b] = older[a][b];
+        if (entered[a] && entered[b]) begin
+          older_next[a][b] = a < b;
+        end else if (entered[a]) begin
+          older_next[a][b] = 1'b0;
+        end else if (entered[b]) begin
+          older_next[a][b] = a != b;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int a = 0; a < N; a++) begin
         for (int b = 0; b < N; b++) begin
           older[a][b] <= a < b;
+          beats[a][b] <= a < b;
         end
       end
     end else begin
       for (int a = 0; a < N; a++) begin
         for (int b = 0; b < N; b++) begin
-          if (entered[a] && entered[b]) begin
-            older[a][b] <= a < b;
-          end else if (entered[a]) begin
-            older[a][b] <= 1'b0;
-          end else if (entered[b]) begin
-            older[a][b] <= a != b;
-          end
+          older[a][b] <= older_next[a][b];
+          beats[a][b] <= (!bulk_next[a] && bulk_next[b]) || ((bulk_next[a] == bulk_next[b]) && older_next[a][b]);
         end
-      end
-    end
-  end
-
-  logic beats [N][N];
-
-  always_comb begin
-    for (int a = 0; a < N; a++) begin
-      for (int b = 0; b < N; b++) begin
-        beats[a][b] = (!bulk[a] && bulk[b]) || ((bulk[a] == bulk[b]) && older[a][b]);
       end
     end
   end
@@ -238,9 +252,9 @@ module fit_sequencer
   always_comb begin
     for (int c = 0; c < N; c++) begin
       case (head[c].kind)
-        KIND_CHECK:    pass[c] = ready[c];
-        KIND_WINDWAIT: pass[c] = ready[c];
-        KIND_REFWAIT:  pass[c] = ready[c] && (!reference_valid[context_parity[c]] || lock_grant[c]);
+        KIND_CHECK:    pass[c] = waiting_done[c];
+        KIND_WINDWAIT: pass[c] = waiting_done[c];
+        KIND_REFWAIT:  pass[c] = waiting_done[c] && (!reference_valid[context_parity[c]] || lock_grant[c]);
         default:       pass[c] = 1'b0;
       endcase
     end
@@ -265,7 +279,7 @@ module fit_sequencer
     end
   end
 
-  assign result_go = candidate_valid && ((ready & wants_write & candidate) != '0) && rs_ready && !result_flight &&
+  assign result_go = candidate_valid && ((result_ready & candidate) != '0) && rs_ready && !result_flight &&
                      !result_flight2;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,7 +328,7 @@ module fit_sequencer
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
-      fma_want[c] = ready[c] && (head[c].kind == KIND_FMA);
+      fma_want[c] = fma_ready[c];
       result_grant[c] = result_go && candidate[c];
     end
     fma_grant = '0;
@@ -331,12 +345,11 @@ module fit_sequencer
     winner_scratch = 1'b0;
     winner_sample = 1'b0;
     for (int c = 0; c < N; c++) begin
-      winner_scratch = winner_scratch || (fma_grant[c] && (context_scratch[c] != 16'd0));
-      winner_sample = winner_sample || (fma_grant[c] && (context_sample[c] != 16'd0));
+      winner_scratch = winner_scratch || (fma_grant[c] && scratch_port[c]);
+      winner_sample = winner_sample || (fma_grant[c] && sample_port[c]);
     end
     for (int c = 0; c < N; c++) begin
-      mul_want[c] = ready[c] && (head[c].kind == KIND_MUL) &&
-                    !(winner_scratch && (context_scratch[c] != 16'd0)) && !(winner_sample && (context_sample[c] != 16'd0));
+      mul_want[c] = mul_ready[c] && !(winner_scratch && scratch_port[c]) && !(winner_sample && sample_port[c]);
     end
     mul_grant = '0;
     for (int c = 0; c < N; c++) begin
