@@ -156,7 +156,17 @@ length (a pulse shorter than a clock period included).
 
 No port accepts a transfer while the logic behind it is in reset. During a core reset
 ``det_ready`` and ``res_valid`` are low. During a command link reset ``cmd_rx_ready`` and
-``cmd_tx_valid`` are low.
+``cmd_tx_valid`` are low. Both ready outputs come from registers and are high once the logic
+behind them is out of reset and idle, so ``det_ready`` rises on the third rising edge of ``clk``
+after ``rst_n`` rises, and ``cmd_rx_ready`` on the third rising edge of ``cmd_clk`` after
+``cmd_rst_n`` rises.
+
+In test mode (``scan_mode`` high) both reset inputs bypass their synchronizers and act on the
+logic directly. The logic then leaves reset as soon as the input rises, and the two ready
+outputs rise on the first rising edge of their clock. Test mode also holds the clock gates of
+the fit engine open, so its register file and buffers load on every cycle and a fit in
+progress gives undefined results. ``scan_mode`` should therefore change only while the block
+is idle or in reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

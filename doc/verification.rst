@@ -92,19 +92,22 @@ Runs
      - cases of :doc:`interface`
    * - ``+test=workload``
      - 18 gates (reference 0, background 16 and 17, 16 fitted) by 4 shots, three measurements back to back,
-       FIT_THRESHOLD 0 so every fit runs six iterations. Reads FIT_CYCLES and FIT_GATES and prints
-       ``FIGURE gate_cycles``. The clocks run at their real periods, so this run gives the activity for power
+       FIT_THRESHOLD 0 so every fit runs six iterations. Reads FIT_CYCLES and FIT_GATES, prints
+       ``FIGURE gate_cycles`` and holds it to the cycle bound below. The clocks run at their real periods, so
+       this run gives the activity for power
      - R4, R9
      - overrun
    * - ``+test=gaps``
      - random ``det_valid`` gaps (0 to 60 cycles) with one-gate shots, 32 shots and 1 shot a measurement, then
-       three gates of five shots
+       three gates of five shots with dark levels above 0x8000 on three pixels
      - R1
      -
    * - ``+test=reference``
      - reference flat-topped over pixels 0 to 2, peaked below pixel 0 and above pixel 15, and flat-topped
        inside, each followed by a normal measurement. Winds of a bad measurement are 0x7FC00000 and the other
-       results are kept. Then REF_GATE beyond GATES and REF_GATE in the background mask
+       results are kept. Then REF_GATE beyond GATES and REF_GATE in the background mask, and sixteen
+       measurements of one fitted gate without a fitted reference, so that every other one starts while the
+       measurement two back is still fitted and has to wait for its parity
      - R2
      -
    * - ``+test=busy``
@@ -122,11 +125,12 @@ Runs
      - R7
      -
    * - ``+test=resets``
-     - core reset during a write and during a read, a 3 ns core reset during a write (CORE_IN_RESET, not
-       carried out), an access and a detector beat in the first cycle after a core reset, a core reset moved
-       across a TABLE write in 64 steps of 3.1 ns, a core reset while results wait (lost, no beat after the
-       reset), command link resets in mid-packet and during a read, a link reset moved across a write in 20
-       steps of 9.1 ns (done whole or not at all), a header in the first cycle after a link reset
+     - release of both resets with ``scan_mode`` high and low, ``det_ready`` and ``cmd_rx_ready`` checked at
+       the first three edges, core reset during a write and during a read, a 3 ns core reset during a write
+       (CORE_IN_RESET, not carried out), an access and a detector beat in the first cycle after a core reset,
+       a core reset moved across a TABLE write in 64 steps of 3.1 ns, a core reset while results wait (lost,
+       no beat after the reset), command link resets in mid-packet and during a read, a link reset moved across
+       a write in 20 steps of 9.1 ns (done whole or not at all), a header in the first cycle after a link reset
        (``cmd_rx_ready`` within three cycles), a link reset during a measurement (results unaffected)
      - R8
      - command access during a core reset, link reset in mid-packet
@@ -138,14 +142,19 @@ Runs
      - both streams back-pressured, overrun
    * - ``+test=ecc``
      - injected single errors (check bits 0 and 5), double errors in a fitted, a background and the reference
-       gate, then no injection. CNT_ECC_SINGLE and CNT_ECC_DOUBLE as the model counts every codeword read
+       gate, then no injection. CNT_ECC_SINGLE and CNT_ECC_DOUBLE as the model counts every codeword read.
+       Last, two three-shot measurements (buffers B and A) with the mask 111011, the column of data bit 22.
+       Every read flips that bit of the lower codewords, and with three reads of each word the sums that reach
+       the fit keep one flip
      -
      -
    * - ``+test=limits``
      - 64 gates by 32 shots with an all-zero gate, a gate whose fit walks past pixel 15, and table positions
        clamped at both ends, then GATES written 0 with SHOTS 40 (1 gate by 32 shots), GATES written 0x7F with
        SHOTS 0 (64 gates by 1 shot), measurements without a fitted gate, and TBL_SCALE set to infinity (NaN
-       positions), to 1.2e-38 (underflow) and to 3e38 (overflow)
+       positions), to 1.2e-38 (underflow) and to 3e38 (overflow). Then TBL_SCALE 0, which makes every position
+       equal to TBL_OFFSET (100 + 1.5 x 2^-14 and 0.375), and TBL_OFFSET 0 with a scale for which the reference
+       position is the rounding error of its product, leaving the FMA 61 leading zeros
      -
      -
    * - ``+test=table``
@@ -157,7 +166,7 @@ Runs
      - reset values, read-back of every setup register and TABLE entry, stored counts of SHOTS and GATES,
        read-only and unmapped addresses, header bits [14:12], words without a header, a packet cut by a
        header, ABORT with RUN, a counter cleared by a write, CNT_SHOT_ERROR stopping at 0xFFFF after 65,540
-       one-beat shots
+       one-beat shots. Every bit of the setup registers other than TABLE is read back as 0 and as 1
      -
      - register read against a change (order free, not timed)
 
@@ -166,11 +175,15 @@ the other buffer taken. Every measurement there fills in about 32 cycles while a
 hand-over from the second on finds the other buffer taken, the last one included, for the measurement that
 never comes.
 
+A slower scoreboard or arbiter gives the same results later, so the workload run also bounds the cycles. It fails
+when FIT_CYCLES exceeds the cycle model's figure for two contexts (1,580 cycles per gate, :doc:`fit_engine`) by
+more than 1 %, which is 1,595.8 cycles per fitted gate or 25,532 cycles for its 16 gates. The design needs 1,581.
+
 Run times
 ---------
 
 Wall time of each run on the development machine, built with Verilator's default optimization, and the simulated
-time it covers. All eleven runs take about 16 s together.
+time it covers, which every run prints before its verdict. All eleven runs take about 17 s together.
 
 .. list-table::
    :header-rows: 1
@@ -181,37 +194,37 @@ time it covers. All eleven runs take about 16 s together.
      - wall (s)
    * - ``+test=workload``
      - 689
-     - 1.9
+     - 2.2
    * - ``+test=gaps``
-     - 276
+     - 277
      - 0.8
    * - ``+test=reference``
-     - 320
-     - 1.1
+     - 395
+     - 1.4
    * - ``+test=busy``
      - 380
-     - 1.1
+     - 1.3
    * - ``+test=shots``
      - 259
-     - 0.8
+     - 0.9
    * - ``+test=resets``
      - 437
-     - 1.4
+     - 1.3
    * - ``+test=backpressure``
-     - 439
+     - 419
      - 1.3
    * - ``+test=ecc``
-     - 264
-     - 0.8
+     - 335
+     - 1.1
    * - ``+test=limits``
-     - 573
-     - 1.7
+     - 706
+     - 2.1
    * - ``+test=table``
      - 383
-     - 1.3
+     - 1.2
    * - ``+test=registers``
-     - 1038
-     - 3.9
+     - 1399
+     - 4.0
 
 The workload run prints ``FIGURE gate_cycles 1581`` with two contexts. It also prints ``workload_start_ns`` and
 ``workload_end_ns``, the window from RUN to the last result, which the power analysis can use to leave out the
@@ -226,12 +239,51 @@ change, so it does not force a counter clear or a register read into that cycle.
 read with a wind-step read is not forced either. The table run sends about 900 reads while the winds of 51 gates
 read the table in 102 cycles, and in the current design four of the reads meet a wind-step read. A change of the
 fit timing can move them, which line coverage of the wait in wind mapping would show. Counter saturation is
-tested on CNT_SHOT_ERROR only. The scan ports and ``shift`` mode belong to the scan shift simulation.
+tested on CNT_SHOT_ERROR only. Of the scan ports only the reset bypass of ``scan_mode`` is tested here, and the
+chains and ``shift`` mode belong to the scan shift simulation.
 
-Line coverage of all runs together leaves a few lines of the RTL unreached: the default arms of two state
-machines, a core reset that arrives exactly while the acknowledge of an access crosses back (the sweep in the
-reset run does not meet that window), a measurement start that waits because its result half is still in use,
-an infinite product in ``fp_mul``, and the step test taken from ``fp_fma``.
+All runs together reach 99.5 % of the RTL's lines and 99.1 % of its branches. What they leave is either
+unreachable from the ports or a narrow window of timing or data:
+
+* the default arms of the state machines of ``accum_front`` and ``bg_stage``
+* saturation of the ECC event queue of ``accum_front``, which the ports can fill only a few events deep,
+  because injection corrupts only the lower codeword of a word
+* the wait in the scale drain of ``bg_stage``, since the last scale product leaves the tree two cycles before
+  the pass ends
+* the step test on an FMA result, since the step is a multiplier result
+* a rounding carry to 4.0 in ``fp_mul``, which no product of two 24-bit significands reaches
+* a core reset that arrives exactly while the acknowledge of an access crosses back (the sweep in the reset run
+  does not meet that window), and an infinite product of finite operands in ``fp_mul``
+
+Mutation testing
+----------------
+
+Four mutants of the sign-off draw survive every run, and none of them can change a port in any cycle. The
+sign-off proof gives up on them because of the size of the design, so we give the reasons here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why no output changes
+   * - ``fit_context``, ``source_is_reg[1]`` stuck at 1 in the readiness of port b
+     - An FMA whose b operand is not a register then also waits for R0, the register that such operands name
+       (index 0). R0 is written only by start step 11, solve step 46 and the end step that forms the center.
+       Each of these is followed by an operation that reads R0 (start step 13, the last solve step) or by the
+       end decision, which waits for the checked result, before any FMA with a b operand other than a
+       register. The extra wait is never taken, and FIT_CYCLES is unchanged in every run.
+   * - ``bg_stage``, ``pend_buffer`` loaded in every cycle instead of with ``meas_ready``
+     - ``pend_buffer`` then follows ``meas_buffer``, which changes only at a hand-over. A waiting measurement
+       is taken in the cycle after ``bg_stage`` frees the buffer of the one before it, and the next hand-over
+       needs that freed buffer and at least eight more beats. The waiting measurement's buffer is therefore
+       still in place when it is read.
+   * - ``bg_stage``, ``pend_valid`` stuck at 1 in ``clear_levels``
+     - The count of background gates is then cleared in every idle cycle. It is read only outside the idle
+       state, and every measurement passes the idle cycle that clears it in the original as well.
+   * - ``fit_check`` of the FMA, ``special`` stuck at 0 in ``nan``
+     - A NaN has magnitude bits above 0x7F800000 and a threshold that is not NaN has them at or below
+       0x7F800000, so the unsigned compare alone keeps a NaN step from stopping the fit.
 
 Review findings R5, R6, R10 and R11 concern the layout and are covered by the flow and sign-off, not by
 simulation.

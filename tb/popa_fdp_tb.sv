@@ -12,6 +12,8 @@ module popa_fdp_tb;
   localparam logic [31:0] IDX_MAGIC = 32'h504F5041;
   localparam longint RESULT_LIMIT_NS = 3_000_000;
   localparam longint IDLE_LIMIT_NS = 1_000_000;
+  // Cycle model figure of two contexts plus 1 %, in hundredths of a cycle per gate
+  localparam longint GATE_CYCLES_BOUND = 1580 * 101;
 
   localparam logic [1:0] OK = 2'd0;
   localparam logic [1:0] REFUSED = 2'd1;
@@ -82,6 +84,7 @@ module popa_fdp_tb;
   logic cmd_tx_first;
   logic cmd_tx_valid;
   logic cmd_tx_ready = 1'b0;
+  logic scan_mode = 1'b0;
   logic [7:0] scan_out;
 
   popa_fdp dut (
@@ -106,7 +109,7 @@ module popa_fdp_tb;
     .cmd_tx_valid (cmd_tx_valid),
     .cmd_tx_ready (cmd_tx_ready),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_in      (8'h00),
     .scan_out     (scan_out)
   );
@@ -123,8 +126,8 @@ module popa_fdp_tb;
   endfunction
 
   task automatic finish_run();
-    $display("%s: %0d result beats checked, %0d detector beats sent, %0d stalled cycles", test, result_beats,
-             det_accepted, det_stalled);
+    $display("%s: %0d result beats checked, %0d detector beats sent, %0d stalled cycles, %0.0f us simulated", test,
+             result_beats, det_accepted, det_stalled, $realtime / 1000.0);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -838,6 +841,10 @@ module popa_fdp_tb;
       abandon("no gate_cycles figure without fitted gates");
     end
     $display("FIGURE gate_cycles %0d", cycles / gates);
+    if (cycles * 100 > gates * GATE_CYCLES_BOUND) begin
+      fail($sformatf("FIT_CYCLES %0d for %0d gates exceeds %0d.%02d cycles per gate", cycles, gates,
+                     GATE_CYCLES_BOUND / 100, GATE_CYCLES_BOUND % 100));
+    end
     check_status(32'h8, 32'hB);
   endtask
 
@@ -1095,6 +1102,37 @@ module popa_fdp_tb;
     $display("link reset sweep: %0d of 20 writes carried out", done_count);
   endtask
 
+  // Released 1 ns after a falling edge, the ready output is first sampled at the next falling edge. It rises
+  // on the third rising edge through the synchronizers and on the first while scan_mode bypasses them.
+  task automatic check_core_release(input int rising);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    #1.0;
+    rst_n = 1'b1;
+    for (int count = 1; count <= 3; count++) begin
+      @(negedge clk);
+      if (det_ready !== (count >= rising)) begin
+        fail($sformatf("det_ready is %b after rising edge %0d of clk since the core reset ended", det_ready, count));
+      end
+    end
+  endtask
+
+  task automatic check_link_release(input int rising);
+    @(negedge cmd_clk);
+    cmd_rst_n = 1'b0;
+    repeat (2) @(negedge cmd_clk);
+    #1.0;
+    cmd_rst_n = 1'b1;
+    for (int count = 1; count <= 3; count++) begin
+      @(negedge cmd_clk);
+      if (cmd_rx_ready !== (count >= rising)) begin
+        fail($sformatf("cmd_rx_ready is %b after rising edge %0d of cmd_clk since the link reset ended", cmd_rx_ready,
+                       count));
+      end
+    end
+  endtask
+
   task automatic test_resets();
     logic [1:0] status;
     logic [31:0] data;
@@ -1103,6 +1141,18 @@ module popa_fdp_tb;
     int waited;
 
     need_phases(3);
+    step = "resets: release in scan mode";
+    scan_mode = 1'b1;
+    check_core_release(1);
+    check_link_release(1);
+
+    // Both synchronizers hold ones by now, so leaving scan mode does not touch either reset.
+    scan_mode = 1'b0;
+    step = "resets: release through the synchronizers";
+    check_core_release(3);
+    check_link_release(3);
+    wait_core_ready();
+
     step = "resets: setup";
     configure(0);
     read_register(TBL_SCALE, scale_value);
@@ -1312,6 +1362,11 @@ module popa_fdp_tb;
     det_run = 1'b1;
     for (int phase = 1; phase < phases; phase++) begin
       step = $sformatf("ecc: phase %0d", phase);
+      if ((phase_param(phase) & 1) != 0) begin
+        stop_run();
+        wait_idle(IDLE_LIMIT_NS);
+        det_run = 1'b1;
+      end
       configure(phase);
       expect_phase(phase);
       send_phase(phase);
@@ -1459,6 +1514,36 @@ module popa_fdp_tb;
     end
     for (int entry = 0; entry < 256; entry++) begin
       check_register(TABLE_BASE + entry, table_shadow[entry], 32'hFFFFFFFF);
+    end
+
+    // Every stored bit is also seen as the other value
+    write_register(SHOTS, 32'h0A);
+    check_register(SHOTS, 32'h0A, 32'hFFFFFFFF);
+    write_register(SHOTS, 32'h15);
+    write_register(GATES, 32'h15);
+    check_register(GATES, 32'h15, 32'hFFFFFFFF);
+    write_register(GATES, 32'h2A);
+    write_register(BG_MASK_LO, 32'h5A3C_F069);
+    check_register(BG_MASK_LO, 32'h5A3C_F069, 32'hFFFFFFFF);
+    write_register(BG_MASK_HI, 32'hA5C3_0F96);
+    check_register(BG_MASK_HI, 32'hA5C3_0F96, 32'hFFFFFFFF);
+    write_register(FIT_THRESHOLD, 32'hC57C_ED90);
+    check_register(FIT_THRESHOLD, 32'hC57C_ED90, 32'hFFFFFFFF);
+    write_register(TBL_SCALE, 32'h3EDF_FFFF);
+    check_register(TBL_SCALE, 32'h3EDF_FFFF, 32'hFFFFFFFF);
+    write_register(TBL_OFFSET, 32'hBCFF_FFFF);
+    check_register(TBL_OFFSET, 32'hBCFF_FFFF, 32'hFFFFFFFF);
+    for (int gate = 0; gate < 64; gate++) begin
+      write_register(GATE_LEN_BASE + gate, ~(gate * 37 + 11));
+    end
+    for (int pixel = 0; pixel < 16; pixel++) begin
+      write_register(DARK_BASE + pixel, ~(pixel * 4099 + 257));
+    end
+    for (int gate = 0; gate < 64; gate++) begin
+      check_register(GATE_LEN_BASE + gate, ~(gate * 37 + 11) & 255, 32'hFFFFFFFF);
+    end
+    for (int pixel = 0; pixel < 16; pixel++) begin
+      check_register(DARK_BASE + pixel, ~(pixel * 4099 + 257) & 16'hFFFF, 32'hFFFFFFFF);
     end
 
     step = "registers: bad addresses";

@@ -276,6 +276,10 @@ def gaps():
     plans = [(1, 32, 0, [], 2), (1, 1, 0, [], 4), (3, 5, 1, [2], 3)]
     for gates, shots, ref_gate, background_gates, count in plans:
         setup = base_setup(rng, gates, shots, ref_gate, background_gates)
+        if shots == 5:
+            # Dark levels above 0x8000 on a few pixels, which five shots still keep below 2^24
+            for pixel in (0, 6, 15):
+                setup.dark[pixel] = 0x8000 + 4099 * pixel % 0x3000
         case.reset(setup)
         phase = case.phase()
         phase.cfg = setup.register_writes(table=not case.phases[:-1])
@@ -341,6 +345,23 @@ def reference():
         require(len(done) == 1 and all(result.wind == pm.QUIET_NAN for result in done[0].gates),
                 "reference: a reference that is not fitted leaves every wind NaN")
         case.check(phase)
+
+    # One fitted gate and no reference to wait for, so every other measurement starts while the one two
+    # back is still being fitted and waits for its parity to come free. The early stop spreads the fit
+    # lengths, so the waits end on even and on odd cycles.
+    phase = case.phase()
+    single = base_setup(rng, 2, 1, 9, [1], threshold=0.1)
+    phase.cfg = single.register_writes(table=False)
+    case.reset(single)
+    case.device.start_run()
+    beats = alignment_shot(rng, 16)
+    for _ in range(16):
+        beats += measurement_beats(rng, single, atmosphere(rng, single))
+    done = case.stream(phase, beats, small_gaps)
+    case.device.stop_run()
+    require(len(done) == 16 and all(len(measurement.gates) == 1 for measurement in done),
+            "reference: sixteen measurements of one fitted gate")
+    case.check(phase)
     return case
 
 
@@ -581,6 +602,27 @@ def ecc():
             require(all(gate_words[0] == pm.QUIET_NAN for gate_words in words.values()),
                     "ecc: reference double error makes every wind NaN")
         case.check(phase)
+
+    # The mask of data bit 22 makes every read of the lower codewords flip that bit. Three shots give
+    # three reads of each word, so the sums read by the background stage keep one flip. The restart takes
+    # buffer B, so the second measurement is the one in buffer A.
+    phase = case.phase()
+    case.device.stop_run()
+    require(case.device.front.buffer == 0, "ecc: the column mask needs a measurement in buffer A")
+    setup.shots = 3
+    gate, mask = 2, 0x3B
+    phase.cfg = [(pm.SHOTS, setup.shots), (pm.ECC_INJECT, gate << 8 | mask), (pm.CTRL, 0x5)]
+    phase.param = 1
+    case.device.inject(True, mask, gate)
+    case.device.start_run()
+    beats = alignment_shot(rng, 8 * setup.gate_count())
+    for _ in range(2):
+        beats += measurement_beats(rng, setup, atmosphere(rng, setup))
+    singles = case.device.counters["ecc_single"]
+    done = case.stream(phase, beats)
+    require(len(done) == 2 and case.device.counters["ecc_single"] - singles == 48,
+            "ecc: three reads of eight lower codewords corrected in each measurement")
+    case.check(phase)
     case.device.stop_run()
     return case
 
@@ -662,7 +704,64 @@ def limits():
         case.device.stop_run()
         require(len(done) == 1, "limits: extreme table scale")
         case.check(extreme)
+
+    # With TBL_SCALE 0 every position is TBL_OFFSET: a fraction whose first one is 2^-14, and a position
+    # below 1.0
+    for offset in (100.0 + 1.5 * 2.0 ** -14, 0.375):
+        direct = case.phase()
+        fixed = base_setup(rng, 1, 1, 0, [])
+        fixed.tbl_scale = 0
+        fixed.tbl_offset = f32(offset)
+        direct.cfg = fixed.register_writes(table=False)
+        case.reset(fixed)
+        case.device.start_run()
+        beats = alignment_shot(rng, 8) + measurement_beats(rng, fixed, atmosphere(rng, fixed))
+        done = case.stream(direct, beats, small_gaps)
+        case.device.stop_run()
+        require(len(done) == 1 and done[0].gates[0].wind != pm.QUIET_NAN, "limits: position from TBL_OFFSET")
+        case.check(direct)
+
+    # With TBL_OFFSET 0 the reference position is the rounding error of center x TBL_SCALE. The scale is
+    # chosen so that this error has its leading one at bit 12 of the significand product and zeros in bits
+    # 11 and 10, so the FMA normalizes over 61 leading zeros with an empty pair below the leading one.
+    residual = case.phase()
+    exact = base_setup(rng, 1, 1, 0, [])
+    beats = alignment_shot(rng, 8) + measurement_beats(rng, exact, atmosphere(rng, exact))
+    trial = pm.Device(exact)
+    trial.start_run()
+    center = trial.feed(beats)[0].gates[0].center
+    exact.tbl_scale = cancelling_scale(center)
+    exact.tbl_offset = 0
+    residual.cfg = exact.register_writes(table=False)
+    case.reset(exact)
+    case.device.start_run()
+    done = case.stream(residual, beats)
+    case.device.stop_run()
+    require(len(done) == 1 and done[0].gates[0].wind != pm.QUIET_NAN, "limits: a position left by cancellation")
+    case.check(residual)
     return case
+
+
+def cancelling_scale(center):
+    """Scale whose product with the center has a rounding error of 4096 to 5119 units of 2^-5."""
+    significand = fp32.fraction(center) | 1 << 23
+    exponent = fp32.exponent(center) - 127
+    zeros = (significand & -significand).bit_length() - 1
+    odd = significand >> zeros
+    width = 24 - zeros
+    for error in range(5119, 4095, -1):
+        if error % (1 << zeros):
+            continue
+        low = (error >> zeros) * pow(odd, -1, 1 << width) % (1 << width)
+        for other in range(low, 1 << 24, 1 << width):
+            product = significand * other
+            if other >= 1 << 23 and product >= 1 << 47 and product % (1 << 24) == error:
+                scale = (41 - exponent + 127) << 23 | (other & 0x7FFFFF)
+                base = fp32.fma(fp32.neg(center), scale, fp32.mul(0, fp32.ONE))
+                position = fp32.fma(center, scale, fp32.mul(base, fp32.ONE))
+                require(position == f32(error / 32.0), "limits: cancelling scale")
+                return scale
+    raise SystemExit("gen_cases: no cancelling scale")
 
 
 def table():
