@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/popa_fdp.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all model units bench mutants coverage xcheck scan-check ci ci-flow early check-floorplan signoff views clean cases
+.PHONY: all model units bench mutants coverage xcheck scan-check ci signoff clean cases
 
 all: model bench
 
@@ -49,6 +49,13 @@ scan-check: $(SCAN_DB)
 	bash tests/scan/run_scan.sh $(SCAN_DB)
 
 include flow/flow.mk
+
+# Whole sign-off of the routed design, then the project's own checks on it
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) xcheck
+	$(MAKE) scan-check SCAN_DB=$(BUILD)/flow/final.odb
+	$(MAKE) check-floorplan
 
 # Continuous integration: sources, then the flow through global placement
 ci:

@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-``popa_fdp`` is an L-shaped hard macro of 2432.64 x 1621.62 um with the lower-right notch of 972.96 x
-650.16 um removed. The notch holds the detector readout block, so the detector stream enters on the notch's
+``popa_fdp`` is an L-shaped hard macro of 2330.40 x 1553.58 um with the lower-right notch of 932.16 x
+619.92 um removed. The notch holds the detector readout block, so the detector stream enters on the notch's
 vertical edge. The four accumulator SRAMs stand in a column along the west edge, the result buffer takes the
 top-right corner and the response table sits on the notch's top edge. The fit cluster fills the band between
 them. The flow builds this floorplan in ``flow/floorplan.tcl``, which finds every SRAM, unit and port by
@@ -15,17 +15,17 @@ query, and ``scripts/check_floorplan.py`` holds the placed design to it in CI.
    * - item
      - value
    * - die bounding box
-     - 2432.64 x 1621.62 um, 1.500 to 1
+     - 2330.40 x 1553.58 um, 1.500 to 1
    * - notch (lower right)
-     - 972.96 x 650.16 um, 40.0% of the width and 40.1% of the height
+     - 932.16 x 619.92 um, 40.0% of the width and 39.9% of the height
    * - die area
-     - 3.312 mm²
+     - 3.043 mm²
    * - core inset
      - 15.36 um at the sides, 15.12 um at top and bottom, also along the notch
    * - core area
-     - 3.190 mm²
+     - 2.925 mm²
    * - rows outside SRAMs and halos
-     - 2.551 mm²
+     - 2.286 mm²
    * - site grid
      - 0.48 x 3.78 um, with routing tracks at 0.48 um (vertical) and 0.42 um (horizontal) on Metal1 to Metal5
 
@@ -36,9 +36,9 @@ spacing.
 Die size
 --------
 
-We sized the die from the first synthesis of the RTL at 7.5 ns. Utilization is the placed standard-cell area
-after scan insertion, before the clock tree and repair, over the core area outside the SRAMs and their halos.
-The rows stop at the halos, so the row area is that denominator. The target is 50% at the first placement.
+We size the die from the synthesized netlist at 7.5 ns. Utilization is the placed standard-cell area after scan
+insertion, before the clock tree and repair, over the core area outside the SRAMs and their halos. The rows
+stop at the halos, so the row area is that denominator. The target is 50% at the first placement.
 
 .. list-table::
    :header-rows: 1
@@ -46,34 +46,39 @@ The rows stop at the halos, so the row area is that denominator. The target is 5
 
    * - step
      - area
-   * - cells from synthesis, buffers and ties aside (80,300 cells)
-     - 1.053 mm²
-   * - 9,401 flops replaced by scan flops (16.3 um² each)
-     - +0.153 mm²
-   * - tie cells for flops without a reset, and rounding
-     - +0.063 mm²
+   * - cells from synthesis, buffers and ties aside (51,577 cells)
+     - 0.923 mm²
+   * - 9,621 flops replaced by scan flops (14.5 um² each)
+     - +0.140 mm²
+   * - 11,369 tie cells, mostly for the reset pins of flops without a reset
+     - +0.083 mm²
    * - placed at the first placement
-     - 1.269 mm²
+     - 1.145 mm²
    * - rows needed at 50%
-     - 2.539 mm²
+     - 2.290 mm²
    * - six SRAMs and their 20 um halos, inside the core
-     - 0.642 mm²
+     - 0.639 mm²
    * - core needed
-     - 3.181 mm²
+     - 2.929 mm²
 
 With the width 1.5 times the height, a 40% notch and the core inset, the core of the L is about
-``2.52 H² - 0.076 H`` mm², so the core needs a height of 1.62 mm. We rounded to 429 rows of 3.78 um. A
-first run at 424 rows gave 51.3%, and 429 rows give 49.7%. The planning estimate was 0.65 mm² of cells and a die of 1.9 x 1.3 mm. The
-synthesized RTL is 1.6 times that, mainly because the FMA and the multiplier (0.26 mm²) and the sample
-buffers (0.15 mm²) came out larger than planned. The outline is fixed at RTL freeze, and a later change of
-cell area moves the utilization by about one point for every 25,000 um².
+``1.26 H² - 0.076 H`` mm² for a height of H mm, so the core needs a height of 1.555 mm. We rounded to 411 rows
+of 3.78 um (1553.58 um), which give 50.1%. The netlist is mapped by ABC for delay with area recovery
+(``flow/abc.script``). An earlier area-oriented mapping broke wide multiplexers into small gates and gave
+80,300 cells (1.053 mm²) and a die of 429 rows.
+
+The planning estimate was 0.65 mm² of cells and a die of 1.9 x 1.3 mm. The synthesized RTL is 1.4 times
+that, mainly because the FMA and the multiplier (0.18 mm²), the sequencer (0.11 mm²) and the background stage
+(0.12 mm²) came out larger than planned. The outline is fixed at RTL freeze, and a later change of cell area
+moves the utilization by about one point for every 22,900 um².
 
 Regions
 -------
 
-The floorplan is sized region by region. The table gives the units of each region with their cell area
-after scan insertion (buffers and ties aside) and the density that the first placement reached there, as
-``scripts/check_floorplan.py`` measures it.
+The floorplan is sized region by region. The table gives the units that the first placement put in each
+region, the area of all cells placed there (scan flops and tie cells included) and the density over the rows
+there, counting each cell by its center as ``scripts/check_floorplan.py`` does. A unit is listed where most of
+its area lands.
 
 .. list-table::
    :header-rows: 1
@@ -84,34 +89,36 @@ after scan insertion (buffers and ties aside) and the density that the first pla
      - cells (mm²)
      - density
    * - lower channel, between ``u_acc0`` and ``u_acc1`` and east to the notch edge
-     - ``u_bank_a``, ``u_front``
-     - 0.065
-     - 49.6%
+     - ``u_bank_a``, ``u_front``, ``u_bg``, ``u_cfg``
+     - 0.331
+     - 51.1%
    * - upper channel, between ``u_acc2`` and ``u_acc3``
-     - ``u_bank_b``, ``u_bg``, ``u_cfg``, ``u_link``, ``u_bridge``
-     - 0.320
-     - 44.9%
+     - ``u_bank_b``, most of ``u_fit/u_samples``
+     - 0.194
+     - 51.1%
    * - east of the SRAM column, around the fence
-     - ``u_fit/u_samples``, ``u_fit/u_seq``, ``u_fit/u_wind``, ``u_result``
-     - 0.345
-     - 49.6%
+     - ``u_fit/u_seq``, ``u_fit/u_wind``, ``u_result``, ``u_bridge``, ``u_link``, the rest of ``u_fit/u_samples``
+     - 0.242
+     - 45.5%
    * - fit cluster (fence ``fit_cluster``)
      - ``u_fit/u_regfile``, ``u_fit/u_fma``, ``u_fit/u_mul``, ``u_fit/u_operand``
-     - 0.459
+     - 0.378
      - 52.0%
 
 Outside the fence the global placer spreads the units freely, so the boundaries between the other regions
-are a guide. The densest 100 um square of the first placement holds 68% of its rows.
+are a guide. The lower channel runs east under ``u_acc1`` to the notch edge and is the largest free area, so
+the background stage and the configuration registers settle there, beside bank A and the front end. The
+densest 100 um square of the first placement holds 69% of its rows.
 
-The fit cluster is a fence whose size follows from its cell area (0.493 mm² with scan flops and tie cells)
-at 52% density. It fills the band between ``u_tbl`` and ``u_res`` from the east edge westward, 1519 um wide
-and 623 um tall. A 20 um strip stays free along the pin edges of ``u_res`` and ``u_tbl`` for their read
+The fit cluster is a fence whose size follows from its cell area (0.378 mm² with scan flops and tie cells)
+at 52% density. It fills the band between ``u_tbl`` and ``u_res`` from the east edge westward, 1242 um wide
+and 586 um tall. A 20 um strip stays free along the pin edges of ``u_res`` and ``u_tbl`` for their read
 registers. The placer takes a fence for its bounding box, so the fence is one rectangle that holds neither an
 SRAM nor a halo. An L-shaped fence that reached down beside ``u_tbl`` packed the FMA to 99% in places, because
-the placer spread cells over ``u_tbl`` that legalization then had to crowd back. The area west of ``u_tbl``
-above the notch takes the sequencer, the sample buffers and wind mapping instead, next to the inner corner of
-the L. The fence's bounding box is 29.7% of the core (at most 40% is allowed), and its density at the first
-placement is 52.0% (at most 55%).
+the placer spread cells over ``u_tbl`` that legalization then had to crowd back. The area west of the fence
+and west of ``u_tbl`` above the notch takes the sequencer, the sample buffers and wind mapping instead, next to
+the inner corner of the L. The fence's bounding box is 24.9% of the core (at most 40% is allowed), and its
+density at the first placement is 52.0% (at most 55%).
 
 SRAMs
 -----
@@ -159,7 +166,7 @@ Metal5 grid above it. Its pins are on one long edge, which faces the logic it se
      - north
      - on the notch's top edge, flush right
 
-The two channels share the height left by the four SRAMs equally, so each is about 360 um tall. The SRAMs
+The two channels share the height left by the four SRAMs equally, so each is about 514 um tall. The SRAMs
 stand flush with the core edge, and the rows stop 20 um short of every SRAM edge. Those halos are the keep-outs
 that the check measures.
 
@@ -207,13 +214,24 @@ static drop on each rail. The straps avoid the notch, because the core follows t
 Clocking
 --------
 
-``clk`` enters on the top edge near the die's center line and reaches about 9,400 flops, 96 clock gates in
-the register file and the six SRAM clock pins. ``cmd_clk`` enters on the left edge beside the command link and
-reaches about 150 flops, all in the upper channel. The clocks are asynchronous, and every path between them
-goes through ``cmd_bridge`` with a bound of one core period. The tree will be built with clusters of at most
-eight sinks, since the kit limits every net to a fanout of eight. The SRAM clock pins join the register tree,
-so that the read data registers beside each SRAM see the same latency as the rest. After the tree the SDC is
-read again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival.
+``clk`` enters on the top edge near the die's center line and reaches 9,288 flops, 96 clock gates (64 in the
+sample buffers and 32 in the register file) and the six SRAM clock pins. ``cmd_clk`` enters on the left edge
+beside the command link and reaches 147 flops of ``cmd_link`` and ``cmd_bridge``. The clocks are
+asynchronous, and every path between them goes through ``cmd_bridge`` with a bound of one core period.
+
+``flow/cts.tcl`` builds both trees in one call. The root buffer (``sg13g2_buf_16``) stands at the pin, the
+tree uses ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with a buffer at least every 100 um, and the leaves are
+clusters of at most eight sinks within 60 um, since the kit limits every net to a fanout of eight. The
+builder gives the clock gates a tree of their own, builds a tree below each gate for its 32 flops, and
+balances the gate tree against the register tree with delay buffers. ``cmd_clk`` gets its own small tree.
+
+The SRAM clock pins are taken off the clock net before the build, because the builder would otherwise put
+the SRAMs on a separate macro tree with a latency of its own. After the build each SRAM joins the nearest leaf
+net of the register tree that drives only flops and has fewer than eight sinks, so that the read data
+registers beside it see the same clock. The tree's buffers stay out of the fit-cluster group, and
+legalization moves those that the builder put inside the fence to its edge. After the tree the SDC is read
+again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival, and setup and
+hold are repaired with both corners loaded.
 
 Scan
 ----

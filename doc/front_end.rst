@@ -59,7 +59,7 @@ and pixel 2k+1 in bits [59:30], with bits [63:60] zero.
 Ports between the units
 -----------------------
 
-Every signal below is on ``clk``. The ports of ``bg_stage`` toward the fit engine are those of the contract
+Every signal below is on ``clk``. The ports of ``bg_stage`` toward the fit engine are listed in :doc:`fit_engine`
 (``ld_*``, ``meas_start``, ``meas_gates``) with the timing given under Loading a context.
 
 .. list-table:: ``accum_front`` to the banks

@@ -123,6 +123,63 @@ Read data reaches DOUT about 5.2 ns after the clock at the slow corner, so every
 beside the macro and read data is used two cycles after the request. BIST inputs are tied inactive and A_DLY is
 tied to 1.
 
+Size
+----
+
+The size parameter is ``NUM_CONTEXTS``, the number of gates in flight in the fit engine. The first synthesis of
+the full RTL at two contexts (commit 3e20f3d, ``flow/synth.tcl``) gives 51,577 cells and 0.923 mm² of standard
+cells, buffers and ties aside, against a planning estimate of 32,000 cells and 0.65 mm².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - unit
+     - cells
+     - area (mm²)
+     - planned (cells)
+   * - register file and operand stage (``u_regfile``, ``u_operand``)
+     - 7,187
+     - 0.132
+     - 7,500
+   * - FMA and multiplier (``u_fma``, ``u_mul``)
+     - 15,449
+     - 0.179
+     - 8,000
+   * - sample buffers and pixel scratch (``u_samples``)
+     - 4,726
+     - 0.138
+     - 4,500
+   * - sequencer and wind mapping (``u_seq``, ``u_wind``)
+     - 8,356
+     - 0.132
+     - 2,500
+   * - front end and accumulator banks
+     - 3,763
+     - 0.093
+     - 3,000
+   * - background stage (``u_bg``)
+     - 6,447
+     - 0.115
+     - 3,000
+   * - configuration, command link, crossing
+     - 4,476
+     - 0.109
+     - 4,500
+   * - result output
+     - 1,160
+     - 0.025
+     - 1,000
+
+The plan asked for ``NUM_CONTEXTS`` to be set within 1 to 3 to come nearest the planned size. The arithmetic
+units and the sequencer are about twice their estimates, and they do not scale with the context count. One
+context would save about 9,000 cells (one bank of 16 registers, one sample buffer and scratch, one context of the
+sequencer), which still leaves about 42,000 cells, and it would raise the fit to 2,544 cycles per gate (cycle
+model), which misses the throughput goal of 1,800 cycles. We therefore keep two contexts, at 1,580 cycles per
+gate. Three contexts would add about 9,000 cells for 1,547 cycles.
+
+The synthesized netlist stays below the sign-off bound of 1.5 times the planned cells of the limits (96,000).
+
 Test
 ----
 

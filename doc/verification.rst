@@ -258,8 +258,9 @@ unreachable from the ports or a narrow window of timing or data:
 Mutation testing
 ----------------
 
-Four mutants of the sign-off draw survive every run, and none of them can change a port in any cycle. The
-sign-off proof gives up on them because of the size of the design, so we give the reasons here.
+The sign-off draw on commit e946017 catches 28 of 30 mutants over all modules and 18 of 20 in control logic.
+Four survivors of the earlier draw cannot change a port in any cycle. The sign-off proof gives up on them
+because of the size of the design, so we give the reasons here.
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +285,12 @@ sign-off proof gives up on them because of the size of the design, so we give th
    * - ``fit_check`` of the FMA, ``special`` stuck at 0 in ``nan``
      - A NaN has magnitude bits above 0x7F800000 and a threshold that is not NaN has them at or below
        0x7F800000, so the unsigned compare alone keeps a NaN step from stopping the fit.
+
+Two survivors in the sequencer's lookahead are still open. They are ``refill`` after a load (a constant bit
+inverted) and ``diverted`` with ``invalid`` inverted, both in ``fit_context``. Each changes only the cycle in
+which a context's next operation issues after an early stop, an invalid fit or a load, so results stay
+bit-exact. The workload's cycle bound does not see them because the workload takes none of those branches.
+A cycle bound on a run with early stops and invalid fits would catch them, and is not written yet.
 
 Review findings R5, R6, R10 and R11 concern the layout and are covered by the flow and sign-off, not by
 simulation.

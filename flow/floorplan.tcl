@@ -8,9 +8,9 @@ read_constraints func
 set_parasitics_estimates
 
 # Outline
-# The die height was set from the first synthesis (doc/floorplan.rst). Width is 1.5 times the
+# The die height follows from the synthesized cell area (doc/floorplan.rst). Width is 1.5 times the
 # height, and the lower-right notch takes 40% of each. Coordinates sit on the site grid.
-set die_height [expr {[info exists ::env(FLOW_DIE_HEIGHT)] && $::env(FLOW_DIE_HEIGHT) ne "" ? $::env(FLOW_DIE_HEIGHT) : 1621.62}]
+set die_height [expr {[info exists ::env(FLOW_DIE_HEIGHT)] && $::env(FLOW_DIE_HEIGHT) ne "" ? $::env(FLOW_DIE_HEIGHT) : 1553.58}]
 if {abs($die_height - [snap $die_height 3.78]) > 0.001} { error "the die height must be a whole number of rows" }
 set die_width [snap [expr {1.5 * $die_height}] 0.48]
 set notch_x [snap [expr {0.6 * $die_width}] 0.48]

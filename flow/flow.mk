@@ -17,33 +17,60 @@ FLOW_COMMON := $(FLOW_DIR)/libs.tcl $(FLOW_CONSTRAINTS)
 OPENROAD_STAGE = cd $(FLOW_ROOT) && $(2) openroad -no_init -exit $(FLOW_DIR)/$(1).tcl > $(FLOW_LOGS)/$(1)$(3).log 2>&1 \
 	|| { tail -20 $(FLOW_LOGS)/$(1)$(3).log; exit 1; }
 
-.PHONY: synth floorplan place ci-flow check-floorplan
+.PHONY: synth floorplan place cts route final gds picture place-picture ci-flow check-floorplan FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+picture: $(FLOW_BUILD)/layout.png
 
-$(FLOW_BUILD)/synth.v: $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script
+# Input stamps
+# A stage reruns when the content of its inputs changes, not their dates, since a fresh checkout
+# dates every file anew. Each stage keeps the md5 sums of its inputs in a stamp, which is
+# rewritten only when they differ, and the stage depends on its stamp alone.
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+
+$(FLOW_STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@cd $(FLOW_ROOT) && md5sum $(patsubst $(FLOW_ROOT)/%,%,$(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(FLOW_STAMPS)/synth.md5: $(FLOW_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script
+$(FLOW_STAMPS)/floorplan.md5: $(FLOW_BUILD)/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/scan.md5: $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/scan.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/pdn.md5: $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/global_place.md5: $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/stitch.md5: $(FLOW_BUILD)/global_place.odb $(FLOW_DIR)/stitch.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/place.md5: $(FLOW_BUILD)/stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/cts.md5: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/route.md5: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/gds.md5: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.py
+$(FLOW_STAMPS)/picture.md5: $(FLOW_BUILD)/final.gds $(FLOW_DIR)/picture.py
+
+# Stages
+$(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.md5
 	mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	cd $(FLOW_ROOT) && yosys -c $(FLOW_DIR)/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
 
-$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON)
-	$(call OPENROAD_STAGE,floorplan)
+$(FLOW_BUILD)/%.odb: $(FLOW_STAMPS)/%.md5
+	$(call OPENROAD_STAGE,$*)
 
-$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/scan.tcl
-	$(call OPENROAD_STAGE,scan)
+# The stream is made from final.def, which the final stage writes beside final.odb.
+$(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.md5
+	cd $(FLOW_ROOT) && klayout -zz -r $(FLOW_DIR)/gds.py > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
 
-$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/pdn.tcl
-	$(call OPENROAD_STAGE,pdn)
+# The README's picture of the placed design; Qt draws it off screen
+place-picture: $(FLOW_BUILD)/place.png
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/place_picture.tcl
+	$(call OPENROAD_STAGE,place_picture,QT_QPA_PLATFORM=offscreen)
 
-$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/global_place.tcl
-	$(call OPENROAD_STAGE,global_place)
-
-$(FLOW_BUILD)/stitch.odb: $(FLOW_BUILD)/global_place.odb $(FLOW_DIR)/stitch.tcl
-	$(call OPENROAD_STAGE,stitch)
-
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/stitch.odb $(FLOW_DIR)/place.tcl
-	$(call OPENROAD_STAGE,place)
+$(FLOW_BUILD)/layout.png: $(FLOW_STAMPS)/picture.md5
+	cd $(FLOW_ROOT) && klayout -zz -r $(FLOW_DIR)/picture.py > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 
 # CI: synthesis through global placement and scan stitching, held to the constraints in both
 # modes, then to the floorplan and scan targets

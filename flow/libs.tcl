@@ -5,11 +5,13 @@ set build $::env(FLOW_BUILD)
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Corners
-# Both SRAMs take their Liberty from the kit's SRAM library. The platform's copy of the 256x64
-# view gives DOUT a capacitance limit of 6.4e-14 pF, which stops repair_design.
+# Cells and SRAMs take their Liberty from the kit, as sign-off does. The platform's copy of the
+# 256x64 view gives DOUT a capacitance limit of 6.4e-14 pF, which stops repair_design, and its
+# cell views are an older release.
+set cell_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 define_corners slow fast
 foreach {corner suffix sram_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
-    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$suffix.lib
+    read_liberty -corner $corner $cell_views/lib/sg13g2_stdcell_$suffix.lib
     read_liberty -corner $corner $sram_views/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_suffix.lib
     read_liberty -corner $corner $sram_views/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_suffix.lib
 }
@@ -103,6 +105,47 @@ proc inside {point boxes} {
         if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} { return 1 }
     }
     return 0
+}
+
+# New cells in the fit fence join its group
+# Repair adds cells that belong to no group, and legalization would move every one that lands in
+# the fence out of it, up to 600 um from the logic it serves. Clock buffers stay out of the group,
+# because with them in it legalization moved every cell by 50 um on average and doubled the
+# wire length.
+proc join_cluster {} {
+    set block [ord::get_db_block]
+    set group [$block findGroup fit_cluster]
+    set boxes [cluster_boxes]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
+        if {[inside [center $inst] $boxes]} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    puts "fit cluster: $joined new cells joined"
+}
+
+# Buffer chains from timing repair
+# repair_timing can string a dozen or more rebuffer cells one after another on one net and then
+# fail on that path (16 of them cost 1.7 ns in one run). A rebuffer cell whose only load is
+# another rebuffer cell is a pure delay, so we remove it. remove_buffers with
+# no names would strip every buffer, the clock tree too, so it runs only on a list, and the
+# cells go in as objects because names with escaped brackets match nothing as patterns.
+proc remove_buffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [lindex [split [$inst getName] /] end]]} continue
+        set loads [lmap pin [[[$inst findITerm X] getNet] getITerms] { expr {[$pin isOutputSignal] ? [continue] : $pin} }]
+        if {[llength $loads] == 1 && [string match rebuffer* [lindex [split [[[lindex $loads 0] getInst] getName] /] end]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    puts "buffer chains: [llength $chained] rebuffer cells removed"
+    if {[llength $chained]} { remove_buffers {*}[lmap name $chained { sta::find_instance $name }] }
 }
 
 proc is_buffer {master} {

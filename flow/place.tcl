@@ -8,14 +8,26 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 
 # Electrical repair
-# New buffers join no group, so legalization moves those that land in the fit region to its
-# edge. Adding them to the group made legalization ten times slower.
+# The fanout limit of eight makes repair_design string buffers along every wide net. With the
+# weakest buffer barred, those strings cost half the negative slack at the same buffer count.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 estimate_parasitics -placement
 repair_design
+join_cluster
+detailed_placement -max_displacement {600 300}
 
-# Legalization
-# Repair buffers that land deep in the fit fence must leave it, so the search reaches across it.
-detailed_placement -max_displacement {1600 700}
+# Setup repair at the slow corner
+# A second pass starts from legal positions. Buffer chains go after each pass.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+remove_buffer_chains
+join_cluster
+detailed_placement -max_displacement {600 300}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+remove_buffer_chains
+join_cluster
+detailed_placement -max_displacement {600 300}
 optimize_mirroring
 check_placement
 check_power_grid -net VDD

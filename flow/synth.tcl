@@ -42,7 +42,7 @@ set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 0.010"
 close $file
-abc -D 7500 -script $::env(FLOW_DIR)/abc.script -liberty $cell_lib {*}$dont_use_args -constr $constraints
+abc -script $::env(FLOW_DIR)/abc.script -liberty $cell_lib {*}$dont_use_args -constr $constraints
 setundef -zero
 splitnets
 opt_clean -purge

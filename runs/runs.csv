@@ -2,3 +2,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 p1,2026-12-21,e1956bd,place (repair_design only),-9.27,-12441,-0.51 (fast; ideal clocks),,,1269401,49.7,synthesis mapped with map -B 0.9; 79911 cells
 p2,2026-12-21,e1956bd,place (repair_design),-8.20,,,,,,50.1,delay-driven ABC (53522 cells); repair buffers legalized out of the fit fence
 p3,2026-12-21,e1956bd,place (repair_design and repair_timing),-1.665,-188.2,,,,1041594,,buffer chains from repair_timing on the sequencer path
+p4,2026-12-21,e946017 (fit RTL of 2d00c84),place (two repair passes),-0.671,-36.1,-0.553 (ideal clocks),,,1042000,50.1,96 of 102 violating endpoints in u_fit/u_seq
+c4,2026-12-21,e946017 (fit RTL of 2d00c84),cts with setup and hold repair,-0.805,-87.7,+0.027 (estimated wires),,,1067000,,every violating path but five in u_fit/u_seq; reran on 3e20f3d
+p5,2026-12-21,see README,place (two repair passes),-0.013,-0.013,-0.585 (ideal clocks),,,1063594,50.1,first run on the registered sequencer (3e20f3d); die 2330.40 x 1553.58 um
+c5,2026-12-21,see README,cts with setup and hold repair,-0.119,-0.479,+0.045 (slow and fast; estimated wires),,,1089000,,22 endpoints in FMA and multiplier stage 1; 1451 hold buffers; global route started and was ended with the session

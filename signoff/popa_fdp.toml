@@ -33,9 +33,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flops with scan flops and stitches eight chains after synthesis"
 
-# The command link is the only asynchronous interface
+# Resets; the handshake of cmd_bridge is listed after the first whole run has drafted its entries
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n", "cmd_rst_n"]
 modes = ["func"]
 reason = "both resets are released through reset_sync in their own domain"

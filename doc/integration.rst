@@ -1,0 +1,93 @@
+Integration notes
+=================
+
+``popa_fdp`` is delivered as one flat hard macro. This note collects what the chip needs to place, connect,
+time and check it. The ports and registers are specified in :doc:`interface`, and the outline and grid in
+:doc:`floorplan`.
+
+Placement in the chip
+---------------------
+
+The macro is an L. Its lower-right notch (40% of the width by 40% of the height) is left for the detector
+readout block, whose stream enters on the notch's vertical edge, so the readout block should abut that edge.
+The result stream and the core clock and reset enter on the top edge, and the command link, its clock and reset
+and the scan ports on the left edge. The pin order of the notch edge and of the top edge is written by the
+flow to ``build/flow/pin_order.txt`` and is part of the hand-over.
+
+The block routes its signals on Metal1 to Metal5 and has no signal above Metal5. TopMetal1 carries the block's
+supply straps, which are its supply pins (VDD and VSS, vertical). TopMetal2 is free for the chip, which
+connects the straps from there.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - function
+     - requirement at the pin
+   * - ``clk``
+     - core clock
+     - 7.5 ns in ``func``, 40 ns in ``shift``
+   * - ``cmd_clk``
+     - command link clock, asynchronous to ``clk``
+     - 20 ns in ``func``, 40 ns in ``shift``
+   * - ``rst_n``, ``cmd_rst_n``
+     - resets, active low
+     - asserted asynchronously, released inside the block through two-flop synchronizers
+   * - ``scan_en``, ``scan_mode``
+     - test controls
+     - both 0 in functional mode, both 1 in scan shift
+
+``scan_mode`` bypasses the reset synchronizers and opens every clock gate, so it must be held at 0 in
+functional operation. The eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chain 7 is clocked by
+``cmd_clk`` and chains 0 to 6 by ``clk``.
+
+Timing budgets
+--------------
+
+The block meets these budgets at its pins, counted from the mean clock arrival at its registers. The
+neighbours must leave the block the rest of each period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input delay (max)
+     - output delay (max)
+   * - detector stream (``det_*``)
+     - ``clk``
+     - 2.7 ns
+     - 2.7 ns
+   * - result stream (``res_*``)
+     - ``clk``
+     - 3.8 ns
+     - 3.8 ns
+   * - command link (``cmd_rx_*``, ``cmd_tx_*``)
+     - ``cmd_clk``
+     - 9 ns
+     - 9 ns
+   * - scan ports in ``shift``
+     - both
+     - 10 ns
+     - 10 ns
+
+Ready outputs and stream data come straight from registers and ready inputs go into skid buffers, so the
+chip can add its own pipeline stage on either side without touching the block.
+
+Power
+-----
+
+The limit on static IR drop is 3% on each rail for the block measured from its TopMetal1 straps. The chip's
+grid down to the straps adds its own drop on top, so the chip's budget for the whole path must allow for the
+block's share.
+
+Hand-over views
+---------------
+
+``make views`` builds the views from the routed database: the GDS and LEF of the macro, Liberty timing models
+at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, each written in a session of its own, the
+netlist, the SPEF of each corner, the SDC of each mode and the pin order. The views that rest on a database
+that has not passed sign-off are marked as such in the README.
