@@ -14,7 +14,7 @@ fence shaded, TopMetal1 supply straps in cyan, the notch at the lower right.
 
 ## Status
 
-The design is **not signed off**. What stands, as of commit COMMIT:
+The design is **not signed off**. What stands, as of commit e379f8a:
 
 - Closed: the full-size RTL (all units of the specification, six SRAMs, two fit contexts) passes its eleven bench
   runs, coverage (99.5% of lines, 99.1% of branches) and mutants (28 of 30, and 18 of 20 in control) in
@@ -25,7 +25,7 @@ The design is **not signed off**. What stands, as of commit COMMIT:
 
 ## Targets and results
 
-Figures come from the runs named in `runs/` (p5 on commit COMMIT unless stated). Slack is at the slow corner
+Figures come from the runs named in `runs/` (p5 and c5 on commit e379f8a, RTL of 3e20f3d, unless stated). Slack is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty.
 
 | target | specification | measured | state |
@@ -52,7 +52,7 @@ Figures come from the runs named in `runs/` (p5 on commit COMMIT unless stated).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `model/` | bit-exact Python reference model (`fp32`, `accum`, `background`, `fit`, `popa_model`) and the cycle model `schedule.py` |
-| `tb/` | self-checking top-level testbench (eleven runs) and `tb/pending` |
+| `tb/` | self-checking top-level testbench (eleven runs) |
 | `tests/` | generated test inputs in `tests/cases/` with their generator, unit benches, the four-state reset run and the scan shift check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, driven by `flow/flow.mk` |
