@@ -87,7 +87,7 @@ block's share.
 Hand-over views
 ---------------
 
-``make views`` builds the views from the routed database: the GDS and LEF of the macro, Liberty timing models
-at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, each written in a session of its own, the
-netlist, the SPEF of each corner, the SDC of each mode and the pin order. The views that rest on a database
-that has not passed sign-off are marked as such in the README.
+The hand-over holds the GDS and LEF of the macro, Liberty timing models at the slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C) corners, each written in an OpenROAD session with that corner alone, the netlist, the SPEF of each
+corner, the SDC of each mode and the pin order of the notch edge and the top edge. The flow writes the pin order
+today. The other views come from the routed database, which does not exist yet, so no view has been built.
