@@ -14,7 +14,7 @@ fence shaded, TopMetal1 supply straps in cyan, the notch at the lower right.
 
 ## Status
 
-The design is **not signed off**. What stands, as of commit e379f8a:
+The design is **not signed off**. What stands, as of commit e379f8a (the later commits change only documents and the list of open items):
 
 - Closed: the full-size RTL (all units of the specification, six SRAMs, two fit contexts) passes its eleven bench
   runs, coverage (99.5% of lines, 99.1% of branches) and mutants (28 of 30, and 18 of 20 in control) in
