@@ -50,12 +50,17 @@ scan-check: $(SCAN_DB)
 
 include flow/flow.mk
 
-# Whole sign-off of the routed design, then the project's own checks on it
+# Whole sign-off of the routed design, then the project's own checks on it and on the hand-off
+# views, which 'make views' builds alone
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) xcheck
-	$(MAKE) scan-check SCAN_DB=$(BUILD)/flow/final.odb
-	$(MAKE) check-floorplan
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-check SCAN_DB=$(BUILD)/flow/final.odb || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) port-clocks || status=1; \
+	$(MAKE) check-views || status=1; \
+	exit $$status
 
 # Continuous integration: sources, then the flow through global placement
 ci:

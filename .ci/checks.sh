@@ -33,7 +33,7 @@ signoff_verdict() {
 
 step model make model
 step units make units
-step signoff_sources signoff_verdict build/ci/sources signoff/popa_fdp.toml -j 8 --out build/signoff/ci_sources --only lock,design,bench,mutants
+step signoff_sources signoff_verdict build/ci/sources signoff/popa_fdp.toml -j 8 --out build/signoff/ci_sources --only lock,design,bench,coverage,mutants
 step flow_place make ci-flow
 step signoff_early signoff_verdict build/ci/early signoff/popa_fdp.toml -j 8 --out build/signoff/ci_early --early build/flow/stitch.odb
 step floorplan_check make check-floorplan

@@ -17,12 +17,13 @@ FLOW_COMMON := $(FLOW_DIR)/libs.tcl $(FLOW_CONSTRAINTS)
 OPENROAD_STAGE = cd $(FLOW_ROOT) && $(2) openroad -no_init -exit $(FLOW_DIR)/$(1).tcl > $(FLOW_LOGS)/$(1)$(3).log 2>&1 \
 	|| { tail -20 $(FLOW_LOGS)/$(1)$(3).log; exit 1; }
 
-.PHONY: synth floorplan place cts route final gds picture place-picture ci-flow check-floorplan FORCE
+.PHONY: synth floorplan place cts groute route final gds picture place-picture ci-flow check-floorplan port-clocks FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
+groute: $(FLOW_BUILD)/groute.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
@@ -47,7 +48,8 @@ $(FLOW_STAMPS)/global_place.md5: $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/global_place.
 $(FLOW_STAMPS)/stitch.md5: $(FLOW_BUILD)/global_place.odb $(FLOW_DIR)/stitch.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/place.md5: $(FLOW_BUILD)/stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/cts.md5: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/route.md5: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/groute.md5: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/route.md5: $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/gds.md5: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.py
 $(FLOW_STAMPS)/picture.md5: $(FLOW_BUILD)/final.gds $(FLOW_DIR)/picture.py
@@ -81,3 +83,16 @@ ci-flow: $(FLOW_BUILD)/stitch.odb
 check-floorplan: $(FLOW_BUILD)/stitch.odb
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --selftest $(FLOW_BUILD)/selftest
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py $(FLOW_BUILD)/stitch.def $(FLOW_BUILD)/first_placement.json
+
+# Clock arrival at the port registers of the routed design, on the flow's own extraction. The
+# self-test reads the placed database, whose clocks have no tree yet, and must fail.
+port-clocks: $(FLOW_BUILD)/final.odb
+	cd $(FLOW_ROOT) && ! FLOW_PORT_DB=$(FLOW_BUILD)/place.odb openroad -no_init -exit $(FLOW_DIR)/port_clocks.tcl \
+		> $(FLOW_LOGS)/port_clocks_selftest.log 2>&1
+	cd $(FLOW_ROOT) && FLOW_PORT_DB=$(FLOW_BUILD)/final.odb FLOW_PORT_SPEF=$(FLOW_BUILD)/final.spef \
+		openroad -no_init -exit $(FLOW_DIR)/port_clocks.tcl > $(FLOW_LOGS)/port_clocks.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/port_clocks.log; exit 1; }
+	tail -6 $(FLOW_LOGS)/port_clocks.log
+
+# Hand-off views
+-include $(FLOW_DIR)/views.mk

@@ -454,7 +454,7 @@ module bg_stage
   // shifts its sum in, the scale pass its level, and a level product shifts the head round unchanged.
   // The ring is never cleared: the first background gate adds to zero, and with no background gate the
   // scale pass multiplies zero.
-  logic [31:0] level [16];
+  logic [15:0][31:0] level;
   logic [31:0] level_head;
   logic        level_shift;
   logic [31:0] level_tail;

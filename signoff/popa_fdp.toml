@@ -33,12 +33,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flops with scan flops and stitches eight chains after synthesis"
 
-# Resets; the handshake of cmd_bridge is listed after the first whole run has drafted its entries
+# Resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cmd_rst_n"]
 modes = ["func"]
 reason = "both resets are released through reset_sync in their own domain"
+
+# Command bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req", "u_bridge.ack", "u_bridge.core_ready"]
+reason = "four-phase handshake levels, each held until the other side answers through its own sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_write", "u_bridge.held_addr", "u_bridge.held_wdata"]
+to = ["u_bridge.acc_write", "u_bridge.acc_addr", "u_bridge.acc_wdata"]
+reason = "held in the link domain while the request is high; the core side loads them on the request from u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_status", "u_bridge.core_rdata"]
+to = ["u_bridge.link_status", "u_bridge.link_rdata"]
+reason = "held in the core domain while the acknowledge is high; the link side loads them on the acknowledge from u_ack_sync"
 
 [power]
 workload = "test=workload"

@@ -1,0 +1,104 @@
+# Global routing with antenna repair and filler cells
+source $::env(FLOW_DIR)/libs.tcl
+read_db $build/cts.odb
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics_estimates
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+
+# Diodes at the SRAM edges
+# The SRAM abstracts carry no antenna areas, so check_antennas cannot see a long net into an SRAM
+# input or out of an SRAM output. We put a diode beside every SRAM input and beside every gate that
+# an SRAM drives, then legalize them into the rows. The strip between u_res and the fit fence is
+# full of hold buffers, so the search reaches as far as the last legalization after the tree.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+    upvar diode_master diode_master diodes diodes block block
+    set diode [odb::dbInst_create $block $diode_master "sram_antenna_$diodes"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+foreach name [dict keys $sram_instances] {
+    set macro [find_macro $name]
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        if {[$pin isInputSignal]} {
+            lassign [$pin getAvgXY] found x y
+            add_diode $net $x $y
+        } elseif {[$pin isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+puts "SRAM edges: $diodes diodes"
+global_connect
+join_cluster
+detailed_placement -max_displacement {1600 700}
+check_placement
+
+# Global routing
+# Metal2 and Metal3 keep most of their tracks for pin access, which took detailed routing to
+# under half the time of a flat adjustment on this kit.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+file delete -force $build/reports/congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $build/reports/congestion.rpt
+
+# Congestion at the SRAM column's east end
+# The beat stream and the decoded pixel pairs pass between the channels there, beside u_acc1
+# and u_acc2. We count the router's overflow markers within 200 um east of the column.
+set column_east [microns [[[find_macro u_acc1] getBBox] xMax]]
+set column_bottom [microns [[[find_macro u_acc1] getBBox] yMin]]
+set column_top [microns [[[find_macro u_acc2] getBBox] yMax]]
+set markers 0
+set markers_east 0
+if {[file exists $build/reports/congestion.rpt]} {
+    set file [open $build/reports/congestion.rpt]
+    foreach line [split [read $file] \n] {
+        if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} continue
+        incr markers
+        if {$x1 > $column_east && $x0 < $column_east + 200 && $y1 > $column_bottom - 200 && $y0 < $column_top + 200} {
+            incr markers_east
+        }
+    }
+    close $file
+}
+puts "global route: $markers overflow markers, $markers_east of them at the column's east end"
+
+# Timing on global routes
+estimate_parasitics -global_routing
+report_wns -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_paths_by_unit $build/reports/groute_paths.txt
+if {$markers} {
+    write_db $build/groute-failed.odb
+    error "global routing overflows in $markers places"
+}
+
+# Antennas
+# Diodes go beside the gates of long nets, and the global routes are mended in place.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+join_cluster
+check_placement
+
+# Filler cells
+# Plain filler only. The kit's decap cells break M1.b beside routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+write_db $build/groute.odb
