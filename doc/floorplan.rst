@@ -120,6 +120,13 @@ and west of ``u_tbl`` above the notch takes the sequencer, the sample buffers an
 the inner corner of the L. The fence's bounding box is 24.9% of the core (at most 40% is allowed), and its
 density at the first placement is 52.0% (at most 55%).
 
+The fence holds only through global placement and scan stitching. ``flow/place.tcl`` releases it before the
+first repair, because legalization with the fence and its new repair cells moved every cell by 52 um on
+average in one run (wire length +123%), while the same database legalized in seconds with 0.6 um once the
+fence was gone. The cells stay where the fenced placement put them, and repair and hold buffers then take the
+nearest free sites, inside the old fence too. That also relieves the strip below ``u_res``, where the hold
+buffers of the SRAM inputs had been legalized up to 898 um away.
+
 SRAMs
 -----
 
@@ -228,8 +235,7 @@ balances the gate tree against the register tree with delay buffers. ``cmd_clk``
 The SRAM clock pins are taken off the clock net before the build, because the builder would otherwise put
 the SRAMs on a separate macro tree with a latency of its own. After the build each SRAM joins the nearest leaf
 net of the register tree that drives only flops and has fewer than eight sinks, so that the read data
-registers beside it see the same clock. The tree's buffers stay out of the fit-cluster group, and
-legalization moves those that the builder put inside the fence to its edge. After the tree the SDC is read
+registers beside it see the same clock. After the tree the SDC is read
 again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival, and setup and
 hold are repaired with both corners loaded.
 

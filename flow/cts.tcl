@@ -83,8 +83,6 @@ foreach {name pin root} $sram_clocks {
 }
 
 # Clock buffers legal before repair
-# They stay out of the fit group (libs.tcl), so those that the builder put in the fence move to
-# its edge here.
 detailed_placement -max_displacement {600 300}
 
 # Port budgets from the built tree
@@ -98,17 +96,19 @@ report_worst_slack -min -digits 3
 # Both corners are loaded, so setup is repaired at the slow one and hold at the fast one. The
 # hold margin covers the gap between estimated and extracted wires. Buffer chains are removed
 # after each setup pass, as at placement.
+# The kit's 2.5 ns transition limit lets a small gate drive a 1 mm net, and an SRAM's setup time
+# grows with the slew at its pins (0.7 ns at 1.2 ns of slew, 4.1 ns at the global-route slew of
+# one such net). We repair to 0.75 ns before the setup passes.
+set_max_transition 0.75 [current_design]
+repair_design -verbose
 repair_timing -setup -repair_tns 100 -verbose
 remove_buffer_chains
 repair_timing -setup -repair_tns 100 -verbose
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -verbose
-join_cluster
 
 # Legalization after repair
-# Hold buffers on the u_res inputs fill the 20 um strip between u_res and the fence, and the
-# fence takes no other cells, so the search must reach past the fence's west end.
-detailed_placement -max_displacement {1600 700}
+detailed_placement -max_displacement {600 300}
 optimize_mirroring
 check_placement
 

@@ -107,28 +107,6 @@ proc inside {point boxes} {
     return 0
 }
 
-# New cells in the fit fence join its group
-# Repair adds cells that belong to no group, and legalization would move every one that lands in
-# the fence out of it, up to 600 um from the logic it serves. Clock buffers stay out of the group,
-# because with them in it legalization moved every cell by 50 um on average and doubled the
-# wire length.
-proc join_cluster {} {
-    set block [ord::get_db_block]
-    set group [$block findGroup fit_cluster]
-    set boxes [cluster_boxes]
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-        set output [$inst findITerm X]
-        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
-        if {[inside [center $inst] $boxes]} {
-            $group addInst $inst
-            incr joined
-        }
-    }
-    puts "fit cluster: $joined new cells joined"
-}
-
 # Buffer chains from timing repair
 # repair_timing can string a dozen or more rebuffer cells one after another on one net and then
 # fail on that path (16 of them cost 1.7 ns in one run). A rebuffer cell whose only load is
