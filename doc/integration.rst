@@ -88,6 +88,17 @@ Hand-over views
 ---------------
 
 The hand-over holds the GDS and LEF of the macro, Liberty timing models at the slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C) corners, each written in an OpenROAD session with that corner alone, the netlist, the SPEF of each
-corner, the SDC of each mode and the pin order of the notch edge and the top edge. The flow writes the pin order
-today. The other views come from the routed database, which does not exist yet, so no view has been built.
+(1.32 V, -40 C) corners, the netlist (with and without supply pins), one SPEF, the SDC of each mode and the pin
+order of the notch edge and the top edge. ``make views`` writes them into ``build/flow/views`` from the final
+database, and ``make check-views`` holds them to the outline, the pins and each other.
+
+Each timing model comes from an OpenROAD session with its corner alone, because with both corners loaded the
+fast model got the slow clock-to-output (1.97 ns against 0.85 ns on a trial database) and would hide hold misses
+at the chip level. The models are written without the SDC's driving cell, which would otherwise count into every
+arc. The kit has one extraction rule set, its nominal interconnect, so the SPEF and both models carry nominal
+wires. The LEF keeps the tool's pins, obstructs Metal1 to Metal5 over the L, gives the supply pins on TopMetal1
+alone and leaves TopMetal2 free for the chip. The notch carries an overlap obstruction only, so the detector
+readout block can be placed in it.
+
+The views of run r2 are the first set. Its timing is not closed (see the README), so the models describe a macro
+that misses setup by 2.3 ns, and they serve for floorplanning and for trial timing at the chip level only.

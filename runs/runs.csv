@@ -6,3 +6,8 @@ p4,2026-12-21,e946017 (fit RTL of 2d00c84),place (two repair passes),-0.671,-36.
 c4,2026-12-21,e946017 (fit RTL of 2d00c84),cts with setup and hold repair,-0.805,-87.7,+0.027 (estimated wires),,,1067000,,every violating path but five in u_fit/u_seq; reran on 3e20f3d
 p5,2026-12-21,see README,place (two repair passes),-0.013,-0.013,-0.585 (ideal clocks),,,1063594,50.1,first run on the registered sequencer (3e20f3d); die 2330.40 x 1553.58 um
 c5,2026-12-21,see README,cts with setup and hold repair,-0.119,-0.479,+0.045 (slow and fast; estimated wires),,,1089000,,22 endpoints in FMA and multiplier stage 1; 1451 hold buffers; global route started and was ended with the session
+r1,2026-12-21,7aeb8d3 (c5 database; global route of 46c27c8),final (routed by hand after the overflow limit),-5.24,-598,-1.58 (slow; flow extraction),68,0 (router),1089282,,first routed pass; 18 antenna nets and slew misses in signoff; 3.1 ns clock skew through a register-file gate
+p6,2026-12-21,fe37d38,place (fence released before repair),-0.026,-0.034,-0.608 (ideal clocks),,,1065769,50.1,fence kept through repair moved every cell 52 um (HPWL +123%) and read -5.0 ns in the first attempt
+c6,2026-12-21,fe37d38,cts with 0.75 ns slew repair,-0.028,-0.028,+0.043 (slow and fast; estimated wires),,,1082061,,159 hold buffers (1451 in c5)
+g6,2026-12-21,fe37d38,global route (limit 100 markers; resumed at 200),-0.967,-104.8,-1.230 (global-route parasitics),179,,,,174 markers in the register file; 26 minutes
+r2,2026-12-21,fe37d38,final (no repair after the tree),-1.777,-124.3,-1.003 (slow; flow extraction),,0 (router),1082061,,detailed route 57 minutes to zero violations; whole signoff run on this layout

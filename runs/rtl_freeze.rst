@@ -1,0 +1,33 @@
+RTL freeze
+==========
+
+The RTL is frozen as of commit 46c27c8, the last commit that changes ``rtl/``. Its one change after the first
+full pass came from a report: ``signoff`` rtl on the clock-tree database found 64 of 9,767 registers with the
+wrong next state, all in the level ring of ``bg_stage``, whose unpacked array Yosys had inferred as a memory
+and named apart from the RTL. As a packed array the ring proves equal. From here on an RTL change needs a
+report, a review finding or a failing test, named in its commit.
+
+The outline is frozen with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - die bounding box
+     - 2330.40 x 1553.58 um
+   * - die area (L)
+     - 3.043 mm²
+   * - notch (lower right)
+     - 932.16 x 619.92 um
+   * - core area
+     - 2.925 mm²
+   * - utilization at the first placement (run p6)
+     - 50.1%
+   * - fit-cluster bounding box at the first placement (run p6)
+     - 24.9% of the core, density 52.0%
+
+``signoff`` reports ``die_area_um2`` = 3.6205e6 and ``core_area_um2`` = 3.5032e6, which are the bounding boxes of
+the die and of the core (2330.40 x 1553.58 um and 2299.68 x 1523.34 um) with the notch counted in. The
+figures above count the L alone, as ``doc/floorplan.rst`` derives them.
