@@ -238,9 +238,10 @@ block should be idle or running. It cannot see from the ports the cycle of a cou
 change, so it does not force a counter clear or a register read into that cycle. The collision of a command TABLE
 read with a wind-step read is not forced either. The table run sends about 900 reads while the winds of 51 gates
 read the table in 102 cycles, and in the current design four of the reads meet a wind-step read. A change of the
-fit timing can move them, which line coverage of the wait in wind mapping would show. Counter saturation is
-tested on CNT_SHOT_ERROR only. Of the scan ports only the reset bypass of ``scan_mode`` is tested here, and the
-chains and ``shift`` mode belong to the scan shift simulation.
+fit timing can move them, which line coverage of the wait in wind mapping would show. Counter saturation is tested
+on CNT_SHOT_ERROR only. Coverage counts the two fit contexts as one, and an invalid fit at the end decision (a
+center outside the pixels) occurs only in context 0, in the limits run. Of the scan ports only the reset bypass of
+``scan_mode`` is tested here, and the chains and ``shift`` mode belong to the scan shift simulation.
 
 All runs together reach 99.5 % of the RTL's lines and 99.1 % of its branches. What they leave is either
 unreachable from the ports or a narrow window of timing or data:
@@ -258,9 +259,11 @@ unreachable from the ports or a narrow window of timing or data:
 Mutation testing
 ----------------
 
-The sign-off draw on commit e946017 catches 28 of 30 mutants over all modules and 18 of 20 in control logic.
-Four survivors of the earlier draw cannot change a port in any cycle. The sign-off proof gives up on them
-because of the size of the design, so we give the reasons here.
+The sign-off draw catches 29 of 30 mutants over all modules and 16 of 20 in control logic, after one mutant in
+each group that its proof shows to be equivalent has been replaced. The five survivors cannot change a port in any
+cycle. The sign-off proof leaves them undecided, so we give the reasons here. With each of them applied by hand to
+a copy of the RTL, the ports of all eleven runs were also compared cycle by cycle with those of the design, and
+they are identical.
 
 .. list-table::
    :header-rows: 1
@@ -268,29 +271,38 @@ because of the size of the design, so we give the reasons here.
 
    * - mutant
      - why no output changes
-   * - ``fit_context``, ``source_is_reg[1]`` stuck at 1 in the readiness of port b
-     - An FMA whose b operand is not a register then also waits for R0, the register that such operands name
-       (index 0). R0 is written only by start step 11, solve step 46 and the end step that forms the center.
-       Each of these is followed by an operation that reads R0 (start step 13, the last solve step) or by the
-       end decision, which waits for the checked result, before any FMA with a b operand other than a
-       register. The extra wait is never taken, and FIT_CYCLES is unchanged in every run.
    * - ``bg_stage``, ``pend_buffer`` loaded in every cycle instead of with ``meas_ready``
-     - ``pend_buffer`` then follows ``meas_buffer``, which changes only at a hand-over. A waiting measurement
-       is taken in the cycle after ``bg_stage`` frees the buffer of the one before it, and the next hand-over
-       needs that freed buffer and at least eight more beats. The waiting measurement's buffer is therefore
-       still in place when it is read.
+     - ``pend_buffer`` then follows ``meas_buffer`` a cycle late, and ``meas_buffer`` changes only at a
+       hand-over. A measurement that finds ``bg_stage`` idle is taken in the cycle after ``meas_ready``, when
+       the late copy still holds its buffer. One that has to wait holds a buffer while ``bg_stage`` reads the
+       other, so no further hand-over can come. It is taken in the idle cycle in which ``bg_stage`` frees the
+       other buffer, and the next hand-over needs that buffer and at least eight more beats.
    * - ``bg_stage``, ``pend_valid`` stuck at 1 in ``clear_levels``
-     - The count of background gates is then cleared in every idle cycle. It is read only outside the idle
-       state, and every measurement passes the idle cycle that clears it in the original as well.
+     - The count of background adds, ``bg_adds``, is then cleared in every idle cycle and not only in the one
+       that takes a measurement. It is read through ``level_head`` only in the background adds and the scale
+       pass, never in the idle state, and every measurement leaves the idle state through the cycle that
+       clears it in the design as well.
    * - ``fit_check`` of the FMA, ``special`` stuck at 0 in ``nan``
-     - A NaN has magnitude bits above 0x7F800000 and a threshold that is not NaN has them at or below
-       0x7F800000, so the unsigned compare alone keeps a NaN step from stopping the fit.
+     - Only the multiplier carries the step check (solve step 47), so the FMA's ``stop`` is never used. It
+       does not change either. A NaN has magnitude bits above 0x7F800000 and a threshold that is not NaN has
+       them at or below 0x7F800000, so the unsigned compare alone keeps a NaN from stopping the fit. A SAT
+       proof of both versions of ``fit_check`` with free inputs finds no difference in ``invalid`` or
+       ``stop``.
+   * - ``fit_context`` of context 1, ``refill`` set to 1 instead of 0 by a load
+     - A load fills the whole lookahead, so a refill in the next cycle only computes the same operation and
+       state again. If the head (start step 0, a multiply into R4) issues in the cycle after the load, the
+       shift decodes from the wrong stage, and the operation after the head and the state after that are
+       wrong for one cycle. The new head is start step 1, which reads R4 and cannot issue in the next cycle,
+       and that cycle's refill rewrites both from the right state. Neither results nor cycle counts change.
+   * - ``fit_context`` of context 1, ``invalid`` inverted in the choice of ``diverted`` at the end decision
+     - The mutant changes only the result field of ``diverted``, which is then the state's own field for an
+       invalid fit and RESULT_NAN for a valid one. A load sets the field to RESULT_NAN, and only the wind
+       phases change it, so it is RESULT_NAN in every state of the lookahead from the start to the end
+       decision and both choices give the same value. A model check of ``fit_context`` alone with free inputs
+       proves that the field is RESULT_NAN in those phases.
 
-Two survivors in the sequencer's lookahead are still open. They are ``refill`` after a load (a constant bit
-inverted) and ``diverted`` with ``invalid`` inverted, both in ``fit_context``. Each changes only the cycle in
-which a context's next operation issues after an early stop, an invalid fit or a load, so results stay
-bit-exact. The workload's cycle bound does not see them because the workload takes none of those branches.
-A cycle bound on a run with early stops and invalid fits would catch them, and is not written yet.
+Neither ``fit_context`` mutant changes a cycle count, so a cycle bound on runs with early stops and invalid fits
+would not catch them either.
 
 Review findings R5, R6, R10 and R11 concern the layout and are covered by the flow and sign-off, not by
 simulation.
