@@ -132,3 +132,13 @@ covers it. Rows R12 to R16 come from a second reading of the plan. The bench run
      - ``cmd_rx_first`` and ``cmd_tx_first`` mark the first word of every packet. After reset the link discards
        words until a marked one, and a marked word always starts a new packet.
      - Bench run ``test=resets`` (command-link reset in mid-packet).
+
+Layout rows after the first routed run
+--------------------------------------
+
+The rows that need a layout have now had their runs. For R5 the first placement of run p6 holds the fit cluster
+at 52.0% density, with 24.9% of the core as its bounding box, and the densest 100 um square at 65.8%. For R6
+global routing left no overflow marker within 200 um of the column's east end in runs r1 and g6; every marker of
+those runs lies in the register file, which is now the crowded place. For R10 and R11 the whole ``signoff`` run on
+run r2 passes ``grid`` and ``macros``, and ``ir`` reads 0.12% of drop on VDD and 0.16% on VSS with the TopMetal1
+straps at their first pitch of 100.32 um, so the pitch stands.

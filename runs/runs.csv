@@ -11,3 +11,4 @@ p6,2026-12-21,fe37d38,place (fence released before repair),-0.026,-0.034,-0.608 
 c6,2026-12-21,fe37d38,cts with 0.75 ns slew repair,-0.028,-0.028,+0.043 (slow and fast; estimated wires),,,1082061,,159 hold buffers (1451 in c5)
 g6,2026-12-21,fe37d38,global route (limit 100 markers; resumed at 200),-0.967,-104.8,-1.230 (global-route parasitics),179,,,,174 markers in the register file; 26 minutes
 r2,2026-12-21,fe37d38,final (no repair after the tree),-1.777,-124.3,-1.003 (slow; flow extraction),,0 (router),1082061,,detailed route 57 minutes to zero violations; whole signoff run on this layout
+s2,2026-12-21,fe37d38,whole signoff on r2 (func and shift; slow typical fast),-2.318,-235.3,-0.562 (slow); -0.444 (fast),,0 (signoff drc),1356940,,SIGNOFF OPEN: 25 pass; antenna slack clocks electrical open; power 86.6 mW; IR 0.12/0.16%

@@ -7,44 +7,71 @@ in binary32, and maps the fitted center through a response table to line-of-sigh
 macro, `popa_fdp`, on IHP SG13G2 at 133 MHz (7.5 ns), with six SRAM macros, an L-shaped outline and two clock
 domains (core and command link).
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The placed design of run p5 (`make place-picture`): SRAMs in red with their Metal5 grids, the fit-cluster
-fence shaded, TopMetal1 supply straps in cyan, the notch at the lower right.
+The routed design of run r2 (`make picture`), Metal2 to Metal5 and the TopMetal1 supply straps: the SRAM
+column on the west side, the result SRAM at the top right, the notch at the lower right.
 
 ## Status
 
-The design is **not signed off**. What stands, as of commit e379f8a (the later commits change only documents and the list of open items):
+The design is **not signed off**. The RTL and the outline are frozen (`runs/rtl_freeze.rst`). The figures
+below come from commit fe37d38 (runs p6, c6, g6 and r2, and the whole `signoff` run on r2), unless a row
+names another run. Later commits change only documents and the list of open items.
 
-- Closed: the full-size RTL (all units of the specification, six SRAMs, two fit contexts) passes its eleven bench
-  runs, coverage (99.5% of lines, 99.1% of branches) and mutants (28 of 30, and 18 of 20 in control) in
-  `signoff`; the workload gives 1,581 fit-engine cycles per gate against the goal of 1,800; the four-state reset
-  run and the scan shift through all eight chains pass; the floorplan targets hold at first placement.
-- Open: routing, GDS and a whole `signoff` run, and with them timing sign-off, IR drop, DRC and
-  LVS and the hand-off views. Timing at the slow corner after the clock tree is within 5% of the period (c5). Every open item is a row in `signoff/pending`.
+- The whole `signoff` run on r2 ends SIGNOFF OPEN: 25 checks pass, 4 are open (antenna, slack, clocks,
+  electrical), and frozen, rebuilt, levels, faults and record have nothing to judge.
+- Closed: the full-size RTL passes its eleven bench runs, coverage and mutants; gate-level simulation of
+  the synthesized and the final netlist, equivalence, the RTL proof, structure, crossings, placement,
+  macros, the power grid, routing, power, IR drop, DRC, LVS, parasitics, corners and every constraint check
+  pass on the routed layout, in both modes. The own checks pass: four-state reset run, scan shift
+  through all eight chains of the final netlist, floorplan targets, port-register clocks, hand-off views.
+- Open, each a row in `signoff/pending`: setup and hold slack, clock slew and port-register skew, slew,
+  capacitance and the `cmd_clk` tree's fanout, and 14 antenna nets. No timing repair has run on the
+  global or detailed routes yet, so these are the figures of a first pass. The figures of the whole run
+  are in `runs/signoff.csv`.
+- The global-route stage of r2 stopped on its first overflow limit (100 markers, 174 found) and its last
+  steps were run on the database it wrote, with the limit then raised to 200 in `flow/groute.tcl`
+  (`runs/r2_release_fence.rst`).
+- CI (`make ci`) passed in a fresh clone of commit ab26deb in 24 minutes.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/` (p5 and c5 on commit e379f8a, RTL of 3e20f3d, unless stated). Slack is at the slow corner
-(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty.
+Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty, from `signoff` on the
+extracted layout of r2 unless stated.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 7.5 ns at the slow corner | WNS -0.013 ns after placement (p5); -0.119 ns, TNS -0.479 ns after the clock tree (c5), FMA and multiplier stage 1 | within 5% of the period; routing and extraction open |
-| command link clock | 20 ns | met at placement (p4) | placed only |
-| hold at the fast corner | 50 ps uncertainty | +0.045 ns after the tree (c5, estimated wires) | not extracted |
-| wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats, 3 measurements (`test=workload`) | met |
+| core clock | 7.5 ns at the slow corner | WNS -2.318 ns, 539 of 19,612 endpoints (operand select, bank B pixel path, register-file clock gates) | open |
+| command link clock | 20 ns | worst `cmd_clk` setup slack +6.64 ns | met |
+| hold at the fast corner | 50 ps uncertainty | -0.444 ns at the fast corner, -0.562 ns at the slow corner (detector input registers on a late leaf) | open |
+| wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats, 3 measurements (`test=workload`), also on the final netlist (gatesim) | met |
 | fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | met |
-| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,861 cells, 0.947 mm² of cells | above the estimate, see `doc/specification.rst` |
-| outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box, notch 932.16 x 619.92 um | met |
-| utilization at first placement | 50% | 50.1% (p5) | met |
-| fit-cluster bounding box | at most 40% of the core | 24.9% (p5) | met |
-| fit-cluster density at first placement | at most 55% | 52.0% (p5) | met |
-| pin edges | detector on the notch edge, results on top, command link on the left | as specified (`scripts/check_floorplan.py`) | met |
-| register read plus bypass | one cycle, no multicycle path | no exception in the SDC | met at placement |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | grid built, not routed yet | open |
-| static IR drop | at most 3% per rail | not run | open |
-| DRC, LVS | clean | not run | open |
+| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,940 cells after synthesis, 51,748 logic cells without buffers and ties | within the bound, above the estimate, see `doc/specification.rst` |
+| outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box, notch 932.16 x 619.92 um, frozen | met |
+| utilization at first placement | 50% | 50.1% (p6) | met |
+| fit-cluster bounding box | at most 40% of the core | 24.9% (p6) | met |
+| pin edges | detector on the notch edge, results on top, command link on the left | as specified (`scripts/check_floorplan.py`, `make views`) | met |
+| register read plus bypass | one cycle, no multicycle path | no exception in the SDC | met in the RTL, timing open |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | met |
+| clock skew at port registers | near the mean arrival | detector registers up to 0.77 ns late (limit 0.5 ns in `signoff`) | open |
+| power on the workload | (no target) | 86.6 mW at the typical corner, 7.5 ns | recorded |
+| static IR drop | at most 3% per rail | 0.12% on VDD, 0.16% on VSS, fed over the 23 TopMetal1 straps of each rail at the workload's power | met |
+| LVS | clean | every pin and port on its net (the SRAMs are the kit's black boxes) | met |
+| DRC | clean, no waiver | the kit's deck finds nothing in the GDS (the SRAMs are the kit's black boxes; density not checked by `signoff`) | met |
+| antennas | none | 14 nets over the ratio of 200 (up to 285) after detailed routing | open |
+
+## Own checks
+
+`signoff` makes every check of the sign-off. The project's own scripts cover what it does not, and each
+one is seen to fail on a broken input by its self-test. Results on r2 at commit fe37d38:
+
+| check | command | result |
+|---|---|---|
+| four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed |
+| scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed: 9,621 scan flops on chains of 1,353 or 1,354 (`clk`) and 147 (`cmd_clk`) flops |
+| floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass |
+| clock arrival at the port registers | `make port-clocks` | detector 3.39 to 4.14 ns, result 3.56 to 3.79 ns, command 2.07 to 2.12 ns; all `clk` registers 2.80 to 4.26 ns (mean 3.41) |
+| hand-off views against the outline, pins and each other | `make check-views` | pass |
 
 ## Repository
 
@@ -55,10 +82,10 @@ Figures come from the runs named in `runs/` (p5 and c5 on commit e379f8a, RTL of
 | `tb/` | self-checking top-level testbench (eleven runs) |
 | `tests/` | generated test inputs in `tests/cases/` with their generator, unit benches, the four-state reset run and the scan shift check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD Tcl, one script per stage, driven by `flow/flow.mk` |
+| `flow/` | Yosys and OpenROAD Tcl, one script per stage, driven by `flow/flow.mk`; hand-off views in `flow/views.tcl` |
 | `signoff/` | sign-off configuration, the specification's limits and `signoff/pending` |
 | `doc/` | specification, interface, arithmetic, front end, fit engine, floorplan, verification, design review, integration notes |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, a record of each run that decided something, the RTL freeze and `signoff.csv` |
 
 ## Building
 
@@ -70,9 +97,11 @@ Python 3.11, the IHP SG13G2 PDK in `$PDK_ROOT` and the `signoff` command, which 
 |---|---|
 | `make model` | self-tests of the reference model |
 | `make units` | unit benches of the arithmetic, front end, fit engine and control path |
-| `make bench` | `signoff` groups lock, design and bench |
-| `make ci` | the test command of CI: the above, mutants, the flow through global placement with its checks, `signoff --early` and the floorplan check |
-| `make place` | synthesis, floorplan, scan, power grid, placement |
-| `make xcheck`, `make scan-check` | four-state reset run, scan shift through every chain |
+| `make bench`, `make coverage`, `make mutants` | `signoff` groups lock, design and bench; coverage; mutants |
+| `make ci` | the test command of CI: the above, the flow through global placement with its checks, `signoff --early` and the floorplan check |
+| `make place`, `make cts`, `make groute`, `make route`, `make gds` | the flow up to each stage, from synthesis; a stage reruns when the content of its inputs changes |
+| `make signoff` | the flow to GDS, the whole `signoff` run, then the own checks: `make xcheck`, `make scan-check SCAN_DB=build/flow/final.odb`, `make check-floorplan`, `make port-clocks`, `make check-views` |
+| `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at the slow and fast corners (one session each), netlists, SPEF, SDC of both modes, pin order of the notch and top edges |
+| `make picture` | the routed layout picture |
 
 The test command is `make ci`.
