@@ -15,7 +15,7 @@ column on the west side, the result SRAM at the top right, the notch at the lowe
 ## Status
 
 The design is **not signed off**. The RTL and the outline are frozen (`runs/rtl_freeze.rst`). The figures
-below come from commit fe37d38 (runs p6, c6, g6 and r2, and the whole `signoff` run on r2), unless a row
+below come from commit fe37d38 (runs p6, c6, g6 and r2, and the whole `signoff` run s2 on r2, `runs/s2_signoff.rst`), unless a row
 names another run. Later commits change only documents and the list of open items.
 
 - The whole `signoff` run on r2 ends SIGNOFF OPEN: 25 checks pass, 4 are open (antenna, slack, clocks,
