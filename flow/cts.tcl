@@ -1,11 +1,29 @@
 # Clock trees, then setup and hold repair at both corners
 source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/clocks.tcl
 read_db $build/place.odb
 set ::scan_enable_free 1
 read_constraints func
 set_parasitics_estimates
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_clock_routing
 set block [ord::get_db_block]
+
+# Clock gates split by location
+# Each register-file and sample-store gate clocks the 32 flops of one word, and the placer
+# spreads a word along the bit slices, up to 700 um wide in run r2. Behind a gate the tree
+# builder then drew leaves across that span, with up to 619 ps of slew at the typical corner, and
+# the gates' own clock arrived 2 ns ahead of their flops'. Each gate gets a clone for every group
+# of up to eight of its flops, at their center, so every gate is a sink of the main tree beside
+# its flops and drives them directly.
+set gates 0
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    incr gates
+    incr clones [expr {[split_driver $inst GCLK 8] - 1}]
+}
+puts "clock gates: $gates split into [expr {$gates + $clones}]"
+detailed_placement -max_displacement {600 300}
 
 # SRAM clock pins off the tree
 # The tree builder gives macros a tree of their own, which clocked SRAMs apart from their read
@@ -20,12 +38,13 @@ foreach name [dict keys $sram_instances] {
 
 # Trees
 # The kit limits every net to a fanout of eight, the clock too, so leaf clusters hold at most
-# eight sinks. The root buffer stands at the clk pin on the top edge. cmd_clk gets its own small
-# tree in the same call. Non-default rules stay off, since repair on their nets stopped the
-# router on this kit.
+# eight sinks. cmd_clk gets its own small tree in the same call. Non-default rules stay off,
+# since repair on their nets stopped the router on this kit. With buffers every 100 um, clk
+# passed 17 buffers from its root to a leaf in run r2 (2.5 ns of its 3.4 ns insertion at the
+# slow corner). On the upper layers a segment of 200 um adds about 3 ps of wire delay.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -apply_ndr none
+    -distance_between_buffers 200 -apply_ndr none
 
 # SRAM clock pins onto leaves
 # Each SRAM joins the nearest leaf net of its own branch that still has room under the fanout
@@ -80,6 +99,19 @@ foreach {name pin root} $sram_clocks {
     if {$best eq ""} { error "no leaf below $root has room for $name" }
     $pin connect $best
     puts [format "%s clock on %s, %.0f um from its driver" $name [$best getName] [microns $best_distance]]
+}
+
+# Fanout of the tree's nets
+# The builder gave the first level of the small cmd_clk tree 16 sinks a buffer in run r2, against
+# the kit's fanout limit of eight. Such buffers get clones as the gates did.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks [llength [$net getITerms]]
+    if {$sinks > 9} {
+        puts "[$net getName]: [expr {$sinks - 1}] sinks split into [split_driver [$driver getInst] X 8]"
+    }
 }
 
 # Clock buffers legal before repair

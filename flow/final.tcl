@@ -1,6 +1,6 @@
 # Final database and DEF, then checks and extracted timing at both corners
 source $::env(FLOW_DIR)/libs.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints func
@@ -15,17 +15,13 @@ write_def $build/final.def
 check_placement
 check_antennas -report_file $build/reports/antennas.txt
 set violations 0
-if {[file exists $build/reports/route_drc.rpt]} {
-    set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $build/reports/route_drc.rpt]]]
+if {[file exists $build/reports/eco_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $build/reports/eco_drc.rpt]]]
 }
 puts "router violations: $violations"
 
 # Extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+extract_routed $build/final.spef
 report_units $build/reports/units_final.txt
 report_wns -max -digits 3
 report_tns -max -digits 3

@@ -17,7 +17,7 @@ FLOW_COMMON := $(FLOW_DIR)/libs.tcl $(FLOW_CONSTRAINTS)
 OPENROAD_STAGE = cd $(FLOW_ROOT) && $(2) openroad -no_init -exit $(FLOW_DIR)/$(1).tcl > $(FLOW_LOGS)/$(1)$(3).log 2>&1 \
 	|| { tail -20 $(FLOW_LOGS)/$(1)$(3).log; exit 1; }
 
-.PHONY: synth floorplan place cts groute route final gds picture place-picture ci-flow check-floorplan port-clocks FORCE
+.PHONY: synth floorplan place cts groute route eco final gds picture place-picture ci-flow check-floorplan check-floorplan-final port-clocks FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -25,6 +25,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 groute: $(FLOW_BUILD)/groute.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 picture: $(FLOW_BUILD)/layout.png
@@ -47,10 +48,11 @@ $(FLOW_STAMPS)/pdn.md5: $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_COMMON
 $(FLOW_STAMPS)/global_place.md5: $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/stitch.md5: $(FLOW_BUILD)/global_place.odb $(FLOW_DIR)/stitch.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/place.md5: $(FLOW_BUILD)/stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/cts.md5: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/groute.md5: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/route.md5: $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/cts.md5: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/groute.md5: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/route.md5: $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/eco.md5: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/gds.md5: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.py
 $(FLOW_STAMPS)/picture.md5: $(FLOW_BUILD)/final.gds $(FLOW_DIR)/picture.py
 
@@ -61,6 +63,13 @@ $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.md5
 
 $(FLOW_BUILD)/%.odb: $(FLOW_STAMPS)/%.md5
 	$(call OPENROAD_STAGE,$*)
+
+# The ECO reads the routed database's wires, extracted in a session of their own.
+$(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.md5
+	cd $(FLOW_ROOT) && FLOW_EXTRACT_DB=$(FLOW_BUILD)/route.odb FLOW_EXTRACT_SPEF=$(FLOW_BUILD)/route.spef \
+		openroad -no_init -exit $(FLOW_DIR)/extract.tcl > $(FLOW_LOGS)/extract_route.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/extract_route.log; exit 1; }
+	$(call OPENROAD_STAGE,eco)
 
 # The stream is made from final.def, which the final stage writes beside final.odb.
 $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.md5
@@ -83,6 +92,12 @@ ci-flow: $(FLOW_BUILD)/stitch.odb
 check-floorplan: $(FLOW_BUILD)/stitch.odb
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --selftest $(FLOW_BUILD)/selftest
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py $(FLOW_BUILD)/stitch.def $(FLOW_BUILD)/first_placement.json
+
+# The fit cluster's box again on the final layout, where the fence is gone
+check-floorplan-final: $(FLOW_BUILD)/final.odb
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --selftest $(FLOW_BUILD)/selftest
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py $(FLOW_BUILD)/stitch.def $(FLOW_BUILD)/first_placement.json \
+		--final $(FLOW_BUILD)/final.def
 
 # Clock arrival at the port registers of the routed design, on the flow's own extraction. The
 # self-test reads the placed database, whose clocks have no tree yet, and must fail.

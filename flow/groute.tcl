@@ -1,11 +1,12 @@
 # Global routing with antenna repair and filler cells
 source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/clocks.tcl
 read_db $build/cts.odb
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints func
 set_parasitics_estimates
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_clock_routing
 set block [ord::get_db_block]
 
 # The placement stage has released the fit fence, so diodes may take free sites in it.
@@ -112,6 +113,44 @@ report_wns -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+if {$markers > 200} {
+    write_db $build/groute-failed.odb
+    error "global routing overflows in $markers places"
+}
+
+# Repair on global routes
+# In run r2 nothing was repaired after the tree, and global routing cost 0.94 ns of setup and
+# 1.27 ns of hold against the tree's estimates, with slew and capacitance misses on the long
+# nets. We repair on the global routes' parasitics, legalize, and route the changed nets again.
+# Setup is repaired with 0.2 ns in hand, since detailed routing took another 0.8 ns in r2.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+set_max_transition 0.75 [current_design]
+file delete -force $build/reports/congestion_repair_design.rpt $build/reports/congestion_repair_timing.rpt
+repair_design -verbose
+global_route -start_incremental
+detailed_placement -max_displacement {600 300}
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+remove_buffer_chains
+repair_timing -hold -hold_margin 0.05 -verbose
+global_route -start_incremental
+detailed_placement -max_displacement {600 300}
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+
+set markers 0
+if {[file exists $build/reports/congestion_repair_timing.rpt]} {
+    set markers [llength [regexp -all -inline -line {bbox = } [exec cat $build/reports/congestion_repair_timing.rpt]]]
+}
+puts "global route after repair: $markers overflow markers"
+estimate_parasitics -global_routing
+report_units $build/reports/units_groute.txt
+report_wns -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_clock_skew
 report_paths_by_unit $build/reports/groute_paths.txt
 if {$markers > 200} {
     write_db $build/groute-failed.odb

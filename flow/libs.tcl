@@ -31,17 +31,34 @@ proc set_parasitics_estimates {} {
     set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
     set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
     set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-    set_layer_rc -via Via1 -resistance 2.0E-3
-    set_layer_rc -via Via2 -resistance 2.0E-3
-    set_layer_rc -via Via3 -resistance 2.0E-3
-    set_layer_rc -via Via4 -resistance 2.0E-3
-    set_layer_rc -via TopVia1 -resistance 0.4E-3
-    set_layer_rc -via TopVia2 -resistance 0.22E-3
+    # The platform gives cuts a tenth of the technology's resistance, which sign-off's
+    # extraction uses, so the cuts take the technology's figures (kilohm per cut)
+    set_layer_rc -via Via1 -resistance 20.0E-3
+    set_layer_rc -via Via2 -resistance 20.0E-3
+    set_layer_rc -via Via3 -resistance 20.0E-3
+    set_layer_rc -via Via4 -resistance 20.0E-3
+    set_layer_rc -via TopVia1 -resistance 4.0E-3
+    set_layer_rc -via TopVia2 -resistance 2.2E-3
     set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
     set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 }
 
 set signal_layers Metal2-Metal5
+
+# Extraction of the routed wires
+# Not every cut layer carries a resistance in the technology LEF, so each gets its figure in ohms
+# before extraction. With the LEF alone, the extracted setup slack of run r2 read 0.54 ns better
+# than sign-off's.
+proc extract_routed {spef} {
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
 
 # SDC reading that stops on any warning, such as a name that matches nothing
 proc read_constraints {mode} {

@@ -85,5 +85,37 @@ foreach clock {clk cmd_clk} {
     lassign [spread $all_arrivals($clock)] low mean high
     puts $out [format "%-10s %-8s %9d %9.3f %9.3f %9.3f %9.3f" (all) $clock [llength $all_arrivals($clock)] $low $mean $high [expr {$high - $low}]]
 }
+
+# Groups of clk sinks
+# SRAM clock pins, the register file, the execution units and the rest, each against the mean
+# of every clk register
+set groups {sram regfile execution rest}
+foreach group $groups { set group_arrivals($group) {} }
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend group_arrivals(sram) [clock_arrival [get_pins [$inst getName]/A_CLK]] }
+}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input && is_clock"] {
+    if {![clocked $pin]} continue
+    set name [get_full_name $pin]
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    } elseif {[string match u_fit/u_regfile/* $name]} {
+        set group regfile
+    } elseif {[regexp {^u_fit/u_(fma|mul|operand)/} $name]} {
+        set group execution
+    } else {
+        set group rest
+    }
+    lappend group_arrivals($group) [clock_arrival $pin]
+}
+lassign [spread $all_arrivals(clk)] low clk_mean high
+puts $out ""
+puts $out [format "%-10s %-8s %9s %9s %9s %9s %9s %9s" group clock pins min_ns mean_ns max_ns spread_ns offset_ns]
+foreach group $groups {
+    if {![llength $group_arrivals($group)]} { error "no clk sink in the group $group" }
+    lassign [spread $group_arrivals($group)] low mean high
+    set offset [expr {abs($low - $clk_mean) > abs($high - $clk_mean) ? $low - $clk_mean : $high - $clk_mean}]
+    puts $out [format "%-10s %-8s %9d %9.3f %9.3f %9.3f %9.3f %9.3f" $group clk [llength $group_arrivals($group)] $low $mean $high [expr {$high - $low}] $offset]
+}
 close $out
 puts [exec cat $build/reports/port_clocks.txt]

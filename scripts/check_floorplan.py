@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed popa_fdp DEF and the flow's figures to the floorplan and scan targets."""
+"""Holds a placed popa_fdp DEF, the flow's figures and the final layout to the floorplan and scan targets."""
 
 import argparse
 import json
@@ -257,6 +257,23 @@ def check_cluster(design, figures, check):
                  f"utilization {figures['utilization_pct']}% at first placement, wanted 50%")
 
 
+def check_final_cluster(design, figures, check):
+    """Bounding box of the fit cluster's cells on the final layout, where the fence is gone."""
+    units = ("u_fit/u_regfile/", "u_fit/u_fma/", "u_fit/u_mul/", "u_fit/u_operand/")
+    # Repair buffers take their net's hierarchy, even on a wire that leaves the cluster
+    cells = [c for name, c in design["components"].items() if unescape(name).startswith(units)
+             and not re.match(r"sg13g2_(buf|tie|antenna|fill|decap)", c["master"])]
+    if not check.expect(cells, "no fit-cluster cell in the final layout"):
+        return
+    core_area = polygon_area(list(zip(figures["core_outline_um"][::2], figures["core_outline_um"][1::2])))
+    xs = [c["x"] for c in cells]
+    ys = [c["y"] for c in cells]
+    share = 100 * (max(xs) - min(xs)) * (max(ys) - min(ys)) / core_area
+    print(f"final fit cluster: {len(cells)} cells in x {min(xs):.1f} to {max(xs):.1f} um, "
+          f"y {min(ys):.1f} to {max(ys):.1f} um, {share:.1f}% of the core")
+    check.expect(share <= CLUSTER_SHARE_PCT, f"the fit cluster's box on the final layout is {share:.1f}% of the core")
+
+
 def row_boxes(design, masters):
     return [(x, y, x + length, y + masters["sites"][site][1]) for site, x, y, length in design["rows"]]
 
@@ -391,6 +408,13 @@ def run(def_path, figures_path):
     return check.failures
 
 
+def run_final(def_path, figures_path):
+    figures = json.loads(Path(figures_path).read_text())
+    check = Check()
+    check_final_cluster(read_def(def_path), figures, check)
+    return check.failures
+
+
 def selftest(folder):
     """A small DEF whose u_tbl stands in R90 must fail."""
     folder = Path(folder)
@@ -412,7 +436,14 @@ def selftest(folder):
     failures = run(folder / "bad.def", folder / "bad.json")
     turned = [f for f in failures if "neither R0 nor MX" in f]
     print(f"selftest: {len(failures)} failures on a DEF with u_tbl turned R90, among them: {turned[:1]}")
-    return bool(turned)
+    (folder / "spread.def").write_text(
+        "VERSION 5.8 ;\nDESIGN popa_fdp ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+        "DIEAREA ( 0 0 ) ( 0 1000000 ) ( 1500000 1000000 ) ( 1500000 400000 ) ( 900000 400000 ) ( 900000 0 ) ;\n"
+        "COMPONENTS 2 ;\n- u_fit/u_fma/a sg13g2_inv_1 + PLACED ( 20000 20000 ) N ;\n"
+        "- u_fit/u_regfile/b sg13g2_inv_1 + PLACED ( 1400000 950000 ) N ;\nEND COMPONENTS\nEND DESIGN\n")
+    spread = [f for f in run_final(folder / "spread.def", folder / "bad.json") if "final layout" in f]
+    print(f"selftest: a final layout with the cluster spread over the die gives {spread[:1]}")
+    return bool(turned) and bool(spread)
 
 
 def main():
@@ -420,6 +451,7 @@ def main():
     parser.add_argument("--selftest", metavar="FOLDER", help="show that a macro turned R90 fails")
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("figures", nargs="?", help="first_placement.json written by the flow")
+    parser.add_argument("--final", metavar="DEF", help="the final layout, for the cluster's box")
     args = parser.parse_args()
     if args.selftest:
         if not selftest(args.selftest):
@@ -430,6 +462,8 @@ def main():
     if not args.def_file or not args.figures:
         parser.error("give a DEF and the flow's figures")
     failures = run(args.def_file, args.figures)
+    if args.final:
+        failures += run_final(args.final, args.figures)
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"floorplan check: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")

@@ -1,0 +1,59 @@
+# Clock routing layers and clone helpers, shared by the stages from the tree on
+
+# Clock wires on Metal3 to Metal5
+# Metal2 carries the pin access and has the highest resistance, so clock nets stay above it. The
+# estimate for clock wires is the mean of the three layers' values in set_parasitics_estimates.
+set clock_layers Metal3-Metal5
+proc set_clock_routing {} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_wire_rc -clock -resistance 0.953E-03 -capacitance 1.45E-04
+}
+
+# Pins split into groups of at most $size by location, halving along the longer side
+proc location_groups {pins size} {
+    if {[llength $pins] <= $size} { return [list $pins] }
+    set points [lmap pin $pins { lassign [$pin getAvgXY] found x y; list $x $y $pin }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+    set half [expr {int(ceil([llength $pins] / 2.0 / $size)) * $size}]
+    concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [location_groups [lrange $sorted $half end] $size]
+}
+
+# Clones of a driver, one for each group of up to eight loads
+# The first group stays on the driver. Each clone copies the driver's input connections and
+# stands at the center of its loads; legalization follows.
+proc split_driver {driver output size} {
+    set block [ord::get_db_block]
+    set net [[$driver findITerm $output] getNet]
+    set loads [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? [continue] : $pin} }]
+    set groups [location_groups $loads $size]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set name "[$driver getName]_split_$index"
+        set clone [odb::dbInst_create $block [$driver getMaster] $name]
+        foreach pin [$driver getITerms] {
+            if {[$pin isOutputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} continue
+            [$clone findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+        }
+        set clone_net [odb::dbNet_create $block "${name}_net"]
+        $clone_net setSigType [$net getSigType]
+        [$clone findITerm $output] connect $clone_net
+        set sum_x 0
+        set sum_y 0
+        foreach pin $group {
+            lassign [$pin getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $pin disconnect
+            $pin connect $clone_net
+        }
+        $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $clone setPlacementStatus PLACED
+    }
+    return [llength $groups]
+}
