@@ -82,7 +82,9 @@
       "+test=ecc",
       "+test=limits",
       "+test=table",
-      "+test=registers"
+      "+test=registers",
+      "+test=link",
+      "+test=control"
     ]
   },
   "spec": "doc/specification.rst",

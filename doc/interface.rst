@@ -151,8 +151,9 @@ Clocks and resets
 
 The two clocks are asynchronous. Each reset is asserted asynchronously and released through
 two flip-flops on its own clock, so the logic leaves reset on the second rising edge of its
-clock after the reset input rises. Either reset can be applied alone at any time, for any
-length (a pulse shorter than a clock period included).
+clock after the reset input rises. Either reset can be applied at any time, for any length
+(a pulse shorter than a clock period included). The two resets are independent. When they
+overlap, in either order, each side behaves as described below for its own reset alone.
 
 No port accepts a transfer while the logic behind it is in reset. During a core reset
 ``det_ready`` and ``res_valid`` are low. During a command link reset ``cmd_rx_ready`` and
@@ -177,23 +178,31 @@ without a transfer. Every register returns to its reset value. The response tabl
 is not reset and keeps its contents.
 
 The command link keeps running. An access that reaches the core while it is in reset is
-answered CORE_IN_RESET and is not carried out. An access that was already inside the core
-when the reset arrived is either carried out before the reset or not at all, and the only
-lasting trace of one carried out is a TABLE write, since the registers are reset anyway. It
-is answered OK if its acknowledge crossed back before the reset, else CORE_IN_RESET. Software
-that gets CORE_IN_RESET for a TABLE write should therefore repeat the write.
+answered CORE_IN_RESET and is not carried out, whatever its address, so an unknown address
+or a write to a read-only register is also answered CORE_IN_RESET. Only a header with bits
+[14:12] not 0 is still answered BAD_ADDRESS, because the link checks those bits itself. An
+access that was already inside the core when the reset arrived is either carried out before
+the reset or not at all, and the only lasting trace of one carried out is a TABLE write,
+since the registers are reset anyway. It is answered OK if its acknowledge crossed back
+before the reset, else CORE_IN_RESET. Software that gets CORE_IN_RESET for a TABLE write
+should therefore repeat the write.
 
 A request that was raised before a core reset is never carried out after it. After the
 reset the core keeps its ready level low for 31 ``clk`` cycles and then until it has seen
 the command side's request low. The 31 cycles (232 ns) cover the time the command side
 needs to see the ready level fall and withdraw its request (about 100 ns through both
 synchronizers), so even a request raised while the reset was on its way is answered
-CORE_IN_RESET and is dropped. Accesses sent in the first cycles after the core reset ends
-are answered CORE_IN_RESET until that ready level has crossed, which takes at most about
-0.4 us. Later accesses are carried out normally.
+CORE_IN_RESET and is dropped. The request is always low by then, so the ready level rises
+on the 34th rising edge of ``clk`` after ``rst_n`` rises, or on the 32nd in test mode.
 
-After a core reset the detector stream discards beats up to and including the first
-``det_last``, so the first measurement starts on a shot boundary.
+An access whose last packet word (the header of a read, the second data word of a write) is
+transferred on or before the first rising edge of ``cmd_clk`` after that ``clk`` edge is
+answered CORE_IN_RESET and is not carried out. An access whose last word is transferred on a
+later edge is carried out normally. Every access whose last word is transferred more than
+275 ns after ``rst_n`` rises is therefore carried out (260 ns in test mode).
+
+After a core reset RUN is 0, so detector beats are dropped until RUN is set, and the first
+measurement then starts on a shot boundary (see Detector stream).
 
 Command link reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,21 +212,42 @@ was being received is dropped. An access that had been handed to the core is car
 whole or not at all, never in part, and its response is not sent. A response that was being
 sent is cut off.
 
-After the reset ``cmd_rx_ready`` rises within three ``cmd_clk`` cycles, and the link
+After the reset ``cmd_rx_ready`` rises on the third rising edge of ``cmd_clk``, and the link
 discards received words until one marked first. A packet sent from the first cycle after
-the reset, header marked first, is taken and answered normally.
+the reset, header marked first, is taken and answered normally. Its access reaches the core
+only after the core has finished the access that the reset cut off, so that one is carried
+out before the new one or not at all.
 
 Detector stream
 ---------------
 
 A shot is GATES x 8 beats (16 pixels a gate, two a beat), with ``det_last`` on its last
-beat. A measurement is SHOTS shots. ``det_ready`` is high while CTRL.RUN is 0 and while
-beats are being discarded, in which case the beats are dropped. After a core reset and
-after RUN is set, beats are discarded up to and including the first ``det_last``.
-``det_ready`` is low while both accumulation buffers are taken, and for single cycles while
-the beat holding register is full. A shot whose length disagrees with GATES is counted in
-CNT_SHOT_ERROR and restarts the measurement. Clearing RUN stops acquisition after the
-measurement in progress, meaning one that has accepted at least one beat.
+beat. A measurement is SHOTS shots.
+
+Writing RUN = 1 while acquisition is stopped starts it at the next shot boundary. Beats are
+discarded up to and including the first ``det_last`` transferred from the second rising
+edge of ``clk`` after the edge on which the core sets RUN. The core sets RUN between the
+last word of the write packet and its response header, so a ``det_last`` transferred after
+the response header ends the discard unless an earlier one has. Writing RUN = 1 while RUN is
+already 1 changes nothing in acquisition, and no beat is discarded.
+
+Clearing RUN stops acquisition after the measurement in progress, which is one that has
+accepted at least one beat since it started or restarted. CTRL.RUN and STATUS.RUN read 0 at
+once, and BUSY stays 1. The measurement takes its remaining beats as if RUN were still set,
+and its filled buffer is handed over without waiting for the other one, so no stall is
+counted. Writing RUN = 1 before its last beat cancels the stop, and acquisition goes on
+without a discard. A measurement that has accepted no beat, a discard that has not reached
+its ``det_last`` and a measurement waiting for a buffer are stopped at once.
+
+``det_ready`` is high while acquisition is stopped and while beats are being discarded, and
+those beats are dropped. It is low while both accumulation buffers are taken and the next
+measurement waits for one, and for single cycles while the beat holding register is full.
+
+A shot whose length disagrees with GATES is counted in CNT_SHOT_ERROR. The measurement then
+restarts in its buffer, once the rest of a shot that is too long has been discarded up to
+its ``det_last``. After RUN has been cleared the wrong shot ends the measurement instead,
+which is dropped without results. Only the shots of a measurement that is taking beats are
+checked, so discarded beats are never counted.
 
 Result stream
 -------------
@@ -247,10 +277,14 @@ gate of it gives 0x7FC00000 as wind and keeps its other three values. Measuremen
 which they were fitted, and one measurement is sent completely before the next begins.
 While ``res_ready`` is low the beat on ``res_data`` stays unchanged. A measurement with no
 fitted gate (every gate below GATES is a background gate) sends nothing but is still
-counted in CNT_MEAS_DONE.
+counted in CNT_MEAS_DONE in its turn, and it sets FIT_CYCLES and FIT_GATES to 0.
 
-The result buffer holds two measurements. A measurement is counted in CNT_MEAS_DONE when
-its last beat has left, and its half of the buffer is then free again.
+The result buffer holds two measurements, and each measurement writes into the half that the
+measurement two before it used. A measurement is counted in CNT_MEAS_DONE when its last beat
+has left, and its half of the buffer is then free again. A measurement whose half is still
+taken is fitted all the same, and each fitted gate then holds its context with its results
+until the half is free. No further gate is loaded into a held context, STATUS[3] reads 0
+meanwhile, and FIT_CYCLES includes the cycles of the wait.
 
 Command link
 ------------
@@ -273,9 +307,14 @@ from the last word of a packet until then.
    * - [11:0]
      - Register word address
 
-A write is followed by data[15:0] and then data[31:16]. A word marked first always starts a
-new packet, and an unfinished packet is then dropped without a response. A word not marked
-first where a header is expected is discarded.
+A write is followed by data[15:0] and then data[31:16]. A write packet is always taken
+whole before it is answered, also when its header bits or its address make it BAD_ADDRESS.
+A word marked first always starts a new packet, and an unfinished packet is then dropped
+without a response. A word not marked first where a header is expected is discarded.
+
+While ``cmd_tx_ready`` is high and neither reset intervenes, the response header is
+transferred at most 11 ``cmd_clk`` cycles after the last packet word of a register access,
+and at most 13 after that of a TABLE access.
 
 .. list-table:: Response header word
    :header-rows: 1
@@ -350,9 +389,13 @@ Registers
 
 Registers are 32 bits wide at 12-bit word addresses. Writes to bits outside the fields are
 ignored, and those bits read 0. Setup registers (S) can be written only while CTRL.RUN
-and STATUS.BUSY are both 0. Otherwise the write is answered REFUSED and changes nothing, so
-a measurement never sees its setup change. A write to a read-only register (RO) is also
-answered REFUSED. Any write to a counter (RC) clears it, whatever the data.
+and STATUS.BUSY are both 0, as a STATUS read would return them in the ``clk`` cycle in which
+the core carries out the write. Otherwise the write is answered REFUSED and changes nothing,
+so a measurement never sees its setup change. Once RUN is 0, BUSY clears within two ``clk``
+cycles after the last result beat of the last measurement has left. A setup write answered
+before that beat is therefore refused, and one whose last packet word is transferred after it
+is carried out. A write to a read-only register (RO) is also answered REFUSED. Any write to
+a counter (RC) clears it, whatever the data.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +484,9 @@ answered REFUSED. Any write to a counter (RC) clears it, whatever the data.
    * - 0x013
      - CNT_STALL
      - RC
-     - [15:0] hand-overs of a filled buffer that found the other buffer still taken, so that the
-       next measurement had to wait (counted even if no further beat arrives)
+     - [15:0] hand-overs of a filled buffer that found the other buffer still taken, and ends
+       of the discard after RUN is set that found both buffers taken, so that the next
+       measurement had to wait (counted even if no further beat arrives)
      - 0
    * - 0x014
      - CNT_REF_INVALID
@@ -499,22 +543,33 @@ above 32 as 32 (writing 0x41 stores 1, writing 40 stores 32). For GATES only bit
 are looked at, 0 is stored as 1 and a value above 64 as 64.
 
 CTRL. Writing RUN = 1 starts acquisition at the next shot boundary, and writing RUN = 0
-stops it after the measurement in progress. Writing ABORT = 1 clears RUN whatever RUN is
-written as, and discards the measurement being accumulated (its buffer is freed without a
-fit). The measurements already handed to fitting go on, and BUSY clears once they are done
-and their results have left. ECC_INJECT_EN = 1 makes every write of gate ECC_INJECT[13:8]
-into the accumulators invert the check bits in ECC_INJECT[5:0] of its lower codeword
-(pixel 2k).
+stops it after the measurement in progress (see Detector stream). Writing ABORT = 1 clears
+RUN whatever RUN is written as, and discards the measurement being accumulated (its buffer
+is freed without a fit). A measurement is handed to fitting as its last beat is taken, so
+every measurement whose last beat was transferred before ABORT takes effect is fitted and
+sent, also one whose filled buffer still waits for the fit engine. BUSY clears once they are
+done and their results have left. ABORT takes effect between the last word of the write
+packet and its response header, and its order against a beat transferred in between is
+free. A shot cut short by ABORT is not counted in CNT_SHOT_ERROR, and the discarded
+measurement is not counted in CNT_MEAS_DONE. A stall counted before ABORT stays counted,
+and a detector beat that was held by ``det_ready`` is then taken and dropped.
 
-STATUS follows the units one cycle late. BUSY is set while any unit holds work: a
-measurement being accumulated, a buffer being corrected or fitted, or results not yet sent.
-Bit 2 names the buffer that the measurement in progress fills, or else the one that was filled
-last. A reset leaves it at 1 (buffer B), so the first measurement after a reset fills buffer A,
-and STATUS reads 0xC after a reset.
+ECC_INJECT_EN = 1 makes every write of gate ECC_INJECT[13:8] into the accumulators invert
+the check bits in ECC_INJECT[5:0] of its lower codeword (pixel 2k). A new value of
+ECC_INJECT or ECC_INJECT_EN applies to every beat transferred after the response header of
+its write. For earlier beats the order is free.
 
-Counters count up by one for each event and stop at 0xFFFF. A clear and an event in the
-same cycle leave the counter at 1, so no event is lost. FIT_CYCLES and FIT_GATES are
-written together when a measurement's last result is written.
+STATUS.RUN is CTRL.RUN, and the other bits follow the units one cycle late. BUSY is set
+while any unit holds work: a measurement being accumulated, a buffer being corrected or
+fitted, or results not yet sent. Bit 2 names the buffer that the measurement in progress
+fills, or else the one that was filled last. A reset leaves it at 1 (buffer B), so the first
+measurement after a reset fills buffer A, and STATUS reads 0xC after a reset.
+
+Counters count up by one for each event and stop at 0xFFFF. Events that meet on one counter
+in one cycle (for example corrected errors in both accumulation buffers) are queued and
+counted one a cycle. A clear and an event in the same cycle leave the counter at 1, so no
+event is lost. FIT_CYCLES and FIT_GATES are written together when a measurement's last
+result is written.
 
 TABLE lives in the response table memory that wind mapping reads. Reads are allowed at any
 time. Writes are setup writes.
@@ -533,23 +588,29 @@ Where requests meet
        answered REFUSED and the entry is unchanged, so every wind of a measurement uses the
        table as it stood when the measurement started.
    * - TABLE read (command) against a wind-step read
-     - Wind mapping has priority on the table memory. The command read waits for a free
-       cycle, and its response waits with it. It returns the entry, which cannot change
-       meanwhile. Only the response time varies.
+     - Wind mapping has priority on the table memory. It reads the table in two
+       consecutive cycles a gate, so the command read waits at most two ``clk`` cycles, and
+       its response waits with it. It returns the entry, which cannot change meanwhile.
+       Only the response time varies, within the bound given under Command link.
    * - Setup write while RUN or BUSY is set
-     - Answered REFUSED, register unchanged. CTRL, ECC_INJECT and counter clears are not
-       setup writes and are carried out.
+     - Answered REFUSED, register unchanged. RUN and BUSY are taken in the cycle in which
+       the core carries out the write (see Registers). CTRL, ECC_INJECT and counter clears
+       are not setup writes and are carried out.
    * - Command access during a core reset
-     - Answered CORE_IN_RESET and not carried out, also when it is sent during the 31
-       cycles after the reset or was pending when the reset arrived. An access already
-       inside the core is carried out before the reset or not at all (see Core reset
-       alone).
+     - Answered CORE_IN_RESET and not carried out, whatever its address, also when its
+       last word is sent before the ready level has risen after the reset or when it was
+       pending as the reset arrived. Only bad header bits [14:12] give BAD_ADDRESS. An
+       access already inside the core is carried out before the reset or not at all, so a
+       TABLE write answered CORE_IN_RESET may have been carried out (see Core reset alone).
+   * - Core reset and command link reset together
+     - Each side behaves as for its own reset alone.
    * - Both streams back-pressured at once
      - Each stream holds its beat and loses nothing. A stalled result stream fills the
-       result buffer, the fits then wait for a free half, the accumulation buffer of the
-       waiting measurement is not freed, and ``det_ready`` falls when the next measurement
-       has filled the other buffer (counted in CNT_STALL). Releasing ``res_ready`` undoes
-       the chain in order. A detector source that pauses never holds the result stream.
+       result buffer, the fits then run to the end and hold their contexts until a half is
+       free, the accumulation buffer of the waiting measurement is not freed, and
+       ``det_ready`` falls when the next measurement has filled the other buffer (counted
+       in CNT_STALL). Releasing ``res_ready`` undoes the chain in order. A detector source
+       that pauses never holds the result stream.
    * - Overrun (a measurement waiting for a free buffer)
      - ``det_ready`` stays low until a buffer is freed. No beat is lost or added, and the
        waiting measurement is counted once in CNT_STALL. A fitted measurement waiting for a
@@ -557,12 +618,25 @@ Where requests meet
    * - Command link reset in mid-packet
      - The packet is dropped without a response and no access is made. Words are discarded
        until one marked first. An access already handed to the core is carried out whole
-       or not at all, and its response is lost.
+       or not at all, and its response is lost. The first access after the reset reaches
+       the core only after that access has finished.
    * - ABORT
-     - RUN is cleared and the measurement being accumulated is discarded. Measurements
-       handed to fitting finish and are sent. ABORT written together with RUN = 1 leaves
-       RUN at 0.
+     - RUN is cleared and the measurement being accumulated is discarded. Every measurement
+       whose last beat was taken before is fitted and sent, also one whose filled buffer
+       still waits. ABORT written together with RUN = 1 leaves RUN at 0.
+   * - RUN = 0 against the measurement in progress
+     - The measurement takes its remaining beats and is handed to fitting without a stall.
+       A shot of the wrong length in it drops it (see Detector stream).
+   * - RUN = 1 against a stop that is still pending
+     - The stop is cancelled, and acquisition goes on without a discard.
+   * - ECC_INJECT or CTRL write against accumulator writes
+     - Beats transferred after the response header of the write use the new setting. For
+       earlier beats the order is free.
    * - Counter clear against an event
      - The counter reads 1 afterwards.
+   * - Two events on one counter in one cycle
+     - Both are counted, one a cycle.
    * - Register read against a change of that register
-     - The read returns the value before or after the change, the order is free.
+     - The read returns the value before or after the change, the order is free. Both data
+       words come from one sample. FIT_CYCLES and FIT_GATES are read by two accesses, so a
+       pair read while a measurement ends can come from two measurements.

@@ -61,10 +61,11 @@ sampled on the rising edge.
      - sends the beats of a phase, with the idle cycles of the file, and holds each beat until ``det_ready``
    * - result checker
      - compares every transfer with the next expected beat, data and ``res_last``, and fails on a beat beyond
-       the expected ones. ``res_ready`` is high, random (70%) or low in bursts
+       the expected ones. ``res_ready`` is high, random (70% or 10%) or low in bursts
    * - command driver
      - sends packets, parses responses, checks the header's address, the marker bits and the status.
-       ``cmd_tx_ready`` is high or random (50%)
+       ``cmd_tx_ready`` is high or random (50%). In the link run it also holds every response time to the
+       bound of :doc:`interface`
    * - stream rules
      - a result or response word may not change or drop before its transfer, and ``cmd_rx_ready`` stays low
        from the last word of a packet until the last word of its response
@@ -169,6 +170,33 @@ Runs
        one-beat shots. Every bit of the setup registers other than TABLE is read back as 0 and as 1
      -
      - register read against a change (order free, not timed)
+   * - ``+test=link``
+     - thirty runs of one measurement of two fitted gates, each with TABLE reads back to back during the fit
+       from a start one ``clk`` cycle later than in the run before, every response time held to its bound,
+       then setup writes while the results leave at 10% ``res_ready`` (REFUSED before the last beat, carried
+       out after it, read back after each). A core reset swept 48 times across the window after its release
+       (reads and writes with their last word on the 10th to 17th ``cmd_clk`` edge after ``rst_n`` rises,
+       link resets inside the core reset and across its release) and 16 times in test mode, each answer
+       checked against the 34th or 32nd ``clk`` edge. Status during a core reset (unknown address and
+       read-only writes CORE_IN_RESET, bad header bits BAD_ADDRESS), write packets held open after the header
+       (no answer before the data words), and a link reset swept across a write in 24 steps, each followed
+       by a write in the first cycle after the reset that must stick
+     -
+     - TABLE read against a wind step, setup write while BUSY falls, command access during a core reset,
+       both resets at once, link reset against an access inside the core
+   * - ``+test=control``
+     - three measurements whose fits wait behind a held result stream, run twice with ``res_ready`` released
+       8,000 and 10,000 cycles after the last beat (STATUS[3] reads 0 while they wait, FIT_CYCLES grows by
+       the difference), ABORT while the detector waits for a buffer behind five measurements handed over
+       (all five sent, CNT_STALL 4), ABORT in mid-shot (no shot error), wrong shots while RUN is 0 and as
+       the alignment shot (not counted), a short shot after RUN is cleared (measurement dropped, counted
+       once), RUN cleared while the other buffer is still taken (no stall, ``det_ready`` never low for two
+       cycles), corrected errors in both accumulation buffers in the same cycles (32 shots of one gate with
+       injection while the background stage reads the measurement before), and measurements without a fitted
+       gate, after which FIT_CYCLES and FIT_GATES read 0
+     -
+     - both streams back-pressured, ABORT, RUN = 0 against the measurement in progress, two events on one
+       counter in one cycle
 
 The stall counts in the back-pressure run follow from the rule that a stall is counted when a hand-over finds
 the other buffer taken. Every measurement there fills in about 32 cycles while a fit takes thousands, so every
@@ -183,7 +211,7 @@ Run times
 ---------
 
 Wall time of each run on the development machine, built with Verilator's default optimization, and the simulated
-time it covers, which every run prints before its verdict. All eleven runs take about 17 s together.
+time it covers, which every run prints before its verdict. All thirteen runs take about 23 s together.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +253,12 @@ time it covers, which every run prints before its verdict. All eleven runs take 
    * - ``+test=registers``
      - 1399
      - 4.0
+   * - ``+test=link``
+     - 713
+     - 2.9
+   * - ``+test=control``
+     - 496
+     - 1.8
 
 The workload run prints ``FIGURE gate_cycles 1581`` with two contexts. It also prints ``workload_start_ns`` and
 ``workload_end_ns``, the window from RUN to the last result, which the power analysis can use to leave out the
@@ -233,14 +267,18 @@ setup writes.
 What is not covered
 -------------------
 
-The testbench does not measure latencies, which the interface leaves free, and it checks STATUS only when the
-block should be idle or running. It cannot see from the ports the cycle of a counter event or of a register
-change, so it does not force a counter clear or a register read into that cycle. The collision of a command TABLE
-read with a wind-step read is not forced either. The table run sends about 900 reads while the winds of 51 gates
-read the table in 102 cycles, and in the current design four of the reads meet a wind-step read. A change of the
-fit timing can move them, which line coverage of the wait in wind mapping would show. Counter saturation is tested
-on CNT_SHOT_ERROR only. Coverage counts the two fit contexts as one, and an invalid fit at the end decision (a
-center outside the pixels) occurs only in context 0, in the limits run. Of the scan ports only the reset bypass of
+The testbench measures no latency other than the command response time of the link run, and it checks STATUS only
+when the block should be idle or running. It cannot see from the ports the cycle of a counter event or of a
+register change, so it does not force a counter clear or a register read into that cycle. The collision of a
+command TABLE read with a wind-step read is not forced either. The table run sends about 900 reads while the winds
+of 51 gates read the table in 102 cycles, and in the current design four of the reads meet a wind-step read. A
+change of the fit timing can move them, which line coverage of the wait in wind mapping would show. The link run
+adds 1,537 reads during thirty fits, and in the current design five of them wait two cycles. None of them meets
+the clock phase that gives the worst response time of 13 ``cmd_clk`` cycles, so the longest seen is 12. With a
+20 ns ``cmd_clk`` the first packet after a link reset comes too late to find an access of the link still in the core,
+so the link run checks the order of the two but cannot make the new access wait. Counter saturation is tested on
+CNT_SHOT_ERROR only. Coverage counts the two fit contexts as one, and an invalid fit at the end decision (a center
+outside the pixels) occurs only in context 0, in the limits run. Of the scan ports only the reset bypass of
 ``scan_mode`` is tested here, and the chains and ``shift`` mode belong to the scan shift simulation.
 
 All runs together reach 99.5 % of the RTL's lines and 99.1 % of its branches. What they leave is either

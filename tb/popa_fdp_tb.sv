@@ -14,6 +14,8 @@ module popa_fdp_tb;
   localparam longint IDLE_LIMIT_NS = 1_000_000;
   // Cycle model figure of two contexts plus 1 %, in hundredths of a cycle per gate
   localparam longint GATE_CYCLES_BOUND = 1580 * 101;
+  localparam int REGISTER_RESPONSE_CYCLES = 11;
+  localparam int TABLE_RESPONSE_CYCLES = 13;
 
   localparam logic [1:0] OK = 2'd0;
   localparam logic [1:0] REFUSED = 2'd1;
@@ -259,6 +261,7 @@ module popa_fdp_tb;
   int exp_limit = 0;
   longint result_beats = 0;
   int res_ready_mode = 0;
+  realtime last_result_time = 0.0;
   logic res_holding = 1'b0;
   logic [32:0] res_held;
 
@@ -273,6 +276,7 @@ module popa_fdp_tb;
           res_ready <= 1'b1;
         end
       end
+      4: res_ready <= ($urandom_range(0, 99) < 10);
       default: res_ready <= 1'b0;
     endcase
   end
@@ -312,6 +316,9 @@ module popa_fdp_tb;
                      beat[31:0], expected[40], beat[32]));
     end
     exp_pointer++;
+    if (exp_pointer == exp_limit) begin
+      last_result_time = $realtime;
+    end
   endfunction
 
   // Detector stream
@@ -319,10 +326,17 @@ module popa_fdp_tb;
   longint det_stalled = 0;
   logic det_run = 1'b0;
   int stall_run = 0;
+  int longest_hold = 0;
+  longint clk_cycles = 0;
+  longint accept_cycle = 0;
 
   always @(posedge clk) begin
+    clk_cycles++;
     if (rst_n && det_valid && !det_ready) begin
       stall_run++;
+      if (stall_run > longest_hold) begin
+        longest_hold = stall_run;
+      end
     end else begin
       if (verbose && stall_run > 1) begin
         $display("%0.1f ns: detector held %0d cycles before beat %0d", $realtime, stall_run, det_accepted);
@@ -331,6 +345,7 @@ module popa_fdp_tb;
     end
     if (rst_n && det_valid && det_ready) begin
       det_accepted++;
+      accept_cycle = clk_cycles;
     end
     if (rst_n && det_valid && !det_ready && det_run) begin
       det_stalled++;
@@ -442,6 +457,13 @@ module popa_fdp_tb;
   // The link takes no word between the end of a packet and the last word of its response.
   logic response_pending = 1'b0;
   int response_words = 0;
+  realtime word_time = 0.0;
+  realtime header_time = 0.0;
+  longint cmd_edges = 0;
+
+  always @(posedge cmd_clk) begin
+    cmd_edges++;
+  end
 
   always @(posedge cmd_clk or negedge cmd_rst_n) begin
     if (!cmd_rst_n) begin
@@ -452,6 +474,9 @@ module popa_fdp_tb;
       end
       if (cmd_tx_valid && cmd_tx_ready) begin
         link_queue.push_back({cmd_tx_first, cmd_tx_data});
+        if (cmd_tx_first) begin
+          header_time = $realtime;
+        end
         if (response_pending && cmd_tx_first) begin
           response_words = (!server_write && cmd_tx_data[15:14] == OK) ? 2 : 0;
         end else if (response_pending) begin
@@ -496,6 +521,7 @@ module popa_fdp_tb;
       end
       @(posedge cmd_clk);
     end
+    word_time = $realtime;
   endtask
 
   task automatic link_idle();
@@ -652,7 +678,27 @@ module popa_fdp_tb;
     link_idle();
     response_pending = 1'b1;
     link_response(write, address, status, rdata);
+    if (latency_check) begin
+      check_latency(address);
+    end
   endtask
+
+  // Response time from the last packet word to the response header, with cmd_tx_ready high
+  bit latency_check = 1'b0;
+  int latency_max [2] = '{0, 0};
+
+  function automatic void check_latency(input logic [11:0] address);
+    int cycles;
+    int kind;
+    kind = (address[11:8] == 4'h1) ? 1 : 0;
+    cycles = int'((header_time - word_time) / cmd_period);
+    if (cycles > latency_max[kind]) begin
+      latency_max[kind] = cycles;
+    end
+    if (cycles > (kind == 1 ? TABLE_RESPONSE_CYCLES : REGISTER_RESPONSE_CYCLES)) begin
+      fail($sformatf("response to %03h came %0d cmd_clk cycles after the last packet word", address, cycles));
+    end
+  endfunction
 
   function automatic string status_name(input logic [1:0] status);
     case (status)
@@ -1615,6 +1661,369 @@ module popa_fdp_tb;
     check_counters(3);
   endtask
 
+  // TABLE reads back to back until the results of the measurement are ready
+  task automatic read_table_while_fitting();
+    logic [31:0] data;
+    int entry;
+    while (!res_valid) begin
+      entry = $urandom_range(0, 255);
+      read_register(TABLE_BASE + entry, data);
+      if (data != table_shadow[entry]) begin
+        fail($sformatf("TABLE[%0d] reads %08h during a fit, expected %08h", entry, data, table_shadow[entry]));
+      end
+      table_reads++;
+    end
+  endtask
+
+  // Setup writes while the last results leave. A write answered before the last beat must be refused and one
+  // sent after it carried out, and the answer must agree with the value read back.
+  int refused_writes = 0;
+
+  task automatic write_while_draining();
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [31:0] stored;
+    logic [31:0] value;
+    int refused;
+    refused = 0;
+    read_register(GATE_LEN_BASE + 63, stored);
+    for (int attempt = 1; attempt <= 40; attempt++) begin
+      value = {24'd0, stored[7:0] ^ 8'(attempt)};
+      link_access(1'b1, GATE_LEN_BASE + 63, value, status, data);
+      if (status == REFUSED && exp_pointer == exp_limit && last_result_time < word_time) begin
+        fail("setup write sent after the last result beat was refused");
+      end
+      if (status == OK && (exp_pointer != exp_limit || last_result_time > header_time)) begin
+        fail("setup write answered OK before the last result beat left");
+      end
+      if (status != OK && status != REFUSED) begin
+        fail($sformatf("setup write while results leave answered %s", status_name(status)));
+      end
+      read_register(GATE_LEN_BASE + 63, data);
+      if (status == OK) begin
+        if (data != value) begin
+          fail($sformatf("setup write answered OK left %08h, expected %08h", data, value));
+        end
+        refused_writes += refused;
+        return;
+      end
+      if (data != stored) begin
+        fail($sformatf("refused setup write changed GATE_LEN[63] to %08h", data));
+      end
+      refused++;
+    end
+    fail("setup writes refused long after the last result beat");
+  endtask
+
+  // The core's ready level rises on the 34th rising clk edge after rst_n rises (32nd in test mode). An access
+  // whose last word is transferred after the first rising cmd_clk edge that follows is carried out.
+  realtime release_time;
+  realtime decision_edge;
+
+  task automatic watch_release(input int edges);
+    repeat (edges) @(posedge clk);
+    @(posedge cmd_clk);
+    decision_edge = $realtime;
+  endtask
+
+  task automatic sweep_core_window(input bit test_mode, input int count);
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [1:0] expected;
+    longint base;
+    int target;
+    bit write;
+    int carried;
+    carried = 0;
+    scan_mode = test_mode;
+    for (int i = 0; i < count; i++) begin
+      target = 10 + i % 8;
+      write = ((i / 8) % 2) == 1;
+      decision_edge = 0.0;
+      @(negedge cmd_clk);
+      #(1.0 + 1.7 * (i % 11));
+      rst_n = 1'b0;
+      if (i % 3 == 1) begin
+        cmd_rst_n = 1'b0;
+      end
+      #(30.0);
+      if (i % 3 == 1) begin
+        cmd_rst_n = 1'b1;
+      end
+      #(10.0);
+      if (i % 3 == 2) begin
+        cmd_rst_n = 1'b0;
+      end
+      rst_n = 1'b1;
+      release_time = $realtime;
+      base = cmd_edges;
+      fork
+        watch_release(test_mode ? 32 : 34);
+      join_none
+      if (i % 3 == 2) begin
+        #(45.0);
+        cmd_rst_n = 1'b1;
+      end
+      wait (cmd_edges == base + target - (write ? 3 : 1));
+      link_put(1'b1, {write, 3'b000, SHOTS});
+      if (write) begin
+        link_put(1'b0, 16'h0005);
+        link_put(1'b0, 16'h0000);
+      end
+      link_idle();
+      if (cmd_edges != base + target) begin
+        fail($sformatf("last word of the packet sent on cmd_clk edge %0d, meant %0d", cmd_edges - base, target));
+      end
+      link_response(write, SHOTS, status, data);
+      wait (decision_edge != 0.0);
+      expected = (word_time > decision_edge) ? OK : CORE_IN_RESET;
+      if (status != expected) begin
+        fail($sformatf("%s with its last word %0.1f ns after rst_n rose (decision edge at %0.1f ns) answered %s",
+                       write ? "write" : "read", word_time - release_time, decision_edge - release_time,
+                       status_name(status)));
+      end
+      if (status == OK) begin
+        carried++;
+      end
+      check_register(SHOTS, (write && status == OK) ? 32'h5 : 32'h1, 32'hFFFFFFFF);
+    end
+    scan_mode = 1'b0;
+    $display("core reset window%s: %0d of %0d accesses carried out", test_mode ? " in test mode" : "", carried, count);
+  endtask
+
+  // A packet whose data words are still due is not answered, also when it ends in a status other than OK
+  task automatic write_held_open(input logic [15:0] header, input logic [1:0] expected);
+    link_put(1'b1, header);
+    link_idle();
+    repeat (20) @(posedge cmd_clk);
+    if (link_queue.size() != 0) begin
+      fail($sformatf("response to %04h before its data words", header));
+      link_queue.delete();
+    end
+    if (!cmd_rx_ready) begin
+      fail($sformatf("cmd_rx_ready low while the data words of %04h are due", header));
+    end
+    link_put(1'b0, 16'h0009);
+    link_put(1'b0, 16'h0000);
+    link_idle();
+    expect_response(1'b1, header[11:0], expected);
+  endtask
+
+  // The first write after a link reset is carried out after an access the reset cut off, never before it
+  task automatic sweep_link_reset_order();
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [11:0] address;
+    logic [31:0] value;
+    for (int offset = 0; offset < 24; offset++) begin
+      address = (offset % 2 == 0) ? TABLE_BASE + 200 : TBL_SCALE;
+      send_write_packet(address, 32'h1111_0000 + offset);
+      fork
+        link_idle();
+        begin
+          #(0.5 + 7.3 * offset);
+          link_reset_pulse(25.0);
+        end
+      join
+      link_queue.delete();
+      value = 32'h2222_0000 + offset;
+      link_access(1'b1, address, value, status, data);
+      if (status != OK) begin
+        fail($sformatf("first write after a link reset answered %s", status_name(status)));
+      end
+      check_register(address, value, 32'hFFFFFFFF);
+    end
+  endtask
+
+  task automatic test_link();
+    logic [31:0] data;
+    int beats_per_round;
+
+    need_phases(1);
+    step = "link: setup";
+    configure(0);
+    expect_phase(0);
+    beats_per_round = exp_count(0) / phase_param(0);
+    latency_check = 1'b1;
+    for (int round = 0; round < phase_param(0); round++) begin
+      step = $sformatf("link: round %0d", round);
+      exp_limit = exp_start(0) + beats_per_round * (round + 1);
+      res_ready_mode = 3;
+      start_run();
+      fork
+        send_phase(0);
+        begin
+          #(clk_period * round);
+          read_table_while_fitting();
+        end
+      join
+      stop_run();
+      res_ready_mode = 4;
+      write_while_draining();
+      wait_results(RESULT_LIMIT_NS);
+      res_ready_mode = 0;
+      wait_idle(IDLE_LIMIT_NS);
+    end
+    latency_check = 1'b0;
+    check_counters(0);
+    $display("table reads during fits: %0d, longest response %0d cycles (TABLE) and %0d (registers)", table_reads,
+             latency_max[1], latency_max[0]);
+    $display("setup writes refused while results left: %0d", refused_writes);
+
+    step = "link: core reset window";
+    sweep_core_window(1'b0, 48);
+    step = "link: core reset window in test mode";
+    sweep_core_window(1'b1, 16);
+
+    step = "link: status during a core reset";
+    rst_n = 1'b0;
+    read_status(12'h200, CORE_IN_RESET, data);
+    write_status(12'h7FF, 32'h1, CORE_IN_RESET);
+    write_status(STATUS, 32'h0, CORE_IN_RESET);
+    write_status(FIT_GATES, 32'h1, CORE_IN_RESET);
+    write_status(SHOTS, 32'h9, CORE_IN_RESET);
+    link_put(1'b1, 16'h2003);
+    link_idle();
+    expect_response(1'b0, GATES, BAD_ADDRESS);
+    write_held_open(16'hC002, BAD_ADDRESS);
+    write_held_open(16'h8200, CORE_IN_RESET);
+    rst_n = 1'b1;
+    check_register_after_reset(SHOTS, 32'h1);
+
+    step = "link: write packets answered after their data words";
+    write_held_open(16'h9002, BAD_ADDRESS);
+    write_held_open(16'h8200, BAD_ADDRESS);
+    write_held_open(16'h8001, REFUSED);
+    check_register(SHOTS, 32'h1, 32'hFFFFFFFF);
+
+    step = "link: first write after a link reset";
+    sweep_link_reset_order();
+  endtask
+
+  // Releases res_ready a given number of clk cycles after the last detector beat was taken
+  task automatic release_results_after(input longint cycles);
+    while (clk_cycles < accept_cycle + cycles) begin
+      @(posedge clk);
+    end
+    res_ready_mode = 0;
+  endtask
+
+  task automatic test_control();
+    logic [31:0] cycles [2];
+    logic [31:0] data;
+    int held;
+
+    need_phases(13);
+    step = "control: setup";
+    configure(0);
+    expect_phase(0);
+    start_run();
+    send_phase(0);
+
+    for (int round = 0; round < 2; round++) begin
+      step = $sformatf("control: fits held behind the result buffer, hold %0d", phase_param(1 + round));
+      expect_phase(1 + round);
+      res_ready_mode = 3;
+      send_phase(1 + round);
+      repeat (6000) @(posedge clk);
+      check_status(32'h3, 32'hB);
+      release_results_after(phase_param(1 + round));
+      wait_results(RESULT_LIMIT_NS);
+      wait_idle(IDLE_LIMIT_NS);
+      read_register(FIT_CYCLES, cycles[round]);
+      check_register(FIT_GATES, 32'h2, 32'hFFFFFFFF);
+      check_counters(1 + round);
+    end
+    held = int'(cycles[1]) - int'(cycles[0]);
+    $display("FIT_CYCLES %0d and %0d for holds of %0d and %0d cycles", cycles[0], cycles[1], phase_param(1),
+             phase_param(2));
+    if (held < phase_param(2) - phase_param(1) - 2 || held > phase_param(2) - phase_param(1) + 2) begin
+      fail($sformatf("FIT_CYCLES grew by %0d when the results were held %0d cycles longer", held,
+                     phase_param(2) - phase_param(1)));
+    end
+
+    step = "control: ABORT while the detector waits for a buffer";
+    expect_phase(3);
+    res_ready_mode = 3;
+    fork
+      send_phase(3);
+      begin
+        wait (stall_run >= 3000);
+        check_status(32'h3, 32'hB);
+        write_register(CTRL, ABORT);
+        det_run = 1'b0;
+        check_register(CTRL, 32'h0, 32'h3);
+      end
+    join
+    res_ready_mode = 0;
+    wait_results(RESULT_LIMIT_NS);
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(3);
+
+    step = "control: ABORT in mid-shot";
+    expect_phase(4);
+    start_run();
+    send_phase(4);
+    write_register(CTRL, ABORT);
+    det_run = 1'b0;
+    send_phase(5);
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(5);
+
+    step = "control: short alignment shot";
+    expect_phase(6);
+    start_run();
+    send_phase(6);
+    wait_results(RESULT_LIMIT_NS);
+    check_counters(6);
+
+    step = "control: wrong shot after RUN is cleared";
+    expect_phase(7);
+    send_phase(7);
+    stop_run();
+    check_status(32'h1, 32'h3);
+    send_phase(8);
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(8);
+
+    step = "control: RUN cleared while the other buffer is taken";
+    expect_phase(9);
+    exp_limit = exp_start(10) + exp_count(10);
+    start_run();
+    send_phase(9);
+    stop_run();
+    longest_hold = 0;
+    send_phase(10);
+    if (longest_hold > 1) begin
+      fail($sformatf("det_ready held the detector %0d cycles after RUN was cleared", longest_hold));
+    end
+    wait_results(RESULT_LIMIT_NS);
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(10);
+    check_register(FIT_GATES, 32'h2, 32'hFFFFFFFF);
+
+    step = "control: corrected errors in both banks";
+    configure(11);
+    det_run = 1'b1;
+    expect_phase(11);
+    send_phase(11);
+    wait_results(RESULT_LIMIT_NS);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(11);
+
+    step = "control: no fitted gate";
+    configure(12);
+    expect_phase(12);
+    start_run();
+    send_phase(12);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(12);
+    check_register(FIT_CYCLES, 32'h0, 32'hFFFFFFFF);
+    check_register(FIT_GATES, 32'h0, 32'hFFFFFFFF);
+  endtask
+
   logic [11:0] bad_addresses [] = '{12'h00C, 12'h00F, 12'h01A, 12'h01F, 12'h020, 12'h03F, 12'h090, 12'h0FF,
                                    12'h200, 12'h7FF, 12'h800, 12'hFFF};
 
@@ -1637,6 +2046,8 @@ module popa_fdp_tb;
       "limits": test_limits();
       "table": test_table();
       "registers": test_registers();
+      "link": test_link();
+      "control": test_control();
       default: abandon({"unknown test ", test});
     endcase
     finish_run();

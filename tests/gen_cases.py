@@ -23,6 +23,9 @@ CLEAR = 0x100
 DET_DEPTH = 32768
 EXP_DEPTH = 8192
 CFG_DEPTH = 4096
+# Cycles from the last detector beat to the release of res_ready in the control run
+HOLD_SHORT = 8000
+HOLD_LONG = 10000
 
 
 def f32(x):
@@ -814,7 +817,141 @@ def registers():
     return case
 
 
-RUNS = [workload, gaps, reference, busy, shots, resets, backpressure, ecc, limits, table, registers]
+def rounds(case, phase, beats, count):
+    """Beats that the testbench sends count times, each time after setting RUN and followed by clearing it."""
+    phase.det = [(0, last, data) for data, last in beats]
+    phase.param = count
+    for _ in range(count):
+        case.device.start_run()
+        for measurement in case.device.feed(beats):
+            case.expect(phase, measurement)
+        case.device.stop_run()
+
+
+def link():
+    case = Case("link", 112)
+    rng = case.rng
+    setup = base_setup(rng, 2, 1, 0, [])
+    case.reset(setup)
+
+    # Thirty short runs, each with TABLE reads during the fit and setup writes while BUSY falls
+    repeated = case.phase()
+    repeated.cfg = setup.register_writes()
+    beats = alignment_shot(rng, 16) + measurement_beats(rng, setup, atmosphere(rng, setup))
+    rounds(case, repeated, beats, 30)
+    require(len(repeated.exp) == 30 * 8, "link: thirty measurements of two fitted gates")
+    case.check(repeated, stall=0)
+    return case
+
+
+def control():
+    case = Case("control", 113)
+    rng = case.rng
+    setup = base_setup(rng, 3, 1, 0, [2])
+    case.reset(setup)
+    length = 8 * setup.gate_count()
+
+    # Fits held behind a full result buffer, once with each hold of res_ready
+    aligned = case.phase()
+    aligned.cfg = setup.register_writes()
+    case.device.start_run()
+    case.stream(aligned, alignment_shot(rng, length))
+    beats = []
+    for _ in range(3):
+        beats += measurement_beats(rng, setup, atmosphere(rng, setup))
+    for hold in (HOLD_SHORT, HOLD_LONG):
+        held = case.phase()
+        done = case.stream(held, beats)
+        require(len(done) == 3, "control: three measurements behind a held result stream")
+        held.param = hold
+        case.check(held, stall=2)
+
+    # ABORT while the front end waits for a buffer, after five hand-overs that must all be sent
+    waiting = case.phase()
+    beats = []
+    for _ in range(5):
+        beats += measurement_beats(rng, setup, atmosphere(rng, setup))
+    beats += measurement_beats(rng, setup, atmosphere(rng, setup))[:10]
+    done = case.stream(waiting, beats)
+    case.device.abort()
+    require(len(done) == 5, "control: five measurements handed over before ABORT")
+    case.check(waiting, stall=4)
+
+    # ABORT in mid-shot, then wrong shots while RUN is 0 and as the alignment shot
+    cut = case.phase()
+    case.device.start_run()
+    interrupted = measurement_beats(rng, setup, atmosphere(rng, setup))
+    case.stream(cut, alignment_shot(rng, length) + interrupted[:10])
+    case.device.abort()
+    idle = case.phase()
+    short = framed(shot_beats(rng, setup, atmosphere(rng, setup))[:5])
+    case.stream(idle, interrupted[10:] + short + short)
+    require(case.device.counters["shot_error"] == 0, "control: no shot error counted for ABORT or while RUN is 0")
+    case.check(idle, stall=0)
+    realigned = case.phase()
+    case.device.start_run()
+    done = case.stream(realigned, short + measurement_beats(rng, setup, atmosphere(rng, setup)))
+    require(len(done) == 1 and case.device.counters["shot_error"] == 0, "control: a short alignment shot is not counted")
+    case.check(realigned, stall=0)
+
+    # RUN cleared in mid-shot, then a short shot that drops the measurement
+    tail = case.phase()
+    scene = atmosphere(rng, setup)
+    shot = framed(shot_beats(rng, setup, scene))
+    case.stream(tail, shot[:5])
+    case.device.stop_run()
+    ended = case.phase()
+    done = case.stream(ended, [(shot[5][0], True)] + measurement_beats(rng, setup, scene))
+    require(not done and case.device.counters["shot_error"] == 1, "control: a wrong shot after RUN is cleared")
+    case.check(ended, stall=0)
+
+    # RUN cleared in the second measurement while the first still holds its buffer
+    first = case.phase()
+    case.device.start_run()
+    second = measurement_beats(rng, setup, atmosphere(rng, setup))
+    done = case.stream(first, alignment_shot(rng, length) + measurement_beats(rng, setup, atmosphere(rng, setup))
+                       + second[:4])
+    case.device.stop_run()
+    rest = case.phase()
+    done += case.stream(rest, second[4:] + measurement_beats(rng, setup, atmosphere(rng, setup)))
+    require(len(done) == 2, "control: the measurement in progress when RUN is cleared completes")
+    case.check(rest, stall=0)
+
+    # Corrected errors in both banks in one cycle. The second measurement reads its only gate on almost every
+    # beat while the background stage reads the first.
+    paired = case.phase()
+    ecc_setup = base_setup(rng, 1, 32, 0, [])
+    gate, mask = 0, 0x01
+    paired.cfg = ecc_setup.register_writes(table=False) + [(pm.ECC_INJECT, gate << 8 | mask), (pm.CTRL, 0x5)]
+    case.device.setup = ecc_setup
+    case.device.inject(True, mask, gate)
+    case.device.start_run()
+    beats = alignment_shot(rng, 16)
+    for _ in range(3):
+        beats += measurement_beats(rng, ecc_setup, atmosphere(rng, ecc_setup))
+    done = case.stream(paired, beats)
+    case.device.stop_run()
+    require(len(done) == 3 and case.device.counters["ecc_single"] > 0, "control: corrected errors while both banks read")
+    case.check(paired)
+
+    # No fitted gate, after which FIT_CYCLES and FIT_GATES read 0
+    empty = case.phase()
+    none = base_setup(rng, 2, 1, 0, [0, 1])
+    empty.cfg = none.register_writes(table=False)
+    case.device.setup = none
+    case.device.inject(False, 0, 0)
+    case.device.start_run()
+    beats = alignment_shot(rng, 16)
+    for _ in range(2):
+        beats += measurement_beats(rng, none, atmosphere(rng, none))
+    done = case.stream(empty, beats, small_gaps)
+    case.device.stop_run()
+    require(len(done) == 2 and not empty.exp, "control: measurements without a fitted gate")
+    case.check(empty)
+    return case
+
+
+RUNS = [workload, gaps, reference, busy, shots, resets, backpressure, ecc, limits, table, registers, link, control]
 
 
 def main():
