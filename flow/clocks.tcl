@@ -6,7 +6,9 @@
 set clock_layers Metal3-Metal5
 proc set_clock_routing {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
-    set_wire_rc -clock -resistance 0.953E-03 -capacitance 1.45E-04
+    dict for {corner scale} $::capacitance_scale {
+        set_wire_rc -corner $corner -clock -resistance 0.953E-03 -capacitance [expr {1.45E-04 * $scale}]
+    }
 }
 
 # Pins split into groups of at most $size by location, halving along the longer side

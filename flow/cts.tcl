@@ -41,9 +41,12 @@ foreach name [dict keys $sram_instances] {
 # eight sinks. cmd_clk gets its own small tree in the same call. Non-default rules stay off,
 # since repair on their nets stopped the router on this kit. With buffers every 100 um, clk
 # passed 17 buffers from its root to a leaf in run r2 (2.5 ns of its 3.4 ns insertion at the
-# slow corner). On the upper layers a segment of 200 um adds about 3 ps of wire delay.
+# slow corner). On the upper layers a segment of 200 um adds about 3 ps of wire delay. The builder
+# takes the clock gates for macros and puts them on a tree of their own, whose leaves grouped
+# four gates up to 1,569 um apart in run r3, so their clusters are held to 100 um.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -macro_clustering_size 4 -macro_clustering_max_diameter 100 \
     -distance_between_buffers 200 -apply_ndr none
 
 # SRAM clock pins onto leaves

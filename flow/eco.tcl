@@ -21,8 +21,7 @@ proc report_state {label} {
 # Extracted wires before the ECO
 # Extraction drops the router's patches from the database, so the routed database is extracted
 # in a session of its own (flow/extract.tcl) and its SPEF read here.
-read_spef -corner slow $build/route.spef
-read_spef -corner fast $build/route.spef
+read_corner_spefs $build/route.spef
 report_state "before the ECO"
 
 # Cells and pins as routed
@@ -84,13 +83,23 @@ foreach name [lsort -unique $port_registers] {
     }
 }
 
-# Leaf buffers, with their sinks' mean arrival
+# Leaf buffers of the ungated clk tree, with their sinks' mean arrival
+set tree_nets [list [$block findNet clk]]
+set tree_buffers {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+    foreach pin [[lindex $tree_nets $index] getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output_net [[$inst findITerm X] getNet]
+        if {$output_net eq "NULL"} continue
+        lappend tree_buffers $inst
+        lappend tree_nets $output_net
+    }
+}
 set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+foreach inst $tree_buffers {
     set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm X] getNet]
-    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$input_net getITerms]] >= 8} continue
+    if {[llength [$input_net getITerms]] >= 8} continue
     set sinks {}
     foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]] -filter "direction == input && is_clock"] {
         set value [clock_arrival $pin]

@@ -24,23 +24,32 @@ proc read_views {} {
     read_lef $sram_views/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 }
 
+# Parasitics estimates
+# Sign-off times the slow corner with 12% more wire capacitance than nominal and the fast corner
+# with 12% less, so each corner's estimates are scaled the same way.
+set capacitance_scale {slow 1.12 fast 0.88}
+
 proc set_parasitics_estimates {} {
-    # Per-layer figures from the kit's platform correlation
-    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-    # The platform gives cuts a tenth of the technology's resistance, which sign-off's
-    # extraction uses, so the cuts take the technology's figures (kilohm per cut)
-    set_layer_rc -via Via1 -resistance 20.0E-3
-    set_layer_rc -via Via2 -resistance 20.0E-3
-    set_layer_rc -via Via3 -resistance 20.0E-3
-    set_layer_rc -via Via4 -resistance 20.0E-3
-    set_layer_rc -via TopVia1 -resistance 4.0E-3
-    set_layer_rc -via TopVia2 -resistance 2.2E-3
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+    dict for {corner scale} $::capacitance_scale {
+        # Per-layer figures from the kit's platform correlation
+        foreach {layer resistance capacitance} {
+            Metal1 8.54576E-03 1e-10
+            Metal2 2.53519E-03 1.69121E-04
+            Metal3 1.54329E-03 1.82832E-04
+            Metal4 6.31424E-04 1.66454E-04
+            Metal5 6.84051E-04 8.57431E-05
+        } {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+
+        # The platform gives cuts a tenth of the technology's resistance, which sign-off's
+        # extraction uses, so the cuts take the technology's figures (kilohm per cut)
+        foreach {via resistance} {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3} {
+            set_layer_rc -corner $corner -via $via -resistance $resistance
+        }
+        set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+        set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+    }
 }
 
 set signal_layers Metal2-Metal5
@@ -55,8 +64,29 @@ proc extract_routed {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    read_corner_spefs $spef
+}
+
+# Nominal SPEF read at both corners, its capacitance unit scaled for each
+proc read_corner_spefs {spef} {
+    dict for {corner scale} $::capacitance_scale {
+        set input [open $spef]
+        set output [open $spef.$corner w]
+        set scaled 0
+        while {[gets $input line] >= 0} {
+            if {$line eq "*C_UNIT 1 PF"} {
+                set line "*C_UNIT $scale PF"
+                set scaled 1
+            }
+            puts $output $line
+            if {[string match *NAME_MAP* $line]} break
+        }
+        if {!$scaled} { error "$spef has no *C_UNIT 1 PF line in its header" }
+        fcopy $input $output
+        close $input
+        close $output
+        read_spef -corner $corner $spef.$corner
+    }
 }
 
 # SDC reading that stops on any warning, such as a name that matches nothing

@@ -4,7 +4,7 @@
 source $::env(FLOW_DIR)/libs.tcl
 read_db $::env(FLOW_PORT_DB)
 if {[info exists ::env(FLOW_PORT_SPEF)]} {
-    read_spef -corner slow $::env(FLOW_PORT_SPEF)
+    read_corner_spefs $::env(FLOW_PORT_SPEF)
 } else {
     set_parasitics_estimates
     estimate_parasitics -placement
