@@ -62,7 +62,7 @@ signoff: gds
 	$(MAKE) check-views || status=1; \
 	exit $$status
 
-# Continuous integration: sources, then the flow through global placement
+# Continuous integration: sources beside the flow through global placement
 ci:
 	bash .ci/checks.sh
 
