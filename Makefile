@@ -50,14 +50,14 @@ scan-check: $(SCAN_DB)
 
 include flow/flow.mk
 
-# Whole sign-off of the routed design, then the project's own checks on it and on the hand-off
-# views, which 'make views' builds alone
-signoff: gds
+# Whole sign-off of the routed design with its hand-off views built first, since 'rebuilt' compares
+# them with views/, then the project's own checks on the layout and the views
+signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-check SCAN_DB=$(BUILD)/flow/final.odb || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan-final || status=1; \
 	$(MAKE) port-clocks || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status

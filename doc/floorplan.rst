@@ -182,7 +182,8 @@ Pins
 
 Each edge takes its pins in a fixed order, spread evenly over a span that stays clear of the SRAMs, on the
 tracks of the layer that crosses the edge. ``flow/floorplan.tcl`` writes the order and the positions to
-``build/flow/pin_order.txt``, which is handed over for the notch edge and the top edge.
+``build/flow/pin_order.txt``. The order of the notch edge and the top edge is handed over in
+``views/popa_fdp_pin_order.txt``, which ``flow/views.tcl`` writes from the final database.
 
 .. list-table::
    :header-rows: 1

@@ -62,3 +62,21 @@ reason = "held in the core domain while the acknowledge is high; the link side l
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Committed hand-off views: 'make views' builds them from the final database and 'make handoff'
+# copies them into views/
+[[rebuilt]]
+committed = "views/popa_fdp.lef"
+built = "build/flow/views/popa_fdp.lef"
+
+[[rebuilt]]
+committed = "views/popa_fdp_slow_1p08V_125C.lib"
+built = "build/flow/views/popa_fdp_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/popa_fdp_fast_1p32V_m40C.lib"
+built = "build/flow/views/popa_fdp_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/popa_fdp_pin_order.txt"
+built = "build/flow/views/popa_fdp_pin_order.txt"

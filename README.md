@@ -32,7 +32,7 @@ names another run. Later commits change only documents and the list of open item
 - The global-route stage of r2 stopped on its first overflow limit (100 markers, 174 found) and its last
   steps were run on the database it wrote, with the limit then raised to 200 in `flow/groute.tcl`
   (`runs/r2_release_fence.rst`).
-- CI (`make ci`) passed in a fresh clone of commit ab26deb in 24 minutes.
+- CI (`make ci`) passed in a fresh clone of commit 3bd052f with the working tree's `.ci/checks.sh` in 13 minutes, on 2026-12-21.
 
 ## Targets and results
 
@@ -79,12 +79,13 @@ one is seen to fail on a broken input by its self-test. Results on r2 at commit 
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `model/` | bit-exact Python reference model (`fp32`, `accum`, `background`, `fit`, `popa_model`) and the cycle model `schedule.py` |
-| `tb/` | self-checking top-level testbench (eleven runs) |
+| `tb/` | self-checking top-level testbench (thirteen runs) |
 | `tests/` | generated test inputs in `tests/cases/` with their generator, unit benches, the four-state reset run and the scan shift check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, driven by `flow/flow.mk`; hand-off views in `flow/views.tcl` |
 | `signoff/` | sign-off configuration, the specification's limits and `signoff/pending` |
 | `doc/` | specification, interface, arithmetic, front end, fit engine, floorplan, verification, design review, integration notes |
+| `views/` | committed hand-off views (LEF, Liberty at the slow and fast corners, pin order), each naming `flow/views.tcl` as its generator |
 | `runs/` | table of runs, a record of each run that decided something, the RTL freeze and `signoff.csv` |
 
 ## Building
@@ -102,6 +103,8 @@ Python 3.11, the IHP SG13G2 PDK in `$PDK_ROOT` and the `signoff` command, which 
 | `make place`, `make cts`, `make groute`, `make route`, `make gds` | the flow up to each stage, from synthesis; a stage reruns when the content of its inputs changes |
 | `make signoff` | the flow to GDS, the whole `signoff` run, then the own checks: `make xcheck`, `make scan-check SCAN_DB=build/flow/final.odb`, `make check-floorplan`, `make port-clocks`, `make check-views` |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at the slow and fast corners (one session each), netlists, SPEF, SDC of both modes, pin order of the notch and top edges |
+| `make handoff` | copies the LEF, both Liberty models and the pin order into `views/`, the committed hand-off set that the sign-off's `rebuilt` check compares with a fresh build |
+| `make views-compare` | port timing of the Liberty models against the final database at both corners (`build/flow/views_compare/table.txt`); `COMPARE_CASES="budgets mean ideal nominal"` splits the differences by cause |
 | `make picture` | the routed layout picture |
 
 The test command is `make ci`.
