@@ -155,14 +155,15 @@ foreach pin $pin_order { puts $file $pin }
 close $file
 
 # Fit cluster
-# The register file, both arithmetic units and the operand stage form one fence, sized for 45%
-# density once scan flops replace the plain ones. At 52% the register file's read logic left 174
-# overflowing global-route tiles (run r2). It fills the band between u_tbl and u_res
+# The register file, both arithmetic units and the operand stage form one fence, sized for 52%
+# density once scan flops replace the plain ones. Sized for 45% (run r3), its west edge came within
+# 60 um of the SRAM column's east end, where the channels' nets pass, and the rest of the logic
+# went from 47% to 54% density: global routing then overflowed 1,597 times in the middle band. It fills the band between u_tbl and u_res
 # from the east edge westward. A 20 um strip stays free along the pin edges of u_res and u_tbl
 # for their read registers. The placer takes a fence for its bounding box, so the fence is one
 # rectangle that holds neither an SRAM nor a halo.
 set cluster_units {u_fit/u_regfile u_fit/u_fma u_fit/u_mul u_fit/u_operand}
-set cluster_density 0.45
+set cluster_density 0.52
 set pin_strip 20.0
 set cluster {}
 set cluster_area 0.0

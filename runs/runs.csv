@@ -12,3 +12,5 @@ c6,2026-12-21,fe37d38,cts with 0.75 ns slew repair,-0.028,-0.028,+0.043 (slow an
 g6,2026-12-21,fe37d38,global route (limit 100 markers; resumed at 200),-0.967,-104.8,-1.230 (global-route parasitics),179,,,,174 markers in the register file; 26 minutes
 r2,2026-12-21,fe37d38,final (no repair after the tree),-1.777,-124.3,-1.003 (slow; flow extraction),,0 (router),1082061,,detailed route 57 minutes to zero violations; whole signoff run on this layout
 s2,2026-12-21,fe37d38,whole signoff on r2 (func and shift; slow typical fast),-2.318,-235.3,-0.562 (slow); -0.444 (fast),,0 (signoff drc),1356940,,SIGNOFF OPEN: 25 pass; antenna slack clocks electrical open; power 86.6 mW; IR 0.12/0.16%
+r3,2026-12-21,06cd908 (place and tree on 3bd052f; global route on 439399f),global route (stopped),-13.241,-7627.5,-2.969 (global-route parasitics),1597,,1084115,48.9,fence sized for 45% pushed the rest of the logic to 54% density; overflow over the middle band and the column's east end; runs/r3_wide_fence.rst
+r4,2026-12-21,439399f (r3's placement),cts with scaled estimates (stopped),0.000,0.000,+0.034 (slow and fast; estimated wires),,,,48.9,placement -0.004 ns; report_clock_skew 1.26 ns on clk (clock gates early); 520 hold buffers; stopped with r3's placement
