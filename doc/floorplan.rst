@@ -120,6 +120,15 @@ and west of ``u_tbl`` above the notch takes the sequencer, the sample buffers an
 the inner corner of the L. The fence's bounding box is 24.9% of the core (at most 40% is allowed), and its
 density at the first placement is 52.0% (at most 55%).
 
+Every scan flop has a reset pin, so a flop without a reset comes out of synthesis with a tie cell of its own.
+In the fence that made 4,951 tie cells, one for each flop, in the region whose register file overflowed at
+global route. ``flow/global_place.tcl`` therefore shares them once the flops have places: each group of up to
+eight nearby reset pins in the fence gets one tie at its center (1,268 ties in run r5), and global placement
+then runs again, routability driven, from those positions. The fence's density falls from 52.0% to 48.3%
+and utilization from 50.1% to 48.9%. Outside the fence the ties stay one a pin. A fence sized for 45% instead
+(run r3) reached within 60 um of the SRAM column's east end and crowded the rest of the logic to 54%, and
+global routing then overflowed across the middle band, so the fence keeps its size.
+
 The fence holds only through global placement and scan stitching. ``flow/place.tcl`` releases it before the
 first repair, because legalization with the fence and its new repair cells moved every cell by 52 um on
 average in one run (wire length +123%), while the same database legalized in seconds with 0.6 um once the
@@ -227,18 +236,34 @@ sample buffers and 32 in the register file) and the six SRAM clock pins. ``cmd_c
 beside the command link and reaches 147 flops of ``cmd_link`` and ``cmd_bridge``. The clocks are
 asynchronous, and every path between them goes through ``cmd_bridge`` with a bound of one core period.
 
-``flow/cts.tcl`` builds both trees in one call. The root buffer (``sg13g2_buf_16``) stands at the pin, the
-tree uses ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with a buffer at least every 100 um, and the leaves are
-clusters of at most eight sinks within 60 um, since the kit limits every net to a fanout of eight. The
-builder gives the clock gates a tree of their own, builds a tree below each gate for its 32 flops, and
-balances the gate tree against the register tree with delay buffers. ``cmd_clk`` gets its own small tree.
+``flow/cts.tcl`` builds both trees in one call. Each clock gate first gets a clone for every group of
+eight of its flops, placed at their center, because the placer spreads a word of the register file or the
+sample buffers along the bit slices, up to 700 um wide, and a tree below one gate then had leaves across that
+span with up to 619 ps of slew (run r2). The 96 gates become 384, each beside its flops. The tree uses
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and a ``sg13g2_buf_16`` root, with a buffer at least every 200 um, and the
+leaves are clusters of at most eight sinks within 60 um, since the kit limits every net to a fanout of eight.
+With a buffer every 100 um the path from the root to a leaf passed 17 buffers, 2.5 ns of the 3.4 ns of
+insertion at the slow corner. The builder takes the gates for macros, gives them a tree of their own with
+clusters of at most four gates within 100 um, and balances it against the register tree with delay buffers.
+``cmd_clk`` gets its own small tree, whose first-level buffers drove 16 sinks and are split after the build.
+Clock nets are routed on Metal3 to Metal5, away from the pin access on Metal2, and their estimate is the
+mean of those layers.
 
 The SRAM clock pins are taken off the clock net before the build, because the builder would otherwise put
 the SRAMs on a separate macro tree with a latency of its own. After the build each SRAM joins the nearest leaf
 net of the register tree that drives only flops and has fewer than eight sinks, so that the read data
-registers beside it see the same clock. After the tree the SDC is read
-again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival, and setup and
-hold are repaired with both corners loaded.
+registers beside it see the same clock. After the tree the SDC is read again with ``clock_tree_built`` set,
+so that the port budgets count from the mean clock arrival, and setup and hold are repaired with both
+corners loaded.
+
+The budgets for the tree follow from the port budgets. Every port is constrained against the mean clock
+arrival of its domain, so a port register whose clock arrives late by *d* loses *d* of its input hold margin,
+whose minimum input delay is 0 ns, and of its output setup budget. A port register may therefore stray by at
+most 0.5 ns on ``clk`` and 0.6 ns on ``cmd_clk``, the limits that sign-off applies, and the ECO stage moves
+any port register that strays by more than 0.3 ns on the extracted wires to a leaf of its own whose sinks
+arrive within 0.1 ns of the mean. Between registers inside the block, hold repair makes up for skew at the
+cost of buffers, so the tree aims at a small spread rather than a bound, and ``make port-clocks`` reports
+the spread and insertion of the port registers, SRAMs, register file, execution units and the rest.
 
 Scan
 ----
