@@ -1,13 +1,14 @@
 # Clock routing layers and clone helpers, shared by the stages from the tree on
 
-# Clock wires on Metal3 to Metal5
-# Metal2 carries the pin access and has the highest resistance, so clock nets stay above it. The
-# estimate for clock wires is the mean of the three layers' values in set_parasitics_estimates.
-set clock_layers Metal3-Metal5
+# Clock routing
+# Clock nets take the signal layers. Held to Metal3 to Metal5 (run r5), every clock pin needed a via
+# stack through Metal2, and global routing in the register file overflowed 543 times, 130 of them
+# vertical, against 174 and 8 in r2.
+set clock_layers $signal_layers
 proc set_clock_routing {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     dict for {corner scale} $::capacitance_scale {
-        set_wire_rc -corner $corner -clock -resistance 0.953E-03 -capacitance [expr {1.45E-04 * $scale}]
+        set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
     }
 }
 
