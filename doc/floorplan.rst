@@ -246,8 +246,8 @@ With a buffer every 100 um the path from the root to a leaf passed 17 buffers, 2
 insertion at the slow corner. The builder takes the gates for macros, gives them a tree of their own with
 clusters of at most four gates within 100 um, and balances it against the register tree with delay buffers.
 ``cmd_clk`` gets its own small tree, whose first-level buffers drove 16 sinks and are split after the build.
-Clock nets are routed on Metal3 to Metal5, away from the pin access on Metal2, and their estimate is the
-mean of those layers.
+Clock nets take the signal layers, Metal2 to Metal5. Held to Metal3 and above (run r5), every clock pin
+needed a via stack through Metal2 and the global-route overflow in the register file tripled.
 
 The SRAM clock pins are taken off the clock net before the build, because the builder would otherwise put
 the SRAMs on a separate macro tree with a latency of its own. After the build each SRAM joins the nearest leaf
