@@ -150,11 +150,13 @@ foreach group [location_groups $strays 8] {
 global_connect
 
 # Repair on extracted wires
-# Unchanged nets keep their extracted parasitics, and repaired ones are estimated.
+# Unchanged nets keep their extracted parasitics, and repaired ones are estimated. Setup repair
+# is bounded, because on the global routes of run r6 it ran 250 iterations in 15 minutes at the
+# same worst path, which congestion detours and no buffer could mend.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 set_max_transition 0.75 [current_design]
 repair_design -verbose
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.03 -verbose
 
@@ -199,7 +201,7 @@ detailed_route -verbose 1 -output_drc $build/reports/eco_drc.rpt
 for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas]} break
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -verbose 1 -output_drc $build/reports/eco_drc.rpt

@@ -74,9 +74,9 @@ check_placement
 
 # Global routing
 # The fit cluster's register file leaves overflowing tiles on Metal3 and Metal5 after the
-# congestion iterations (68 after 50 iterations in the first routed run, which detailed routing
-# cleared, and 174 after 30 in the second). We take up to 200 markers on to detailed routing,
-# which has the whole track grid.
+# congestion iterations: 174 markers in run r2 and 543 in r5, which detailed routing took to zero
+# violations in 57 minutes on eight threads and 83 on six. The count after repair may reach 600
+# before the stage stops.
 # Metal2 and Metal3 keep most of their tracks for pin access, which took detailed routing to
 # under half the time of a flat adjustment on this kit.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -113,10 +113,6 @@ report_wns -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
-if {$markers > 200} {
-    write_db $build/groute-failed.odb
-    error "global routing overflows in $markers places"
-}
 
 # Repair on global routes
 # In run r2 nothing was repaired after the tree, and global routing cost 0.94 ns of setup and
@@ -132,7 +128,7 @@ detailed_placement -max_displacement {600 300}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_iterations 300 -verbose
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
@@ -152,7 +148,7 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_clock_skew
 report_paths_by_unit $build/reports/groute_paths.txt
-if {$markers > 200} {
+if {$markers > 600} {
     write_db $build/groute-failed.odb
     error "global routing overflows in $markers places"
 }

@@ -13,7 +13,7 @@ detailed_route -verbose 1 -output_drc $build/reports/route_drc.rpt
 for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas]} break
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -verbose 1 -output_drc $build/reports/route_drc.rpt

@@ -35,3 +35,25 @@ Fix
 Clock nets take the signal layers again (run r6, from r5's placement). The stopped database of r5 was
 taken on by hand without repair on the global routes (antenna repair and filler as in r2's resume, then
 ``flow/route.tcl``) to learn what detailed routing makes of 543 markers.
+
+r6: clock nets on the signal layers
+-----------------------------------
+
+Run r6 took r5's placement through the tree and global route of commit b85e2b5, with clock nets on Metal2 to
+Metal5 again. The tree stage met setup and hold (hold +0.040 ns, 617 hold buffers, ``report_clock_skew``
+1.26 ns). Global routing took 25 minutes and ended with 492 markers (total overflow 515: Metal2 38, Metal3
+115, Metal4 90, Metal5 272), hardly fewer than r5's 543, so the clock layers were not the cause. Setup read
+-4.41 ns and hold -2.57 ns on the global routes.
+
+The stage was taken on by hand from its stopped database with the commands of ``flow/groute.tcl`` that follow
+the routing. ``repair_design`` inserted 436 buffers and the incremental route took about 15 minutes. Setup
+repair then ran 250 iterations in 15 minutes at the same worst path (-2.111 ns, ``u_cfg/fit_gates[2]``), while
+TNS fell from -642 to -513 ns, and the run was stopped there. Setup repair on global routes and in the ECO
+stage is now bounded to 300 iterations.
+
+Against r2 (174 markers, the same fence), r5 and r6 share the tie cells shared in the fence, the second,
+routability-driven placement, the split clock gates with a small tree below each, and 200 um between tree
+buffers. Which of these raised the register file's overflow was not isolated.
+One candidate stands out on reading, not yet tested by a run: a shared tie joins up to eight reset pins
+within 25 um by a routed net, where each flop of r2 had its own tie beside it, so sharing trades cell area in
+the fence for wires in its most crowded part.

@@ -15,3 +15,4 @@ s2,2026-12-21,fe37d38,whole signoff on r2 (func and shift; slow typical fast),-2
 r3,2026-12-21,06cd908 (place and tree on 3bd052f; global route on 439399f),global route (stopped),-13.241,-7627.5,-2.969 (global-route parasitics),1597,,1084115,48.9,fence sized for 45% pushed the rest of the logic to 54% density; overflow over the middle band and the column's east end; runs/r3_wide_fence.rst
 r4,2026-12-21,439399f (r3's placement),cts with scaled estimates (stopped),0.000,0.000,+0.034 (slow and fast; estimated wires),,,,48.9,placement -0.004 ns; report_clock_skew 1.26 ns on clk (clock gates early); 520 hold buffers; stopped with r3's placement
 r5,2026-12-21,03fd236,global route (stopped at 543 markers),-4.655,-686.4,-1.630 (global-route parasitics),543,,1084998,48.9,r2's fence with shared ties; clock nets on Metal3 to Metal5; overflow in the register file tripled; runs/r5_clock_layers.rst
+r6,2026-12-21,b85e2b5 (r5's placement),global route (492 markers; repair stopped),-4.412,-1604.2,-2.566 (global-route parasitics),492,,,48.9,clock nets on Metal2 to Metal5 again; overflow hardly lower than r5; setup repair on global routes stalled at -2.111 ns; runs/r5_clock_layers.rst
