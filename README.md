@@ -14,24 +14,29 @@ column on the west side, the result SRAM at the top right, the notch at the lowe
 
 ## Status
 
-The design is **not signed off**. The RTL and the outline are frozen (`runs/rtl_freeze.rst`). The figures
-below come from commit fe37d38 (runs p6, c6, g6 and r2, and the whole `signoff` run s2 on r2, `runs/s2_signoff.rst`), unless a row
-names another run. Later commits change only documents and the list of open items.
+The design is **not signed off**. The RTL and the outline are frozen (`runs/rtl_freeze.rst`). The last whole
+`signoff` run is s2, on the routed layout r2 of commit fe37d38 (`runs/s2_signoff.rst`), and the figures in the
+tables below come from it unless a row names another run.
 
 - The whole `signoff` run on r2 ends SIGNOFF OPEN: 25 checks pass, 4 are open (antenna, slack, clocks,
-  electrical), and frozen, rebuilt, levels, faults and record have nothing to judge.
-- Closed: the full-size RTL passes its eleven bench runs, coverage and mutants; gate-level simulation of
+  electrical), each a row in `signoff/pending`.
+- Closed: the full-size RTL passes its thirteen bench runs, coverage and mutants; gate-level simulation of
   the synthesized and the final netlist, equivalence, the RTL proof, structure, crossings, placement,
   macros, the power grid, routing, power, IR drop, DRC, LVS, parasitics, corners and every constraint check
-  pass on the routed layout, in both modes. The own checks pass: four-state reset run, scan shift
-  through all eight chains of the final netlist, floorplan targets, port-register clocks, hand-off views.
-- Open, each a row in `signoff/pending`: setup and hold slack, clock slew and port-register skew, slew,
-  capacitance and the `cmd_clk` tree's fanout, and 14 antenna nets. No timing repair has run on the
-  global or detailed routes yet, so these are the figures of a first pass. The figures of the whole run
-  are in `runs/signoff.csv`.
-- The global-route stage of r2 stopped on its first overflow limit (100 markers, 174 found) and its last
-  steps were run on the database it wrote, with the limit then raised to 200 in `flow/groute.tcl`
-  (`runs/r2_release_fence.rst`).
+  pass on r2, in both modes. The own checks pass on r2: four-state reset run, scan shift through all eight
+  chains of the final netlist, floorplan targets, port-register clocks, hand-off views.
+- Open: setup and hold slack, clock slew and port-register skew, slew, capacitance and the `cmd_clk` tree's
+  fanout, and antenna nets on r2. The flow now has the stages meant to close them: repair on global
+  routes, antenna rounds after detailed routing, and an ECO stage on the routed database
+  (`flow/eco.tcl`, `make eco`), none of which has yet run to a layout that `signoff` has judged.
+- The flow now times and extracts as `signoff` does: the platform's cell Liberty, the technology's cut
+  resistances, and wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. On r2's
+  routed database its setup WNS now reads -2.318 ns, the figure of s2 (-1.777 ns before).
+- Runs r3 to r6 (`runs/r3_wide_fence.rst`, `runs/r5_clock_layers.rst`) tried a wider fit fence, shared tie
+  cells in the fence, split clock gates and clock nets on Metal3 to Metal5. Each met setup and hold after the
+  tree on estimated wires, but global routing overflowed 1,597 (r3), 543 (r5) and 492 (r6) times against
+  174 in r2, so none has reached a whole sign-off run. Detailed routing took r5's 543 markers to zero
+  violations. The cause of the higher overflow in r5 and r6 is not isolated yet.
 - CI (`make ci`) passed in a fresh clone of commit 3bd052f with the working tree's `.ci/checks.sh` in 13 minutes, on 2026-12-21.
 
 ## Targets and results
@@ -70,6 +75,7 @@ one is seen to fail on a broken input by its self-test. Results on r2 at commit 
 | four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed |
 | scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed: 9,621 scan flops on chains of 1,353 or 1,354 (`clk`) and 147 (`cmd_clk`) flops |
 | floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass |
+| fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 24.6% of the core on r2 (limit 40%) |
 | clock arrival at the port registers | `make port-clocks` | detector 3.39 to 4.14 ns, result 3.56 to 3.79 ns, command 2.07 to 2.12 ns; all `clk` registers 2.80 to 4.26 ns (mean 3.41) |
 | hand-off views against the outline, pins and each other | `make check-views` | pass |
 
@@ -100,8 +106,9 @@ Python 3.11, the IHP SG13G2 PDK in `$PDK_ROOT` and the `signoff` command, which 
 | `make units` | unit benches of the arithmetic, front end, fit engine and control path |
 | `make bench`, `make coverage`, `make mutants` | `signoff` groups lock, design and bench; coverage; mutants |
 | `make ci` | the test command of CI: the above, the flow through global placement with its checks, `signoff --early` and the floorplan check |
-| `make place`, `make cts`, `make groute`, `make route`, `make gds` | the flow up to each stage, from synthesis; a stage reruns when the content of its inputs changes |
-| `make signoff` | the flow to GDS, the whole `signoff` run, then the own checks: `make xcheck`, `make scan-check SCAN_DB=build/flow/final.odb`, `make check-floorplan`, `make port-clocks`, `make check-views` |
+| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make gds` | the flow up to each stage, from synthesis; a stage reruns when the content of its inputs changes |
+| `make eco` | the ECO stage on the routed database: extraction in a session of its own, stray port registers to leaves near the mean arrival, repair on extracted wires, incremental global and detailed route, antenna rounds |
+| `make signoff` | the flow to GDS through the ECO stage and the hand-off views, the whole `signoff` run, then the own checks: `make xcheck`, `make scan-check SCAN_DB=build/flow/final.odb`, `make check-floorplan-final`, `make port-clocks`, `make check-views` |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at the slow and fast corners (one session each), netlists, SPEF, SDC of both modes, pin order of the notch and top edges |
 | `make handoff` | copies the LEF, both Liberty models and the pin order into `views/`, the committed hand-off set that the sign-off's `rebuilt` check compares with a fresh build |
 | `make views-compare` | port timing of the Liberty models against the final database at both corners (`build/flow/views_compare/table.txt`); `COMPARE_CASES="budgets mean ideal nominal"` splits the differences by cause |
