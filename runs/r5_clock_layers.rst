@@ -57,3 +57,18 @@ buffers. Which of these raised the register file's overflow was not isolated.
 One candidate stands out on reading, not yet tested by a run: a shared tie joins up to eight reset pins
 within 25 um by a routed net, where each flop of r2 had its own tie beside it, so sharing trades cell area in
 the fence for wires in its most crowded part.
+
+r5 through detailed routing
+---------------------------
+
+r5's stopped database was taken on by hand, without repair on the global routes: antenna repair and filler
+as in ``flow/groute.tcl``, then ``flow/route.tcl`` on six threads, with clock nets held to Metal3 to Metal5 as in
+its global route. Detailed routing took the 543 markers to zero violations in 83 minutes::
+
+    iteration      0       1      2      3     4     5  ...  11 (stubborn tiles)
+    violations 17,340   9,478  8,236  1,698   463   243  ...   0
+
+``check_antennas`` then found 17 nets over the ratio. One round of repair inserted 17 diodes and one jumper,
+and the router ran again on the whole design: pin access 11 minutes, then 25 minutes of iterations from 955
+violations to zero. The second check found no antenna violation. A round of antenna repair after detailed
+routing therefore costs about 36 minutes here.

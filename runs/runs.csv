@@ -16,3 +16,4 @@ r3,2026-12-21,06cd908 (place and tree on 3bd052f; global route on 439399f),globa
 r4,2026-12-21,439399f (r3's placement),cts with scaled estimates (stopped),0.000,0.000,+0.034 (slow and fast; estimated wires),,,,48.9,placement -0.004 ns; report_clock_skew 1.26 ns on clk (clock gates early); 520 hold buffers; stopped with r3's placement
 r5,2026-12-21,03fd236,global route (stopped at 543 markers),-4.655,-686.4,-1.630 (global-route parasitics),543,,1084998,48.9,r2's fence with shared ties; clock nets on Metal3 to Metal5; overflow in the register file tripled; runs/r5_clock_layers.rst
 r6,2026-12-21,b85e2b5 (r5's placement),global route (492 markers; repair stopped),-4.412,-1604.2,-2.566 (global-route parasitics),492,,,48.9,clock nets on Metal2 to Metal5 again; overflow hardly lower than r5; setup repair on global routes stalled at -2.111 ns; runs/r5_clock_layers.rst
+r5b,2026-12-21,e5c6227 (r5 taken on by hand),route (no repair on global routes),,,,543,0 (router),,48.9,543 markers routed to zero violations in 83 min (six threads); 17 antenna nets repaired in one round of 36 min; runs/r5_clock_layers.rst
