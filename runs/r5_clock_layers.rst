@@ -72,3 +72,18 @@ its global route. Detailed routing took the 543 markers to zero violations in 83
 and the router ran again on the whole design: pin access 11 minutes, then 25 minutes of iterations from 955
 violations to zero. The second check found no antenna violation. A round of antenna repair after detailed
 routing therefore costs about 36 minutes here.
+
+The clock on r5's routed wires (``flow/port_clocks.tcl`` on the extracted database, slow corner)::
+
+    group      pins    min    mean    max   spread  (ns)
+    detector     82   2.833  3.317  3.914  1.081
+    result       74   3.302  3.456  3.521  0.219
+    command     102   1.833  1.841  1.866  0.033   (cmd_clk)
+    all clk    9480   2.545  3.122  4.935  2.390
+    SRAMs         6   2.833  3.575  4.935  2.102
+    regfile    1024   2.593  2.713  2.960  0.367
+    execution  1129   3.180  3.455  4.192  1.012
+
+The register file's gated branches arrive 0.4 ns ahead of the mean and pull it between two groups of leaves,
+so 105 port registers stood more than 0.3 ns from it. The tree of r5 had its clock nets held to Metal3 and
+above in a congested region, and one SRAM clock arrives 1.8 ns after the mean.
