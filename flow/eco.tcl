@@ -44,8 +44,8 @@ global_route -start_incremental
 # Port registers near the mean arrival
 # The detector and result ports are budgeted against the mean clock arrival at the registers of
 # clk, and a port register may stray from it by 0.5 ns. A register that strays by more than
-# 0.3 ns on the extracted wires moves to a leaf of its own: a clone of the leaf buffer whose
-# sinks arrive nearest the mean, driven from that buffer's input and placed among the
+# 0.3 ns on the extracted wires moves to a leaf of its own: a clone of the nearest leaf buffer
+# whose sinks arrive near the mean, driven from that buffer's input and placed among the
 # registers.
 proc clock_arrival {pin} {
     set value [get_property $pin arrival_max_rise]
@@ -107,9 +107,15 @@ foreach inst $tree_buffers {
     }
     if {![llength $sinks]} continue
     set average [expr {[::tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
-    if {abs($average - $mean) <= 0.1} { lappend leaves $inst }
+    lappend leaves [list [expr {abs($average - $mean)}] $inst]
 }
-puts "[llength $strays] port registers stray, [llength $leaves] leaves arrive within 0.1 ns of the mean"
+
+# The gated branches can pull the mean between two groups of leaves, so the window widens until
+# it holds twenty leaves.
+set leaves [lsort -real -index 0 $leaves]
+set window [expr {max(0.1, [lindex $leaves [expr {min(19, [llength $leaves] - 1)}] 0])}]
+set leaves [lmap leaf $leaves { expr {[lindex $leaf 0] <= $window ? [lindex $leaf 1] : [continue]} }]
+puts [format "%d port registers stray, %d leaves arrive within %.3f ns of the mean" [llength $strays] [llength $leaves] $window]
 
 set moved 0
 foreach group [location_groups $strays 8] {
@@ -131,7 +137,11 @@ foreach group [location_groups $strays 8] {
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "no leaf near the mean arrival for the stray port registers" }
+    # A branch of more than 150 um would delay the clone's own clock, so such a group stays.
+    if {$best eq "" || $best_distance > [dbu 150]} {
+        puts "[llength $group] stray port registers keep their leaf: no leaf near the mean within 150 um"
+        continue
+    }
     set clone [odb::dbInst_create $block [$best getMaster] "port_leaf_$moved"]
     [$clone findITerm A] connect [[$best findITerm A] getNet]
     set net [odb::dbNet_create $block "port_leaf_${moved}_net"]
