@@ -87,3 +87,31 @@ The clock on r5's routed wires (``flow/port_clocks.tcl`` on the extracted databa
 The register file's gated branches arrive 0.4 ns ahead of the mean and pull it between two groups of leaves,
 so 105 port registers stood more than 0.3 ns from it. The tree of r5 had its clock nets held to Metal3 and
 above in a congested region, and one SRAM clock arrives 1.8 ns after the mean.
+
+ECO stage on r5
+---------------
+
+``flow/eco.tcl`` ran on r5's routed database (twelve threads), with the ECO of commit 6a7a410. Before the ECO, on
+the flow's extraction read as sign-off reads it, setup read -5.744 ns (TNS -696.7 ns) and hold -1.472 ns, with
+765 slew, 14 fanout and 8 capacitance misses. The worst slews sit on the ``SCE`` pins of the split clock
+gates (10.2 ns): ``scan_mode`` reaches all 384 gates unbuffered, and ``repair_design`` leaves the net alone
+because the SDC holds it constant in both modes.
+
+- Port registers: 105 stood more than 0.3 ns from the mean arrival, and no leaf with sinks near the mean lay
+  within 150 um of any group, so none moved. A first version that took the nearest such leaf at any
+  distance would have hung them on branches up to 1,069 um long.
+- ``repair_design`` resized 627 cells and inserted 85 buffers. Setup repair, bounded at 300 iterations, took
+  the flow's WNS from -5.744 to -0.939 ns and TNS to -31.2 ns (77 endpoints left, the worst at
+  ``u_bank_b/px_data[46]``). Hold repair inserted 1,496 buffers to +0.030 ns.
+- 4,692 nets lost their wires. The incremental global route took about 14 minutes.
+- Detailed routing then found 23,632 violations halfway through its first pass, after 15 minutes, where
+  the antenna round of r5 had found 955 in all. With 1,581 new cells legalized among routed ones and
+  4,692 nets to route, the ECO's router works like a full route (83 minutes on r5). The run was stopped
+  there, so no ECO result of r5 was written, extracted or judged.
+
+Most of the new cells are hold buffers, and the flow sees input hold at the detector ports about 0.5 ns
+worse than sign-off does (-1.070 against -0.562 ns on r2): with both corners loaded, the reference register
+that the SDC picks for the port budgets is the one nearest the mean at both corners together, and at the
+slow corner it stands 0.5 ns early. Hold repair in the ECO therefore adds buffers that sign-off would not
+ask for. The next ECO should repair hold at each corner in a session of its own and move the split gates'
+``scan_mode`` net under repair.

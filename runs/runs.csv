@@ -17,3 +17,4 @@ r4,2026-12-21,439399f (r3's placement),cts with scaled estimates (stopped),0.000
 r5,2026-12-21,03fd236,global route (stopped at 543 markers),-4.655,-686.4,-1.630 (global-route parasitics),543,,1084998,48.9,r2's fence with shared ties; clock nets on Metal3 to Metal5; overflow in the register file tripled; runs/r5_clock_layers.rst
 r6,2026-12-21,b85e2b5 (r5's placement),global route (492 markers; repair stopped),-4.412,-1604.2,-2.566 (global-route parasitics),492,,,48.9,clock nets on Metal2 to Metal5 again; overflow hardly lower than r5; setup repair on global routes stalled at -2.111 ns; runs/r5_clock_layers.rst
 r5b,2026-12-21,e5c6227 (r5 taken on by hand),route (no repair on global routes),,,,543,0 (router),,48.9,543 markers routed to zero violations in 83 min (six threads); 17 antenna nets repaired in one round of 36 min; runs/r5_clock_layers.rst
+r5e,2026-12-22,6a7a410 (ECO on r5b),eco (stopped in detailed routing),-0.939 (after repair; estimated for changed nets),-31.2,+0.030 (after 1496 hold buffers),,,,,before the ECO -5.744 ns and hold -1.472 ns on r5's extraction; 4692 nets rerouted; router at 23632 violations halfway through its first pass; runs/r5_clock_layers.rst
