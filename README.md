@@ -37,6 +37,12 @@ tables below come from it unless a row names another run.
   tree on estimated wires, but global routing overflowed 1,597 (r3), 543 (r5) and 492 (r6) times against
   174 in r2, so none has reached a whole sign-off run. Detailed routing took r5's 543 markers to zero
   violations. The cause of the higher overflow in r5 and r6 is not isolated yet.
+- The ECO stage ran once, on r5's routed database: on the flow's extraction its repair took setup from
+  -5.74 to -0.94 ns and hold from -1.47 to +0.03 ns, but with 1,581 new cells and 4,692 nets to route again
+  its detailed route amounted to a full one and was stopped, so no ECO result has been judged. The flow
+  sees input hold at the detector ports 0.5 ns worse than `signoff` does, because with both corners loaded
+  the SDC's reference register for the port budgets is a compromise between the corners, so its hold
+  repair over-fixes those paths (`runs/r5_clock_layers.rst`).
 - CI (`make ci`) passed in a fresh clone of commit 3bd052f with the working tree's `.ci/checks.sh` in 13 minutes, on 2026-12-21.
 
 ## Targets and results
