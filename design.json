@@ -83,8 +83,7 @@
       "+test=limits",
       "+test=table",
       "+test=registers",
-      "+test=link",
-      "+test=control"
+      "+test=link"
     ]
   },
   "spec": "doc/specification.rst",

@@ -211,7 +211,7 @@ Run times
 ---------
 
 Wall time of each run on the development machine, built with Verilator's default optimization, and the simulated
-time it covers, which every run prints before its verdict. All thirteen runs take about 23 s together.
+time it covers, which every run prints before its verdict. All thirteen runs take about 23 s together. One bench may hold twelve runs in sign-off, so ``+test=control`` is listed as an extra bench in ``signoff/popa_fdp.toml``. The ``bench`` check then leaves it out, and coverage and mutants repeat it with the other twelve.
 
 .. list-table::
    :header-rows: 1

@@ -58,6 +58,12 @@ from = ["u_bridge.core_status", "u_bridge.core_rdata"]
 to = ["u_bridge.link_status", "u_bridge.link_rdata"]
 reason = "held in the core domain while the acknowledge is high; the link side loads them on the acknowledge from u_ack_sync"
 
+# Bench runs beyond the twelve that one bench may hold: the interface outcomes of doc/interface.rst
+[[extra_bench]]
+top = "popa_fdp_tb"
+files = ["tb/popa_fdp_tb.sv"]
+plusargs = ["+test=control"]
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

@@ -20,7 +20,7 @@ tables below come from it unless a row names another run.
 
 - The whole `signoff` run on r2 ends SIGNOFF OPEN: 25 checks pass, 4 are open (antenna, slack, clocks,
   electrical), each a row in `signoff/pending`.
-- Closed: the full-size RTL passes its thirteen bench runs, coverage and mutants; gate-level simulation of
+- Closed: the full-size RTL passes its thirteen bench runs (twelve in the `bench` check, `test=control` as an extra bench for coverage and mutants), coverage and mutants; gate-level simulation of
   the synthesized and the final netlist, equivalence, the RTL proof, structure, crossings, placement,
   macros, the power grid, routing, power, IR drop, DRC, LVS, parasitics, corners and every constraint check
   pass on r2, in both modes. The own checks pass on r2: four-state reset run, scan shift through all eight
@@ -91,7 +91,7 @@ one is seen to fail on a broken input by its self-test. Results on r2 at commit 
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `model/` | bit-exact Python reference model (`fp32`, `accum`, `background`, `fit`, `popa_model`) and the cycle model `schedule.py` |
-| `tb/` | self-checking top-level testbench (thirteen runs) |
+| `tb/` | self-checking top-level testbench (thirteen runs, one of them an extra bench in `signoff/popa_fdp.toml`) |
 | `tests/` | generated test inputs in `tests/cases/` with their generator, unit benches, the four-state reset run and the scan shift check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, driven by `flow/flow.mk`; hand-off views in `flow/views.tcl` |
