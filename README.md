@@ -43,7 +43,7 @@ tables below come from it unless a row names another run.
   sees input hold at the detector ports 0.5 ns worse than `signoff` does, because with both corners loaded
   the SDC's reference register for the port budgets is a compromise between the corners, so its hold
   repair over-fixes those paths (`runs/r5_clock_layers.rst`).
-- CI (`make ci`) passed in a fresh clone of commit 3bd052f with the working tree's `.ci/checks.sh` in 13 minutes, on 2026-12-21.
+- CI (`make ci`) passed in a fresh clone of commit c9af7df with an empty HOME in about 10 minutes, on 2026-12-22.
 
 ## Targets and results
 
