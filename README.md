@@ -47,29 +47,36 @@ tables below come from it unless a row names another run.
 
 ## Targets and results
 
-Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty, from `signoff` on the
-extracted layout of r2 unless stated.
+The column "s2" is the last whole `signoff` run, on the routed layout r2 of commit fe37d38, at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. The column "r5, r6" gives the current flow's runs
+(commits 03fd236 to 6a7a410, `runs/r5_clock_layers.rst`) on the flow's own estimates or extraction, which
+no `signoff` run has judged. The state follows s2.
 
-| target | specification | measured | state |
-|---|---|---|---|
-| core clock | 7.5 ns at the slow corner | WNS -2.318 ns, 539 of 19,612 endpoints (operand select, bank B pixel path, register-file clock gates) | open |
-| command link clock | 20 ns | worst `cmd_clk` setup slack +6.64 ns | met |
-| hold at the fast corner | 50 ps uncertainty | -0.444 ns at the fast corner, -0.562 ns at the slow corner (detector input registers on a late leaf) | open |
-| wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats, 3 measurements (`test=workload`), also on the final netlist (gatesim) | met |
-| fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | met |
-| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,940 cells after synthesis, 51,748 logic cells without buffers and ties | within the bound, above the estimate, see `doc/specification.rst` |
-| outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box, notch 932.16 x 619.92 um, frozen | met |
-| utilization at first placement | 50% | 50.1% (p6) | met |
-| fit-cluster bounding box | at most 40% of the core | 24.9% (p6) | met |
-| pin edges | detector on the notch edge, results on top, command link on the left | as specified (`scripts/check_floorplan.py`, `make views`) | met |
-| register read plus bypass | one cycle, no multicycle path | no exception in the SDC | met in the RTL, timing open |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | met |
-| clock skew at port registers | near the mean arrival | detector registers up to 0.77 ns late (limit 0.5 ns in `signoff`) | open |
-| power on the workload | (no target) | 86.6 mW at the typical corner, 7.5 ns | recorded |
-| static IR drop | at most 3% per rail | 0.12% on VDD, 0.16% on VSS, fed over the 23 TopMetal1 straps of each rail at the workload's power | met |
-| LVS | clean | every pin and port on its net (the SRAMs are the kit's black boxes) | met |
-| DRC | clean, no waiver | the kit's deck finds nothing in the GDS (the SRAMs are the kit's black boxes; density not checked by `signoff`) | met |
-| antennas | none | 14 nets over the ratio of 200 (up to 285) after detailed routing | open |
+| target | specification | s2 (r2, fe37d38) | r5, r6 (flow only) | state |
+|---|---|---|---|---|
+| core clock | 7.5 ns at the slow corner | WNS -2.318 ns, 539 of 19,612 endpoints (operand select, bank B pixel path, register-file clock gates) | 0.000 ns after the tree (r5); -4.66 ns (r5) and -4.41 ns (r6) on global routes; -0.94 ns after the ECO's repair on r5, before its routing | open |
+| command link clock | 20 ns | worst `cmd_clk` setup slack +6.64 ns | not reported apart | met |
+| hold at the fast corner | 50 ps uncertainty | -0.444 ns at the fast corner, -0.562 ns at the slow corner (detector input registers on a late leaf) | +0.046 ns after the tree (r5); -1.47 ns on r5's routed wires, +0.03 ns after the ECO's 1,496 hold buffers | open |
+| wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats, 3 measurements (`test=workload`), also on the final netlist (gatesim) | RTL unchanged | met |
+| fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | RTL unchanged | met |
+| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,940 cells after synthesis, 51,748 logic cells without buffers and ties | same synthesis | within the bound, above the estimate, see `doc/specification.rst` |
+| outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box, notch 932.16 x 619.92 um, frozen | same | met |
+| utilization at first placement | 50% | 50.1% (p6) | 48.9% (r5, r6: tie cells in the fit cluster shared) | met |
+| fit-cluster bounding box | at most 40% of the core | 24.9% at first placement (p6), 24.6% on the final layout | 24.9% at first placement (r5) | met |
+| pin edges | detector on the notch edge, results on top, command link on the left | as specified (`scripts/check_floorplan.py`, `make views`) | as specified | met |
+| register read plus bypass | one cycle, no multicycle path | no exception in the SDC | same | met in the RTL, timing open |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | r5 routed to zero router violations; global route overflow 543 (r5) and 492 (r6) markers against 174 in r2 | met |
+| clock skew at port registers | near the mean arrival | detector registers up to 0.77 ns late (limit 0.5 ns in `signoff`) | detector registers up to 0.79 ns late on r5's routed wires | open |
+| power on the workload | (no target) | 86.6 mW at the typical corner, 7.5 ns | not measured | recorded |
+| static IR drop | at most 3% per rail | 0.12% on VDD, 0.16% on VSS, fed over the 23 TopMetal1 straps of each rail at the workload's power | not measured | met |
+| LVS | clean | every pin and port on its net (the SRAMs are the kit's black boxes) | not run | met |
+| DRC | clean, no waiver | the kit's deck finds nothing in the GDS (the SRAMs are the kit's black boxes; density not checked by `signoff`) | not run | met |
+| antennas | none | 14 nets over the ratio of 200 (up to 285) after detailed routing | 17 nets after r5's detailed route, none after one round of repair (`check_antennas`) | open |
+
+![r5 routed](doc/r5_route.png)
+
+Run r5 after detailed routing, before the ECO stage (`flow/route_picture.tcl` on its `route.odb`). It has
+no GDS: the ECO stage on it was stopped in its detailed route.
 
 ## Own checks
 
