@@ -201,22 +201,21 @@ module accum_bank
     sum_odd <= rd_stage_odd;
     sum_addr <= rd_stage_addr;
     sum_data <= rd_stage_read ? 32'd0 : rd_stage_data;
-    sum_word <= {corrected_high, corrected_low};
+    sum_word <= rd_stage_first ? 48'd0 : {corrected_high, corrected_low};
     sum_single <= {single_high, single_low};
     sum_double <= {double_high, double_low};
   end
 
   // Add the pixel pair; the first shot writes the pixels alone
-  logic [23:0] base_low;
-  logic [23:0] base_high;
+  // The first shot's zero base is taken in the read-data cycle, so that the adders start at
+  // sum_word. With the select in front of them, sum_first fanned out to all 48 adder inputs and
+  // the path to the write-back register missed setup by up to 2.3 ns on routed wires.
   logic [47:0] new_sum;
   logic        checked;
   logic [5:0]  gate;
 
-  assign base_low = sum_first ? 24'd0 : sum_word[23:0];
-  assign base_high = sum_first ? 24'd0 : sum_word[47:24];
-  assign new_sum[23:0] = base_low + {8'd0, sum_data[15:0]};
-  assign new_sum[47:24] = base_high + {8'd0, sum_data[31:16]};
+  assign new_sum[23:0] = sum_word[23:0] + {8'd0, sum_data[15:0]};
+  assign new_sum[47:24] = sum_word[47:24] + {8'd0, sum_data[31:16]};
   assign checked = sum_valid && !sum_first;
   assign gate = sum_addr[7:2];
 
