@@ -135,7 +135,7 @@ report_worst_slack -min -digits 3
 # grows with the slew at its pins (0.7 ns at 1.2 ns of slew, 4.1 ns at the global-route slew of
 # one such net). We repair to 0.75 ns before the setup passes.
 set_max_transition 0.75 [current_design]
-repair_design -verbose
+repair_design_all
 repair_timing -setup -repair_tns 100 -verbose
 remove_buffer_chains
 repair_timing -setup -repair_tns 100 -verbose

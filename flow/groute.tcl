@@ -122,7 +122,7 @@ report_tns -min -digits 3
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 set_max_transition 0.75 [current_design]
 file delete -force $build/reports/congestion_repair_design.rpt $build/reports/congestion_repair_timing.rpt
-repair_design -verbose
+repair_design_all
 global_route -start_incremental
 detailed_placement -max_displacement {600 300}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt

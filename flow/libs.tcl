@@ -264,3 +264,14 @@ proc report_paths_by_unit {file} {
     foreach item $ranked { sta::report_path_end $worst([lindex $item 1]) }
     utl::redirectFileEnd
 }
+
+# Electrical repair with the test controls free
+# Both modes hold scan_mode constant by case analysis, and repair_design leaves constant nets
+# alone. On run r5 the port then drove the SCE pins of all 384 clock gates unbuffered, with
+# 10.2 ns of slew on the extracted wires, which sign-off's electrical check counts in every mode.
+# The case analysis is lifted for the repair and set again before timing repair.
+proc repair_design_all {} {
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -verbose
+    set_case_analysis 0 [get_ports scan_mode]
+}
