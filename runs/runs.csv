@@ -18,3 +18,6 @@ r5,2026-12-21,03fd236,global route (stopped at 543 markers),-4.655,-686.4,-1.630
 r6,2026-12-21,b85e2b5 (r5's placement),global route (492 markers; repair stopped),-4.412,-1604.2,-2.566 (global-route parasitics),492,,,48.9,clock nets on Metal2 to Metal5 again; overflow hardly lower than r5; setup repair on global routes stalled at -2.111 ns; runs/r5_clock_layers.rst
 r5b,2026-12-21,e5c6227 (r5 taken on by hand),route (no repair on global routes),,,,543,0 (router),,48.9,543 markers routed to zero violations in 83 min (six threads); 17 antenna nets repaired in one round of 36 min; runs/r5_clock_layers.rst
 r5e,2026-12-22,6a7a410 (ECO on r5b),eco (stopped in detailed routing),-0.939 (after repair; estimated for changed nets),-31.2,+0.030 (after 1496 hold buffers),,,,,before the ECO -5.744 ns and hold -1.472 ns on r5's extraction; 4692 nets rerouted; router at 23632 violations halfway through its first pass; runs/r5_clock_layers.rst
+r7a,2026-12-22,bef536c (r5's floorplan),global route (stopped in repair),-8.257,-1237.0,-2.287 (global-route parasitics),285,,,50.1,tie cells one a flop; two placement passes; runs/r7_placement_passes.rst
+r7b,2026-12-22,bef536c (r5's floorplan),global route (stopped),-4.794,-611.7,-1.094 (global-route parasitics),488,,,48.9,shared ties; one placement pass; runs/r7_placement_passes.rst
+r7c,2026-12-22,bef536c (r5's floorplan),global route,-3.944,-397.4,-1.308 (global-route parasitics),222,,,50.1,tie cells one a flop; one placement pass; 41 hold buffers at the tree; runs/r7_placement_passes.rst
