@@ -47,6 +47,50 @@ global_route -start_incremental
 # gets a buffer of its own below the tree net whose arrival brings it nearest the mean.
 source $::env(FLOW_DIR)/port_leaves.tcl
 balance_port_registers 0.25
+
+# Clock slew at the registers
+# On r5's routed wires 13 register clock pins saw more than 0.15 ns of slew at the slow corner (up to
+# 0.39 ns), where sign-off allows 150 ps at the typical one. Most hung on buf_16 leaves below the
+# split gates whose four flops lay far apart. Each such leaf or gate is cloned for every pair of its
+# registers, and stays beside the first pair. The drivers are chosen before any change, since each
+# change moves the slews downstream.
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] || [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} continue
+        set slew [get_property [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max_rise]
+        if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+set slow_drivers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+        set output GCLK
+    } elseif {[string match sg13g2_buf_* $master]} {
+        set output X
+    } else {
+        continue
+    }
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [worst_sink_slew $net] <= 0.15} continue
+    lappend slow_drivers $inst $output
+}
+foreach {inst output} $slow_drivers {
+    set groups [split_driver $inst $output 2]
+    set sinks [lmap pin [[[$inst findITerm $output] getNet] getITerms] { expr {[$pin isOutputSignal] ? [continue] : $pin} }]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $sinks {
+        lassign [$pin getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    puts "[$inst getName]: clock slew over 0.15 ns, split into $groups"
+}
+puts "clock slew: [expr {[llength $slow_drivers] / 2}] clock drivers split"
 global_connect
 
 # Repair on extracted wires

@@ -51,7 +51,7 @@ $(FLOW_STAMPS)/place.md5: $(FLOW_BUILD)/stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_
 $(FLOW_STAMPS)/cts.md5: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/groute.md5: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/route.md5: $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/eco.md5: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/eco.md5: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/gds.md5: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.py
 $(FLOW_STAMPS)/picture.md5: $(FLOW_BUILD)/final.gds $(FLOW_DIR)/picture.py
