@@ -180,9 +180,10 @@ For a beat taken at the rising edge that ends cycle t, the pipeline runs as foll
    * - t + 4
      - macro access, DOUT settles about 5.2 ns after the edge
    * - t + 5
-     - read data in the wrapper register, both codewords decoded and corrected
+     - read data in the wrapper register, both codewords decoded and corrected, and replaced by zero on the
+       first shot
    * - t + 6
-     - pixel pair added (or written alone on the first shot), error bit updated, events counted
+     - pixel pair added, error bit updated, events counted
    * - t + 7
      - sums encoded, ECC_INJECT applied
    * - t + 8 (W)

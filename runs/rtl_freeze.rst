@@ -31,3 +31,26 @@ The outline is frozen with it.
 ``signoff`` reports ``die_area_um2`` = 3.6205e6 and ``core_area_um2`` = 3.5032e6, which are the bounding boxes of
 the die and of the core (2330.40 x 1553.58 um and 2299.68 x 1523.34 um) with the notch counted in. The
 figures above count the L alone, as ``doc/floorplan.rst`` derives them.
+
+Changes after the freeze
+------------------------
+
+Each change below is called for by a layout report, keeps every cycle of the plan, and is shown equal to the
+frozen RTL at the module's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - commit
+     - report line
+     - change
+     - checks
+   * - b652529
+     - r5, flow extraction: ``u_bank_b/sum_first`` to ``u_bank_b/px_data[46]`` -2.248 ns, 2.2 ns of it in a
+       0.5 pF fanout tree into the 48 adder selects; -0.939 ns after the ECO's repair
+     - ``accum_bank``: the first shot's zero base is taken into ``sum_word`` in the read-data cycle, so the
+       adders start at a register
+     - ``tests/equiv/run_accum_first.sh``: 1,242 equivalences proven at every output and SRAM port, only
+       ``sum_word`` unmatched, self-test with a wrong select fails; front-end unit bench 779 passed; sign-off
+       bench 16 of 16, coverage 3 of 3, mutants 2 of 2
