@@ -118,11 +118,21 @@ foreach inst [$block getInsts] {
 check_placement
 
 # Wires of changed nets
+# The router takes a small ECO in place, but with 1,516 hold buffers legalized among r5's routed
+# wires its first pass ended at 128,342 violations after 61 minutes, where the full route of r5
+# had ended its first pass at 17,340. With more than 200 new or moved cells every signal wire goes,
+# and the router starts again from the global routes.
+set moved_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cells_before($name)] || $cells_before($name) ne [cell_state $inst]} { incr moved_cells }
+}
+set full_route [expr {$moved_cells > 200}]
 set changed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    set dirty [expr {![info exists nets_before($name)] || $nets_before($name) ne [net_pins $net]}]
+    set dirty [expr {$full_route || ![info exists nets_before($name)] || $nets_before($name) ne [net_pins $net]}]
     if {!$dirty} {
         foreach pin [$net getITerms] {
             set inst [$pin getInst]
@@ -135,8 +145,9 @@ foreach net [$block getNets] {
         incr changed
     }
 }
-puts "ECO: $changed nets to route again"
+puts "ECO: $moved_cells cells new or moved, $changed nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+write_db $build/eco_placed.odb
 
 # Detailed routing and antennas
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
