@@ -119,7 +119,7 @@ check_placement
 
 # Wires of changed nets
 # The router takes a small ECO in place, but with 1,516 hold buffers legalized among r5's routed
-# wires its first pass ended at 128,342 violations after 61 minutes, where the full route of r5
+# wires its first pass ended at 120,447 violations after 61 minutes, where the full route of r5
 # had ended its first pass at 17,340. With more than 200 new or moved cells every signal wire goes,
 # and the router starts again from the global routes.
 set moved_cells 0
