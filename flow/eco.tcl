@@ -146,7 +146,7 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: $moved_cells cells new or moved, $changed nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 write_db $build/eco_placed.odb
 
 # Detailed routing and antennas

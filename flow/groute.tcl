@@ -119,13 +119,16 @@ report_tns -min -digits 3
 # 1.27 ns of hold against the tree's estimates, with slew and capacitance misses on the long
 # nets. We repair on the global routes' parasitics, legalize, and route the changed nets again.
 # Setup is repaired with 0.2 ns in hand, since detailed routing took another 0.8 ns in r2.
+# Each global_route call resets the router's settings, and an incremental one without
+# -allow_congestion spends 50 rounds on the overflow that the first call left. Those rounds ran
+# for over 85 minutes after repair_design in run r7c, so the incremental calls get ten.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 set_max_transition 0.75 [current_design]
 file delete -force $build/reports/congestion_repair_design.rpt $build/reports/congestion_repair_timing.rpt
 repair_design_all
 global_route -start_incremental
 detailed_placement -max_displacement {600 300}
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_iterations 300 -verbose
@@ -133,7 +136,7 @@ remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {600 300}
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
 
 set markers 0
 if {[file exists $build/reports/congestion_repair_timing.rpt]} {
