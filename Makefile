@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/popa_fdp.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all model units bench mutants coverage xcheck scan-check ci signoff clean cases
+.PHONY: all model units bench mutants coverage xcheck equiv-accum scan-check ci signoff clean cases
 
 all: model bench
 
@@ -42,6 +42,12 @@ coverage:
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
 	! bash tests/xcheck/run_xcheck.sh --selftest > $(BUILD)/xcheck_selftest.log 2>&1
+
+# Equivalence of accum_bank with its frozen version across the first-shot retiming
+# The self-test plants a wrong select and must fail
+equiv-accum:
+	bash tests/equiv/run_accum_first.sh
+	! bash tests/equiv/run_accum_first.sh --selftest > $(BUILD)/equiv_selftest.log 2>&1
 
 # Scan shift through every chain of the stitched (or final) netlist
 SCAN_DB ?= $(BUILD)/flow/stitch.odb

@@ -14,59 +14,66 @@ column on the west side, the result SRAM at the top right, the notch at the lowe
 
 ## Status
 
-The design is **not signed off**. The RTL and the outline are frozen (`runs/rtl_freeze.rst`). The last whole
-`signoff` run is s2, on the routed layout r2 of commit fe37d38 (`runs/s2_signoff.rst`), and the figures in the
-tables below come from it unless a row names another run.
+The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from one change that a
+layout report called for (`runs/rtl_freeze.rst`). The last whole `signoff` run is s2, on the routed layout
+r2 of commit fe37d38 (`runs/s2_signoff.rst`), and the figures in the tables below come from it unless a
+row names another run.
 
 - The whole `signoff` run on r2 ends SIGNOFF OPEN: 25 checks pass, 4 are open (antenna, slack, clocks,
-  electrical), each a row in `signoff/pending`.
-- Closed: the full-size RTL passes its thirteen bench runs (twelve in the `bench` check, `test=control` as an extra bench for coverage and mutants), coverage and mutants; gate-level simulation of
-  the synthesized and the final netlist, equivalence, the RTL proof, structure, crossings, placement,
-  macros, the power grid, routing, power, IR drop, DRC, LVS, parasitics, corners and every constraint check
-  pass on r2, in both modes. The own checks pass on r2: four-state reset run, scan shift through all eight
-  chains of the final netlist, floorplan targets, port-register clocks, hand-off views.
+  electrical), each a row in `signoff/pending`. No later layout has reached a whole `signoff` run.
+- Closed on r2: the full-size RTL passes its thirteen bench runs (twelve in the `bench` check, `test=control`
+  as an extra bench for coverage and mutants), coverage and mutants; gate-level simulation of the
+  synthesized and the final netlist, equivalence, the RTL proof, structure, crossings, placement, macros,
+  the power grid, routing, power, IR drop, DRC, LVS, parasitics, corners and every constraint check pass, in
+  both modes. The own checks pass on r2: four-state reset run, scan shift through all eight chains of the
+  final netlist, floorplan targets, port-register clocks, hand-off views.
 - Open: setup and hold slack, clock slew and port-register skew, slew, capacitance and the `cmd_clk` tree's
-  fanout, and antenna nets on r2. The flow now has the stages meant to close them: repair on global
-  routes, antenna rounds after detailed routing, and an ECO stage on the routed database
-  (`flow/eco.tcl`, `make eco`), none of which has yet run to a layout that `signoff` has judged.
-- The flow now times and extracts as `signoff` does: the platform's cell Liberty, the technology's cut
-  resistances, and wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. On r2's
-  routed database its setup WNS now reads -2.318 ns, the figure of s2 (-1.777 ns before).
-- Runs r3 to r6 (`runs/r3_wide_fence.rst`, `runs/r5_clock_layers.rst`) tried a wider fit fence, shared tie
-  cells in the fence, split clock gates and clock nets on Metal3 to Metal5. Each met setup and hold after the
-  tree on estimated wires, but global routing overflowed 1,597 (r3), 543 (r5) and 492 (r6) times against
-  174 in r2, so none has reached a whole sign-off run. Detailed routing took r5's 543 markers to zero
-  violations. The cause of the higher overflow in r5 and r6 is not isolated yet.
-- The ECO stage ran once, on r5's routed database: on the flow's extraction its repair took setup from
-  -5.74 to -0.94 ns and hold from -1.47 to +0.03 ns, but with 1,581 new cells and 4,692 nets to route again
-  its detailed route amounted to a full one and was stopped, so no ECO result has been judged. The flow
-  sees input hold at the detector ports 0.5 ns worse than `signoff` does, because with both corners loaded
-  the SDC's reference register for the port budgets is a compromise between the corners, so its hold
-  repair over-fixes those paths (`runs/r5_clock_layers.rst`).
-- CI (`make ci`) passed in a fresh clone of commit c9af7df with an empty HOME in about 10 minutes, on 2026-12-22.
+  fanout, and antenna nets on r2.
+- RTL (commit b652529): `accum_bank` takes the first shot's zero base into `sum_word` a cycle earlier, so the
+  pixel adders start at a register. The path from `sum_first` through a 0.5 pF select tree to
+  `u_bank_b/px_data[46]` had missed setup by 2.25 ns on r5's wires and by 0.93 ns after the ECO's repair.
+  `make equiv-accum` proves the module equal to the frozen one at every output and SRAM port, and the
+  bench, coverage and mutants pass. With it, setup on the global routes of run r8 reads -1.58 ns, against
+  -3.94 ns in r7c with the same flow and the old RTL.
+- Congestion: runs r7a to r7c (`runs/r7_placement_passes.rst`) isolated the cause of the higher overflow of
+  r5 and r6. Tie cells shared in the fit fence doubled the global-route overflow (488 and 492 markers
+  against 222 and 285 with a tie a flop), and the second, routability-driven placement did not lower it. The
+  flow keeps a tie a flop and one placement pass (217 markers in r8, 174 in r2, which had no split gates).
+- Flow changes of this round: `scan_mode` is repaired like any net (its 384 clock-gate loads had no
+  buffer); the ECO stage moves stray port registers below the tree net that brings them to the mean
+  arrival (`flow/port_leaves.tcl`), splits clock drivers whose registers see over 0.15 ns of slew, and
+  routes every net again from the global routes when more than 200 cells are new or moved; incremental
+  global routes keep `-allow_congestion` with ten rounds, since each `global_route` call resets the router's
+  settings and the calls had spent 50 rounds on old overflow.
+- Runs in progress at this commit, neither judged by `signoff`: r8, the committed flow from synthesis in a
+  clean checkout (`make final`), at the repair on its global routes; and the ECO stage on r5's routed
+  database, whose earlier attempts are in `runs/r5e_eco_routing.rst`.
+- CI (`make ci`) passed in a fresh clone of commit c9af7df with an empty HOME in about 10 minutes, on
+  2026-12-22. It has not run on the commits of this round.
 
 ## Targets and results
 
 The column "s2" is the last whole `signoff` run, on the routed layout r2 of commit fe37d38, at the slow corner
-(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. The column "r5, r6" gives the current flow's runs
-(commits 03fd236 to 6a7a410, `runs/r5_clock_layers.rst`) on the flow's own estimates or extraction, which
-no `signoff` run has judged. The state follows s2.
+(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. The column "flow" gives the current flow's runs on
+its own estimates or extraction, which no `signoff` run has judged: r8 (the committed flow from synthesis,
+commits bef536c to 6dd2495, with the RTL of b652529) and the ECO stage on r5's routed database
+(`runs/r5e_eco_routing.rst`). The state follows s2.
 
-| target | specification | s2 (r2, fe37d38) | r5, r6 (flow only) | state |
+| target | specification | s2 (r2, fe37d38) | flow (r8, ECO on r5) | state |
 |---|---|---|---|---|
-| core clock | 7.5 ns at the slow corner | WNS -2.318 ns, 539 of 19,612 endpoints (operand select, bank B pixel path, register-file clock gates) | 0.000 ns after the tree (r5); -4.66 ns (r5) and -4.41 ns (r6) on global routes; -0.94 ns after the ECO's repair on r5, before its routing | open |
+| core clock | 7.5 ns at the slow corner | WNS -2.318 ns, 539 of 19,612 endpoints (operand select, bank B pixel path, register-file clock gates) | -0.035 ns after the tree and -1.578 ns on the global routes before their repair (r8); -0.933 ns after the ECO's repair on r5, before its routing, at a path that the RTL change has removed | open |
 | command link clock | 20 ns | worst `cmd_clk` setup slack +6.64 ns | not reported apart | met |
-| hold at the fast corner | 50 ps uncertainty | -0.444 ns at the fast corner, -0.562 ns at the slow corner (detector input registers on a late leaf) | +0.046 ns after the tree (r5); -1.47 ns on r5's routed wires, +0.03 ns after the ECO's 1,496 hold buffers | open |
-| wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats, 3 measurements (`test=workload`), also on the final netlist (gatesim) | RTL unchanged | met |
-| fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | RTL unchanged | met |
-| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,940 cells after synthesis, 51,748 logic cells without buffers and ties | same synthesis | within the bound, above the estimate, see `doc/specification.rst` |
+| hold at the fast corner | 50 ps uncertainty | -0.444 ns at the fast corner, -0.562 ns at the slow corner (detector input registers on a late leaf) | +0.048 ns after the tree (r8, 47 hold buffers); -1.47 ns on r5's routed wires, +0.03 ns after the ECO's 1,488 hold buffers | open |
+| wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats, 3 measurements (`test=workload`), also on the final netlist (gatesim) | bench 16 of 16 on the RTL of b652529 | met |
+| fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | 1,581 on the RTL of b652529 | met |
+| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,940 cells after synthesis, 51,748 logic cells without buffers and ties | 54,978 cells after synthesis (r8) | within the bound, above the estimate, see `doc/specification.rst` |
 | outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box, notch 932.16 x 619.92 um, frozen | same | met |
-| utilization at first placement | 50% | 50.1% (p6) | 48.9% (r5, r6: tie cells in the fit cluster shared) | met |
-| fit-cluster bounding box | at most 40% of the core | 24.9% at first placement (p6), 24.6% on the final layout | 24.9% at first placement (r5) | met |
+| utilization at first placement | 50% | 50.1% (p6) | 50.1% (r8) | met |
+| fit-cluster bounding box | at most 40% of the core | 24.9% at first placement (p6), 24.6% on the final layout | 24.9% at first placement (r8) | met |
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified (`scripts/check_floorplan.py`, `make views`) | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC | same | met in the RTL, timing open |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | r5 routed to zero router violations; global route overflow 543 (r5) and 492 (r6) markers against 174 in r2 | met |
-| clock skew at port registers | near the mean arrival | detector registers up to 0.77 ns late (limit 0.5 ns in `signoff`) | detector registers up to 0.79 ns late on r5's routed wires | open |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | global route overflow 217 markers (r8) against 174 in r2 | met |
+| clock skew at port registers | near the mean arrival | detector registers up to 0.77 ns late (limit 0.5 ns in `signoff`) | detector registers 2.945 to 3.321 ns against a mean of 3.117 ns after the ECO's port leaves on r5 (0.79 ns late before), with the changed clock nets not yet extracted | open |
 | power on the workload | (no target) | 86.6 mW at the typical corner, 7.5 ns | not measured | recorded |
 | static IR drop | at most 3% per rail | 0.12% on VDD, 0.16% on VSS, fed over the 23 TopMetal1 straps of each rail at the workload's power | not measured | met |
 | LVS | clean | every pin and port on its net (the SRAMs are the kit's black boxes) | not run | met |
@@ -85,12 +92,13 @@ one is seen to fail on a broken input by its self-test. Results on r2 at commit 
 
 | check | command | result |
 |---|---|---|
-| four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed |
+| four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed (also on the RTL of b652529) |
 | scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed: 9,621 scan flops on chains of 1,353 or 1,354 (`clk`) and 147 (`cmd_clk`) flops |
-| floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass |
+| floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (also on r8's first placement) |
 | fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 24.6% of the core on r2 (limit 40%) |
 | clock arrival at the port registers | `make port-clocks` | detector 3.39 to 4.14 ns, result 3.56 to 3.79 ns, command 2.07 to 2.12 ns; all `clk` registers 2.80 to 4.26 ns (mean 3.41) |
 | hand-off views against the outline, pins and each other | `make check-views` | pass |
+| `accum_bank` equal to its frozen version at every output and SRAM port, across the first-shot change of b652529 (Yosys equivalence by induction) | `make equiv-accum` | 1,242 equivalences proven, only `sum_word` unmatched; the self-test with a wrong select fails (run on b652529) |
 
 ## Repository
 
@@ -117,10 +125,11 @@ Python 3.11, the IHP SG13G2 PDK in `$PDK_ROOT` and the `signoff` command, which 
 |---|---|
 | `make model` | self-tests of the reference model |
 | `make units` | unit benches of the arithmetic, front end, fit engine and control path |
+| `make equiv-accum` | equivalence of `accum_bank` with its frozen version (needs the repository's history) |
 | `make bench`, `make coverage`, `make mutants` | `signoff` groups lock, design and bench; coverage; mutants |
 | `make ci` | the test command of CI: the above, the flow through global placement with its checks, `signoff --early` and the floorplan check |
 | `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make gds` | the flow up to each stage, from synthesis; a stage reruns when the content of its inputs changes |
-| `make eco` | the ECO stage on the routed database: extraction in a session of its own, stray port registers to leaves near the mean arrival, repair on extracted wires, incremental global and detailed route, antenna rounds |
+| `make eco` | the ECO stage on the routed database: extraction in a session of its own, stray port registers onto buffers below the tree net nearest the mean arrival, clock drivers with slow register slews split, repair on extracted wires, incremental global route, detailed route of the changed nets (of every net past 200 new or moved cells), antenna rounds |
 | `make signoff` | the flow to GDS through the ECO stage and the hand-off views, the whole `signoff` run, then the own checks: `make xcheck`, `make scan-check SCAN_DB=build/flow/final.odb`, `make check-floorplan-final`, `make port-clocks`, `make check-views` |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at the slow and fast corners (one session each), netlists, SPEF, SDC of both modes, pin order of the notch and top edges |
 | `make handoff` | copies the LEF, both Liberty models and the pin order into `views/`, the committed hand-off set that the sign-off's `rebuilt` check compares with a fresh build |
