@@ -21,5 +21,5 @@ r5e,2026-12-22,6a7a410 (ECO on r5b),eco (stopped in detailed routing),-0.939 (af
 r7a,2026-12-22,bef536c (r5's floorplan),global route (stopped in repair),-8.257,-1237.0,-2.287 (global-route parasitics),285,,,50.1,tie cells one a flop; two placement passes; runs/r7_placement_passes.rst
 r7b,2026-12-22,bef536c (r5's floorplan),global route (stopped),-4.794,-611.7,-1.094 (global-route parasitics),488,,,48.9,shared ties; one placement pass; runs/r7_placement_passes.rst
 r7c,2026-12-22,bef536c (r5's floorplan),global route,-3.944,-397.4,-1.308 (global-route parasitics),222,,,50.1,tie cells one a flop; one placement pass; 41 hold buffers at the tree; runs/r7_placement_passes.rst
-r5e2,2026-12-22,3fe277a (ECO on r5b),eco (stopped in detailed routing),-0.933 (after repair; estimated for changed nets),-31.1,+0.030 (after 1516 hold buffers),,,,,port leaves and scan_mode repair added; routed in place: first pass of the router ended at 120447 violations after 61 min; runs/r5e_eco_routing.rst
+r5e2,2026-12-22,bef536c (ECO on r5b),eco (stopped in detailed routing),-0.933 (after repair; estimated for changed nets),-31.1,+0.030 (after 1516 hold buffers),,,,,port leaves and scan_mode repair added; routed in place: first pass of the router ended at 120447 violations after 61 min; runs/r5e_eco_routing.rst
 r5e3,2026-12-22,3c1afd6 (ECO on r5b),eco (stopped in incremental global route),-0.933 (after repair; estimated for changed nets),-30.3,+0.030 (after 1488 hold buffers),,,,,every wire dropped past 200 moved cells; incremental global route still in its 50 congestion rounds after 46 min; runs/r5e_eco_routing.rst
