@@ -48,8 +48,8 @@ row names another run.
 - Runs in progress at this commit, neither judged by `signoff`: r8, the committed flow from synthesis in a
   clean checkout (`make final`), at the repair on its global routes; and the ECO stage on r5's routed
   database, whose earlier attempts are in `runs/r5e_eco_routing.rst`.
-- CI (`make ci`) passed in a fresh clone of commit c9af7df with an empty HOME in about 10 minutes, on
-  2026-12-22. It has not run on the commits of this round.
+- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 3265bfb with an empty HOME in
+  491 s, on 2026-12-22.
 
 ## Targets and results
 
