@@ -45,9 +45,14 @@ row names another run.
   routes every net again from the global routes when more than 200 cells are new or moved; incremental
   global routes keep `-allow_congestion` with ten rounds, since each `global_route` call resets the router's
   settings and the calls had spent 50 rounds on old overflow.
-- Runs in progress at this commit, neither judged by `signoff`: r8, the committed flow from synthesis in a
-  clean checkout (`make final`), at the repair on its global routes; and the ECO stage on r5's routed
-  database, whose earlier attempts are in `runs/r5e_eco_routing.rst`.
+- Runs in progress at this commit, neither judged by `signoff`:
+  - r8, the committed flow from synthesis in a clean checkout (`make final`). Its global route left 217
+    markers and read -1.578 ns; setup repair on the global routes ended at -1.364 ns (261 endpoints, the
+    worst at `u_bg/ld_data[25]`), and hold repair left -0.473 ns on one scan shift path
+    (`u_fit/u_operand/fma_b[15]` SCD, RSZ-0064). The incremental global route after repair was running.
+  - r5e4, the ECO stage on r5's routed database with every wire routed again (`runs/r5e_eco_routing.rst`).
+    Its router's passes ended at 23,697, 13,189 and 2,878 violations (r5's full route: 17,340, 9,478 and
+    1,698), and it was still routing.
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 3265bfb with an empty HOME in
   491 s, on 2026-12-22.
 
