@@ -36,11 +36,11 @@ count, so they spent 50 rounds on the overflow that r5's first global route had 
 and the incremental calls now keep ``-allow_congestion`` with ten rounds (commit 6dd2495). r5e4
 started from route.odb with that flow.
 
-In r5e4 the incremental global route took 21 minutes, and the router's first passes went as a full route
-does::
+In r5e4 the incremental global route took about 20 minutes, and the router's passes went as a full
+route does::
 
-    pass           0        1        2        3
-    r5e4      23,697   13,189      ...    2,878
-    r5 (full) 17,340    9,478    8,236    1,698
+    pass           0        1        2        3        4
+    r5e4      23,697   13,189   11,477    2,878    1,189
+    r5 (full) 17,340    9,478    8,236    1,698      463
 
 r5e4 was still routing at the commit that recorded this.
