@@ -136,13 +136,23 @@ remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {600 300}
+utl::redirectStringBegin
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
+set routing_log [utl::redirectStringEnd]
+puts -nonewline $routing_log
 
-set markers 0
+# Overflow after repair
+# The incremental router writes no congestion report, even where it warns of congestion (GRT-0115),
+# so a count of zero from it would mean nothing. Where it warns, the full route's count stands.
 if {[file exists $build/reports/congestion_repair_timing.rpt]} {
     set markers [llength [regexp -all -inline -line {bbox = } [exec cat $build/reports/congestion_repair_timing.rpt]]]
+    puts "global route after repair: $markers overflow markers"
+} elseif {[string match *GRT-0115* $routing_log]} {
+    puts "global route after repair: congestion remains, uncounted by the incremental router; $markers markers before repair"
+} else {
+    set markers 0
+    puts "global route after repair: no congestion"
 }
-puts "global route after repair: $markers overflow markers"
 estimate_parasitics -global_routing
 report_units $build/reports/units_groute.txt
 report_wns -max -digits 3
