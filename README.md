@@ -49,7 +49,11 @@ row names another run.
   - r8, the committed flow from synthesis in a clean checkout (`make final`). Its global route left 217
     markers and read -1.578 ns; setup repair on the global routes ended at -1.364 ns (261 endpoints, the
     worst at `u_bg/ld_data[25]`), and hold repair left -0.473 ns on one scan shift path
-    (`u_fit/u_operand/fma_b[15]` SCD, RSZ-0064). The incremental global route after repair was running.
+    (`u_fit/u_operand/fma_b[15]` SCD, RSZ-0064). After the repaired nets were routed again, setup read
+    -2.629 ns (TNS -152.1 ns) and hold -0.472 ns. The worst path, `u_fit/u_seq/read_select[67]` to
+    `u_fit/u_operand/fma_c[15]`, spends 5.5 ns in two `buf_2` drivers of the select net across the
+    register file and 2.0 ns in three hold delay cells that hold repair put on it; the router warned of
+    congestion that the incremental route does not count (GRT-0115). It went on to detailed routing.
   - r5e4, the ECO stage on r5's routed database with every wire routed again (`runs/r5e_eco_routing.rst`).
     Its router's passes ended at 23,697, 13,189 and 2,878 violations (r5's full route: 17,340, 9,478 and
     1,698), and it was still routing.
