@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/popa_fdp.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all model units bench mutants coverage xcheck equiv-accum scan-check ci signoff clean cases
+.PHONY: all model units bench mutants coverage xcheck equiv-accum equiv-select scan-check ci signoff clean cases
 
 all: model bench
 
@@ -48,6 +48,12 @@ xcheck:
 equiv-accum:
 	bash tests/equiv/run_accum_first.sh
 	! bash tests/equiv/run_accum_first.sh --selftest > $(BUILD)/equiv_selftest.log 2>&1
+
+# Equivalence of fit_engine with its frozen version across the per-lane read selects
+# The self-test makes one byte lane read the wrong entry and must fail
+equiv-select:
+	bash tests/equiv/run_read_select.sh
+	! bash tests/equiv/run_read_select.sh --selftest > $(BUILD)/equiv_select_selftest.log 2>&1
 
 # Scan shift through every chain of the stitched (or final) netlist
 SCAN_DB ?= $(BUILD)/flow/stitch.odb

@@ -67,7 +67,7 @@ module fit_engine
   logic                    mul_seed;
   logic                    result_issue;
   logic [SELECTS-1:0]      port_select [5];
-  logic [16*N-1:0]         read_select [5];
+  logic [16*N-1:0]         read_select [5][4];
   logic [16*N-1:0]         scratch_select;
   logic [16*N-1:0]         sample_select;
   logic                    fma_negate_a;

@@ -1,6 +1,7 @@
 // Fit register file: 16 entries per context in flops, three FMA and two multiplier read ports with
-// one-hot selects that arrive registered, and one write port per unit. Each entry is clocked through
-// its own clock gate, so the write needs only the choice between the two units' results.
+// one-hot selects that arrive registered (one copy per byte lane), and one write port per unit.
+// Each entry is clocked through its own clock gate, so the write needs only the choice between the
+// two units' results.
 
 module fit_regfile #(
   parameter int NUM_CONTEXTS = 2
@@ -13,7 +14,7 @@ module fit_regfile #(
   input  logic                         mul_write,
   input  logic [$clog2(16*NUM_CONTEXTS)-1:0] mul_index,
   input  logic [31:0]                  mul_data,
-  input  logic [16*NUM_CONTEXTS-1:0]   read_select [5],
+  input  logic [16*NUM_CONTEXTS-1:0]   read_select [5][4],
   output logic [31:0]                  read_data [5]
 );
 
@@ -50,7 +51,9 @@ module fit_regfile #(
     for (int p = 0; p < 5; p++) begin
       read_data[p] = 32'd0;
       for (int e = 0; e < ENTRIES; e++) begin
-        read_data[p] = read_data[p] | ({32{read_select[p][e]}} & entry[e]);
+        for (int l = 0; l < 4; l++) begin
+          read_data[p][8*l +: 8] = read_data[p][8*l +: 8] | ({8{read_select[p][l][e]}} & entry[e][8*l +: 8]);
+        end
       end
     end
   end

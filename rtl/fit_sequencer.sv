@@ -49,7 +49,7 @@ module fit_sequencer
   output logic                            mul_seed,
   output logic                            result_issue,
   output logic [SELECTS-1:0]              port_select [5],
-  output logic [16*NUM_CONTEXTS-1:0]      read_select [5],
+  output logic [16*NUM_CONTEXTS-1:0]      read_select [5][4],
   output logic [16*NUM_CONTEXTS-1:0]      scratch_select,
   output logic [16*NUM_CONTEXTS-1:0]      sample_select,
   output logic                            fma_negate_a,
@@ -384,6 +384,29 @@ module fit_sequencer
     end
   end
 
+  // Register-file read selects, one copy per byte lane
+  // Each one-hot select bit gates one register-file entry onto a read port. A single register
+  // drove all 32 bits of the entry, 824 fF across the register file in the whole sign-off run s2
+  // (u_fit/u_seq/read_select[154] to u_fit/u_operand/fma_a[22], -2.318 ns). Each byte lane gets
+  // its own copy, loaded by the eight AND inputs of that lane. The copies are kept apart in
+  // synthesis, which would merge equal registers.
+  for (genvar l = 0; l < 4; l++) begin : g_select_lane
+    logic [4:0][16*N-1:0] lane_select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < N; c++) begin
+        for (int p = 0; p < 5; p++) begin
+          lane_select[p][16*c +: 16] <= ((p < 3) ? fma_side[c] : mul_side[c]) ? context_read[c][p] : 16'd0;
+        end
+      end
+    end
+
+    for (genvar p = 0; p < 5; p++) begin : g_port
+      assign read_select[p][l] = lane_select[p];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 5; p++) begin
       port_select[p] <= '0;
@@ -403,9 +426,6 @@ module fit_sequencer
     mul_tag <= '0;
     result_gate <= 6'd0;
     for (int c = 0; c < N; c++) begin
-      for (int p = 0; p < 5; p++) begin
-        read_select[p][16*c +: 16] <= ((p < 3) ? fma_side[c] : mul_side[c]) ? context_read[c][p] : 16'd0;
-      end
       if (fma_side[c]) begin
         for (int p = 0; p < 3; p++) begin
           port_select[p] <= select[c][p];
