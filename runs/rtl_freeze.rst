@@ -54,3 +54,15 @@ frozen RTL at the module's ports.
      - ``tests/equiv/run_accum_first.sh``: 1,242 equivalences proven at every output and SRAM port, only
        ``sum_word`` unmatched, self-test with a wrong select fails; front-end unit bench 779 passed; sign-off
        bench 16 of 16, coverage 3 of 3, mutants 2 of 2
+   * - f21eaa3
+     - s2, ``signoff`` capacitance and setup: ``u_fit/u_seq/read_select[154]`` Q 824.3 fF (at most 300 fF),
+       and the path from it to ``u_fit/u_operand/fma_a[22]`` -2.318 ns; r8 on global routes: 5.5 ns of the
+       path ``read_select[67]`` to ``fma_c[15]`` in two ``buf_2`` drivers of the select net
+     - ``fit_sequencer`` keeps one copy of each register-file read select per byte lane, kept apart in
+       synthesis, and ``fit_regfile`` gates each byte lane with its own copy (480 flops more, 10,101 after
+       synthesis); no cycle changes
+     - ``tests/equiv/run_read_select.sh`` (``make equiv-select``): ``fit_engine`` equal to its version at
+       8467c13, 17,741 equivalences proven at every output, SRAM port and clock-gate enable (the SRAM
+       wrapper and the clock gates cut out, their outputs free inputs), only the select registers unmatched; its self-test, one lane reading the neighbouring entry, leaves 40 unproven and
+       fails; fit unit bench 31,566 passed at 1 to 3 contexts; sign-off bench passed (``--only
+       lock,design,bench``, gate cycles 1,581)

@@ -14,8 +14,8 @@ column on the west side, the result SRAM at the top right, the notch at the lowe
 
 ## Status
 
-The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from one change that a
-layout report called for (`runs/rtl_freeze.rst`). The last whole `signoff` run is s2, on the routed layout
+The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from two changes that
+layout reports called for (`runs/rtl_freeze.rst`). The last whole `signoff` run is s2, on the routed layout
 r2 of commit fe37d38 (`runs/s2_signoff.rst`), and the figures in the tables below come from it unless a
 row names another run.
 
@@ -45,18 +45,19 @@ row names another run.
   routes every net again from the global routes when more than 200 cells are new or moved; incremental
   global routes keep `-allow_congestion` with ten rounds, since each `global_route` call resets the router's
   settings and the calls had spent 50 rounds on old overflow.
+- RTL (commit f21eaa3): the register-file read selects have one register per byte lane, so that each
+  drives eight AND inputs rather than 32 across the register file (s2: `read_select[154]` drove 824 fF
+  against 300 fF, and its path to `fma_a[22]` missed by 2.318 ns). `make equiv-select` proves `fit_engine`
+  equal to the version before at every output, SRAM port and clock-gate enable, with the SRAM wrapper and
+  clock gates cut out; the fit unit bench and the sign-off bench pass (`runs/rtl_freeze.rst`).
+- Runs r8 and r5e4 of the last round ended, unfinished, with the machine they ran on, and their build folder
+  went with it: neither reached a result beyond the figures in `runs/runs.csv`, and neither was judged by
+  `signoff`.
 - Runs in progress at this commit, neither judged by `signoff`:
-  - r8, the committed flow from synthesis in a clean checkout (`make final`). Its global route left 217
-    markers and read -1.578 ns; setup repair on the global routes ended at -1.364 ns (261 endpoints, the
-    worst at `u_bg/ld_data[25]`), and hold repair left -0.473 ns on one scan shift path
-    (`u_fit/u_operand/fma_b[15]` SCD, RSZ-0064). After the repaired nets were routed again, setup read
-    -2.629 ns (TNS -152.1 ns) and hold -0.472 ns. The worst path, `u_fit/u_seq/read_select[67]` to
-    `u_fit/u_operand/fma_c[15]`, spends 5.5 ns in two `buf_2` drivers of the select net across the
-    register file and 2.0 ns in three hold delay cells that hold repair put on it; the router warned of
-    congestion that the incremental route does not count (GRT-0115). It went on to detailed routing.
-  - r5e4, the ECO stage on r5's routed database with every wire routed again (`runs/r5e_eco_routing.rst`).
-    Its router's passes ended at 23,697, 13,189 and 2,878 violations (r5's full route: 17,340, 9,478 and
-    1,698), and it was still routing.
+  - r9, the committed flow of 8467c13 from synthesis on the new machine (`make gds`). It repeats r8 figure
+    for figure through global routing (54,978 cells after synthesis, -0.035 ns and +0.048 ns after the tree,
+    217 overflow markers, -1.578 ns before repair on the global routes), so the flow repeats exactly.
+  - r10, the same flow on the RTL of f21eaa3 (`make gds`).
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 3265bfb with an empty HOME in
   491 s, on 2026-12-22.
 
