@@ -65,4 +65,4 @@ frozen RTL at the module's ports.
        8467c13, 17,741 equivalences proven at every output, SRAM port and clock-gate enable (the SRAM
        wrapper and the clock gates cut out, their outputs free inputs), only the select registers unmatched; its self-test, one lane reading the neighbouring entry, leaves 40 unproven and
        fails; fit unit bench 31,566 passed at 1 to 3 contexts; sign-off bench passed (``--only
-       lock,design,bench``, gate cycles 1,581)
+       lock,design,bench``, gate cycles 1,581), coverage and mutants pass
