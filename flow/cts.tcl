@@ -104,6 +104,58 @@ foreach {name pin root} $sram_clocks {
     puts [format "%s clock on %s, %.0f um from its driver" $name [$best getName] [microns $best_distance]]
 }
 
+# Clock gates onto the register tree
+# The builder gives the clock gates a tree of their own and clocked them 1.3 ns before the
+# registers that launch their enables in run r10. Each gate is moved to the net that drives the
+# leaf buffer nearest to it, one level above the registers, and the emptied gate tree is removed.
+# The fanout split below then brings those nets back under eight sinks.
+set register_root ""
+foreach pin [[$block findNet clk] getITerms] {
+    if {[string match *regs* [[$pin getInst] getName]]} { set register_root [[[$pin getInst] findITerm X] getNet] }
+}
+if {$register_root eq ""} { error "no register tree below clk" }
+set parents {}
+foreach net [leaf_nets $register_root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    lassign [$driver getAvgXY] found x y
+    lappend parents [list $parent $x $y]
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {[[$pin getNet] getName] eq "cmd_clk"} continue
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach entry $parents {
+        lassign $entry parent x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} { set best $parent; set best_distance $distance }
+    }
+    $pin disconnect
+    $pin connect $best
+    incr moved
+}
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set changed 1
+    }
+}
+puts "clock gates: $moved moved onto the register tree, $removed emptied buffers removed"
+
 # Fanout of the tree's nets
 # The builder gave the first level of the small cmd_clk tree 16 sinks a buffer in run r2, against
 # the kit's fanout limit of eight. Such buffers get clones as the gates did.

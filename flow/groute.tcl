@@ -166,10 +166,8 @@ if {$markers > 600} {
     error "global routing overflows in $markers places"
 }
 
-# Antennas
-# Diodes go beside the gates of long nets, and the global routes are mended in place.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-check_placement
+# Antennas are repaired after detailed routing only. Here, the reroute of the first 95 diodes in
+# run r9 ran for 2.5 hours on one thread without a line of output, in the congested register file.
 
 # Filler cells
 # Plain filler only. The kit's decap cells break M1.b beside routed wires.
