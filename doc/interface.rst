@@ -12,8 +12,10 @@ Ports
 -----
 
 A transfer on any valid/ready port happens on a rising clock edge where valid and ready are
-both high. A source never drops valid before its transfer and holds its data meanwhile. A
-ready may change at any time.
+both high. A source never drops valid before its transfer and holds its data meanwhile. The
+only exceptions are the block's own outputs at a reset of the logic behind them:
+``res_valid`` falls without a transfer at a core reset, and ``cmd_tx_valid`` at a command
+link reset. A ready may change at any time.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +141,9 @@ ready may change at any time.
      - in
      - 8
      -
-     - Scan chain inputs, chain 7 is on ``cmd_clk``
+     - Scan chain inputs. Chains 0 to 6 are on ``clk`` and chain 7 is on ``cmd_clk``. The
+       flow stitches the chains, and their lengths are listed under Scan in
+       ``doc/integration.rst``
    * - ``scan_out``
      - out
      - 8
@@ -169,6 +173,17 @@ the fit engine open, so its register file and buffers load on every cycle and a 
 progress gives undefined results. ``scan_mode`` should therefore change only while the block
 is idle or in reset.
 
+``scan_mode`` reaches only the two reset synchronizers and the clock gates of the fit
+engine's register file and sample buffer. If it changes while fits are in progress, the four
+values of those gates are undefined, and so are the CNT_FIT_INVALID, CNT_REF_INVALID and
+CNT_TBL_CLAMP counts and the FIT_CYCLES value that they give. The number of results, their
+order, ``res_last``, CNT_MEAS_DONE, the accumulation buffers, the registers and TABLE are not
+affected. If it changes while a reset is being released, the release moves by up to two
+cycles of that clock.
+
+Every figure in nanoseconds in this document, and every bound counted in cycles of the other
+clock, holds for the nominal periods (7.5 ns on ``clk``, 20 ns on ``cmd_clk``).
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -195,6 +210,10 @@ synchronizers), so even a request raised while the reset was on its way is answe
 CORE_IN_RESET and is dropped. The request is always low by then, so the ready level rises
 on the 34th rising edge of ``clk`` after ``rst_n`` rises, or on the 32nd in test mode.
 
+While ``cmd_tx_ready`` is high, an access whose last word is transferred while the core is in
+reset or before its ready level has risen has its CORE_IN_RESET header transferred on the
+third rising edge of ``cmd_clk`` after that word (see the example under Command link).
+
 An access whose last packet word (the header of a read, the second data word of a write) is
 transferred on or before the first rising edge of ``cmd_clk`` after that ``clk`` edge is
 answered CORE_IN_RESET and is not carried out. An access whose last word is transferred on a
@@ -208,9 +227,10 @@ Command link reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A command link reset leaves the core running and every register unchanged. A packet that
-was being received is dropped. An access that had been handed to the core is carried out
-whole or not at all, never in part, and its response is not sent. A response that was being
-sent is cut off.
+was being received is dropped. An access is handed to the core on the transfer of its last
+packet word. One that had been handed over is carried out whole or not at all, never in part,
+and its response is not sent. A response that was being sent is cut off, and ``cmd_tx_valid``
+falls without a transfer.
 
 After the reset ``cmd_rx_ready`` rises on the third rising edge of ``cmd_clk``, and the link
 discards received words until one marked first. A packet sent from the first cycle after
@@ -222,22 +242,38 @@ Detector stream
 ---------------
 
 A shot is GATES x 8 beats (16 pixels a gate, two a beat), with ``det_last`` on its last
-beat. A measurement is SHOTS shots.
+beat. The beats come gate by gate, so beat 8g + k carries pixels 2k and 2k+1 of gate g, and
+DARK[p] applies to pixel p of every gate. A measurement is SHOTS shots.
 
 Writing RUN = 1 while acquisition is stopped starts it at the next shot boundary. Beats are
 discarded up to and including the first ``det_last`` transferred from the second rising
 edge of ``clk`` after the edge on which the core sets RUN. The core sets RUN between the
 last word of the write packet and its response header, so a ``det_last`` transferred after
-the response header ends the discard unless an earlier one has. Writing RUN = 1 while RUN is
-already 1 changes nothing in acquisition, and no beat is discarded.
+the response header ends the discard unless an earlier one has. For a ``det_last``
+transferred between the last packet word and the response header the order is free, so it
+either ends the discard or is discarded with it. Writing RUN = 1 while RUN is already 1
+changes nothing in acquisition, and no beat is discarded.
 
 Clearing RUN stops acquisition after the measurement in progress, which is one that has
 accepted at least one beat since it started or restarted. CTRL.RUN and STATUS.RUN read 0 at
 once, and BUSY stays 1. The measurement takes its remaining beats as if RUN were still set,
 and its filled buffer is handed over without waiting for the other one, so no stall is
-counted. Writing RUN = 1 before its last beat cancels the stop, and acquisition goes on
-without a discard. A measurement that has accepted no beat, a discard that has not reached
-its ``det_last`` and a measurement waiting for a buffer are stopped at once.
+counted. A measurement that has accepted no beat, a discard that has not reached its
+``det_last`` and a measurement waiting for a buffer are stopped at once. The waiting
+measurement keeps its CNT_STALL count.
+
+Clearing RUN takes effect in the same place as setting it. A beat transferred before the last
+word of the write packet makes the measurement in progress, and one transferred after the
+response header finds RUN already 0, so a measurement that has no beat by then is stopped.
+For a beat transferred in between the order is free.
+
+Writing RUN = 1 while a stop is pending cancels the stop if the core sets RUN before the edge
+on which the last beat of the measurement is transferred. Acquisition then goes on without a
+discard, and the next measurement needs the other buffer as usual. If the last beat comes
+first, acquisition stops with it and the write starts it again, with a discard up to the next
+``det_last`` as for a start from idle. So a last beat transferred after the response header
+always sees the stop cancelled, one transferred before the last packet word always ends the
+measurement with a discard to follow, and for one in between the order is free.
 
 ``det_ready`` is high while acquisition is stopped and while beats are being discarded, and
 those beats are dropped. It is low while both accumulation buffers are taken and the next
@@ -246,8 +282,10 @@ measurement waits for one, and for single cycles while the beat holding register
 A shot whose length disagrees with GATES is counted in CNT_SHOT_ERROR. The measurement then
 restarts in its buffer, once the rest of a shot that is too long has been discarded up to
 its ``det_last``. After RUN has been cleared the wrong shot ends the measurement instead,
-which is dropped without results. Only the shots of a measurement that is taking beats are
-checked, so discarded beats are never counted.
+which is dropped without results. That shot is still counted in CNT_SHOT_ERROR, the dropped
+measurement is not counted in CNT_MEAS_DONE, and its buffer is freed at once. The rest of a
+shot that is too long is then dropped as beats of a stopped acquisition. Only the shots of a
+measurement that is taking beats are checked, so discarded beats are never counted.
 
 Result stream
 -------------
@@ -279,12 +317,40 @@ While ``res_ready`` is low the beat on ``res_data`` stays unchanged. A measureme
 fitted gate (every gate below GATES is a background gate) sends nothing but is still
 counted in CNT_MEAS_DONE in its turn, and it sets FIT_CYCLES and FIT_GATES to 0.
 
-The result buffer holds two measurements, and each measurement writes into the half that the
-measurement two before it used. A measurement is counted in CNT_MEAS_DONE when its last beat
-has left, and its half of the buffer is then free again. A measurement whose half is still
-taken is fitted all the same, and each fitted gate then holds its context with its results
-until the half is free. No further gate is loaded into a held context, STATUS[3] reads 0
-meanwhile, and FIT_CYCLES includes the cycles of the wait.
+The fit model, its start, iterations, stopping rule and invalid conditions are defined in
+``doc/fit_engine.rst`` (Algorithm, Invalid conditions), and the binary32 operations in
+``doc/arithmetic.rst``. Width is the half width at half maximum in pixels. The samples come
+from the background correction defined under Background stage in ``doc/front_end.rst``, and
+the wind from the table mapping under End and wind in ``doc/fit_engine.rst``, which also gives
+the clamp bounds (index 0 to 254). Every clamped gate counts once in CNT_TBL_CLAMP.
+
+When REF_GATE is a fitted gate it is fitted first. Its own wind is the table at position
+TBL_OFFSET. An invalid reference fit is counted both in CNT_FIT_INVALID and in
+CNT_REF_INVALID. When REF_GATE is a background gate or not below GATES, the measurement has no
+reference: it is counted once in CNT_REF_INVALID and every gate gives 0x7FC00000 as wind,
+unless the measurement has no fitted gate at all. A gate whose accumulator words held an
+uncorrectable error, or any gate of a measurement in which a background gate did, gives 0x7FC00000 in all four beats and is not counted in
+CNT_FIT_INVALID. For the reference gate this also counts in CNT_REF_INVALID.
+
+The result buffer holds two measurements of up to 64 gates, 256 words each, and each
+measurement writes into the half that the measurement two before it used. A measurement is
+counted in CNT_MEAS_DONE when its last beat has left, and its half of the buffer is then free
+again. The fit engine has two fit contexts, each fitting one gate at a time. A measurement
+whose half is still taken is fitted all the same, and each fitted gate then holds its context
+with its results until the half is free, so at most two gates of it are fitted ahead. No
+further gate is loaded into a held context, STATUS[3] reads 0 meanwhile, and FIT_CYCLES
+includes the cycles of the wait.
+
+A measurement with no fitted gate takes its half in the same alternation as any other, so the
+rule above is unchanged. It never waits for its half, because every measurement in flight has
+the same setup, and so the ones before it have no fitted gate either. Its half is freed as
+soon as it comes up in the sending order.
+
+As an example, take measurements of more than two fitted gates and ``res_ready`` held low
+from the first result beat of measurement 1. Measurement 2 is fitted into the other half and
+is sent after measurement 1. Measurement 3 has two gates fitted and held, and its
+accumulation buffer stays taken. ``det_ready`` falls after the last beat of measurement 4,
+and measurement 5 waits for a buffer and is counted in CNT_STALL.
 
 Command link
 ------------
@@ -314,7 +380,9 @@ without a response. A word not marked first where a header is expected is discar
 
 While ``cmd_tx_ready`` is high and neither reset intervenes, the response header is
 transferred at most 11 ``cmd_clk`` cycles after the last packet word of a register access,
-and at most 13 after that of a TABLE access.
+and at most 13 after that of a TABLE access. The two data words of a read follow the header
+in the next two cycles, and ``cmd_tx_valid`` stays high from the header to the last word
+(see Core reset alone for the bound when a core reset intervenes).
 
 .. list-table:: Response header word
    :header-rows: 1
@@ -394,8 +462,10 @@ the core carries out the write. Otherwise the write is answered REFUSED and chan
 so a measurement never sees its setup change. Once RUN is 0, BUSY clears within two ``clk``
 cycles after the last result beat of the last measurement has left. A setup write answered
 before that beat is therefore refused, and one whose last packet word is transferred after it
-is carried out. A write to a read-only register (RO) is also answered REFUSED. Any write to
-a counter (RC) clears it, whatever the data.
+is carried out. For a write whose last word comes before that beat and whose response header
+comes after it the order is free, and the response tells whether it was carried out (OK) or
+refused (REFUSED). A write to a read-only register (RO) is also answered REFUSED. Any write
+to a counter (RC) clears it, whatever the data.
 
 .. list-table::
    :header-rows: 1
@@ -542,10 +612,22 @@ only bits [5:0] of the written word are looked at. A written 0 is stored as 1 an
 above 32 as 32 (writing 0x41 stores 1, writing 40 stores 32). For GATES only bits [6:0]
 are looked at, 0 is stored as 1 and a value above 64 as 64.
 
+No other setup value is refused or changed, and values outside the normal range give these
+results:
+
+* GATE_LEN[g] = 0 on a fitted gate subtracts no background from it. BG_RECIP = 0 subtracts
+  no background from any gate.
+* A negative or NaN FIT_THRESHOLD, like 0, never stops a fit early.
+* A NaN in TBL_SCALE or TBL_OFFSET gives 0x7FC00000 as wind on every gate, without table
+  reads and without counts in CNT_TBL_CLAMP or CNT_REF_INVALID.
+* REF_GATE on a background gate or not below GATES leaves the measurement without a
+  reference (see Result stream).
+
 CTRL. Writing RUN = 1 starts acquisition at the next shot boundary, and writing RUN = 0
 stops it after the measurement in progress (see Detector stream). Writing ABORT = 1 clears
 RUN whatever RUN is written as, and discards the measurement being accumulated (its buffer
-is freed without a fit). A measurement is handed to fitting as its last beat is taken, so
+is freed without a fit). Every CTRL write sets all three fields, so a write of ABORT alone
+(0x2) also clears ECC_INJECT_EN. A measurement is handed to fitting as its last beat is taken, so
 every measurement whose last beat was transferred before ABORT takes effect is fitted and
 sent, also one whose filled buffer still waits for the fit engine. BUSY clears once they are
 done and their results have left. ABORT takes effect between the last word of the write
@@ -553,6 +635,16 @@ packet and its response header, and its order against a beat transferred in betw
 free. A shot cut short by ABORT is not counted in CNT_SHOT_ERROR, and the discarded
 measurement is not counted in CNT_MEAS_DONE. A stall counted before ABORT stays counted,
 and a detector beat that was held by ``det_ready`` is then taken and dropped.
+
+The measurement being accumulated includes one whose stop is pending (RUN already 0 and the
+measurement taking its remaining beats), and ABORT discards it like any other. With nothing
+being accumulated (acquisition stopped, the discard after RUN is set, or a measurement
+waiting for a buffer) ABORT only clears RUN and stops the discard or the wait. After ABORT,
+STATUS[2] still names the discarded buffer. The next measurement fills the other buffer if
+that one is free, else the discarded one again. ECC errors found by beats of the discarded
+measurement that had already left the holding register are still counted, but its freed
+contents are never read again, because the first shot of the next measurement in that
+buffer writes every word without reading it.
 
 ECC_INJECT_EN = 1 makes every write of gate ECC_INJECT[13:8] into the accumulators invert
 the check bits in ECC_INJECT[5:0] of its lower codeword (pixel 2k). A new value of
@@ -563,16 +655,24 @@ STATUS.RUN is CTRL.RUN, and the other bits follow the units one cycle late. BUSY
 while any unit holds work: a measurement being accumulated, a buffer being corrected or
 fitted, or results not yet sent. Bit 2 names the buffer that the measurement in progress
 fills, or else the one that was filled last. A reset leaves it at 1 (buffer B), so the first
-measurement after a reset fills buffer A, and STATUS reads 0xC after a reset.
+measurement after a reset fills buffer A, and STATUS reads 0xC after a reset. A measurement
+that is dropped (by ABORT, by a wrong shot after RUN is cleared, or because RUN was cleared
+before its first beat) leaves bit 2 on its own buffer. A measurement with no fitted gate
+fills a buffer like any other.
 
 Counters count up by one for each event and stop at 0xFFFF. Events that meet on one counter
-in one cycle (for example corrected errors in both accumulation buffers) are queued and
-counted one a cycle. A clear and an event in the same cycle leave the counter at 1, so no
-event is lost. FIT_CYCLES and FIT_GATES are written together when a measurement's last
-result is written.
+in one cycle are queued and counted one a cycle. Only the two ECC counters can receive events
+faster than that, up to four a cycle (two codewords in each accumulation buffer). Their queues
+hold 255 events each, and further events are lost while a queue is full. A clear and an event
+in the same cycle leave the counter at 1. A clear does not empty the queue, so events still
+queued are counted after it. A counter that stops at 0xFFFF drains its queue without
+changing. FIT_CYCLES and FIT_GATES are written together when a measurement's last result is
+written.
 
-TABLE lives in the response table memory that wind mapping reads. Reads are allowed at any
-time. Writes are setup writes.
+TABLE lives in the response table memory that wind mapping reads. Reads are carried out
+whatever RUN and BUSY are, and like every access they are answered CORE_IN_RESET during a
+core reset. Writes are setup writes. The memory powers up with unknown contents, so all 256
+entries must be written before the first measurement that maps wind.
 
 Where requests meet
 -------------------
@@ -594,8 +694,9 @@ Where requests meet
        Only the response time varies, within the bound given under Command link.
    * - Setup write while RUN or BUSY is set
      - Answered REFUSED, register unchanged. RUN and BUSY are taken in the cycle in which
-       the core carries out the write (see Registers). CTRL, ECC_INJECT and counter clears
-       are not setup writes and are carried out.
+       the core carries out the write (see Registers). A write that straddles the last
+       result beat is refused or carried out, the order is free. CTRL, ECC_INJECT and
+       counter clears are not setup writes and are carried out.
    * - Command access during a core reset
      - Answered CORE_IN_RESET and not carried out, whatever its address, also when its
        last word is sent before the ready level has risen after the reset or when it was
@@ -627,15 +728,26 @@ Where requests meet
    * - RUN = 0 against the measurement in progress
      - The measurement takes its remaining beats and is handed to fitting without a stall.
        A shot of the wrong length in it drops it (see Detector stream).
+   * - RUN = 0 against the first beat of a measurement
+     - A beat before the last packet word starts the measurement, which then runs to its
+       end. After the response header the measurement is stopped. In between the order is
+       free.
    * - RUN = 1 against a stop that is still pending
-     - The stop is cancelled, and acquisition goes on without a discard.
+     - The stop is cancelled, and acquisition goes on without a discard, if RUN is set
+       before the last beat. Otherwise acquisition restarts with a discard. For a last beat
+       between the last packet word and the response header the order is free.
+   * - ABORT against a stop that is still pending
+     - The measurement is discarded like any measurement being accumulated, unless its
+       last beat came first (order free between the last packet word and the response
+       header).
    * - ECC_INJECT or CTRL write against accumulator writes
      - Beats transferred after the response header of the write use the new setting. For
        earlier beats the order is free.
    * - Counter clear against an event
-     - The counter reads 1 afterwards.
+     - The counter reads 1 afterwards. Events still queued are counted after the clear.
    * - Two events on one counter in one cycle
-     - Both are counted, one a cycle.
+     - Both are counted, one a cycle. An ECC counter queues up to 255 events and loses
+       further ones while its queue is full.
    * - Register read against a change of that register
      - The read returns the value before or after the change, the order is free. Both data
        words come from one sample. FIT_CYCLES and FIT_GATES are read by two accesses, so a
