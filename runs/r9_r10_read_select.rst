@@ -22,7 +22,8 @@ setup skew reported after the tree     1.15 ns               1.35 ns
 global-route overflow markers          217                   205
 setup on global routes, stage          -1.578 ns             -3.075 ns
 TNS on global routes, stage            (not recorded)        -1,261 ns
-setup after repair and reroute         -2.629 ns             (running)
+setup after repair and reroute         -2.629 ns             -3.291 ns
+TNS after repair and reroute           -152.1 ns             -92.7 ns
 =====================================  ====================  ====================
 
 Global routes before repair, by unit
@@ -47,8 +48,12 @@ Diagnosis
 The operand stage was not the limit on r9's global routes before repair (-0.386 ns at three endpoints).
 Its -2.629 ns after the stage came from the repair itself: two ``buf_2`` drivers on the select net and
 three hold delay cells on the same path. The per-lane selects remove the heavy select nets, but on the
-global routes of r10 before repair the operand stage reads -0.541 ns, so the change has not yet shown a
-gain in slack. Its effect on the stage's repair is still to be read when r10's repair ends.
+global routes of r10 before repair the operand stage reads -0.541 ns, so the change has not shown a gain
+in slack. After the stage's repair the operand stage limits r10 again (-3.291 ns at 67 endpoints,
+``read_select[73]`` to ``mul_b[11]``), with TNS down from -152.1 ns to -92.7 ns. On the own global route
+the same kind of path spends 4.4 ns in one ``a22oi_1`` behind a ``buf_2`` that drives a lane copy of a
+select, so a byte lane of one entry still spans a long wire: the register file's bits are not placed by
+slice.
 
 Both runs are limited by the clock-gate enables of the register file and the sample store. In r10 the
 worst path runs from ``u_fit/u_fma/out_tag[6]`` through the write decode to
@@ -63,10 +68,19 @@ A trial on r10's placement built the trees with ``-clk_nets {clk cmd_clk}``, so 
 behind the gates. The gates' clock came earlier still (1.54 ns against 2.82 ns at the latest register,
 setup skew 1.53 ns), so the flow keeps the stock call.
 
+A second trial (r10y) moved every clock gate after the build onto the net that drives the register
+tree's nearest leaf buffer, removed the emptied gate tree and split the nets that then exceeded eight
+sinks. On its own global route before repair the design reads -2.165 ns and TNS -179.6 ns, against
+-2.479 ns and -693.4 ns for r10's tree, with the register-file gate enables at -1.329 ns (28 endpoints)
+and the sample-store gates at -0.564 ns (16 endpoints). The flow takes this step from commit 24b0a44.
+
+Both r9 and r10 were stopped in the global-route stage's antenna repair, whose reroute of about 95
+diodes ran for 2.5 hours on one thread without output. Commit 24b0a44 leaves antenna repair to the
+route stage, which repairs after detailed routing.
+
 Next
 ----
 
-- Put the clock gates on the register tree (hang each on a leaf net near its flops, as the SRAM clock pins
-  are) and drive the ``clk`` port net with one root buffer next to the port, then judge the gate
-  enables at global route.
-- Read r10's repaired global-route figures when its stage ends, against r9's -2.629 ns.
+- Drive the ``clk`` port net with one root buffer next to the port.
+- Place the register file and its read logic by bit slice, so that a lane's select stays short.
+- Run the flow of 24b0a44 through routing and the ECO stage to a whole ``signoff`` run.

@@ -25,6 +25,7 @@ r5e2,2026-12-22,bef536c (ECO on r5b),eco (stopped in detailed routing),-0.933 (a
 r5e3,2026-12-22,3c1afd6 (ECO on r5b),eco (stopped in incremental global route),-0.933 (after repair; estimated for changed nets),-30.3,+0.030 (after 1488 hold buffers),,,,,every wire dropped past 200 moved cells; incremental global route still in its 50 congestion rounds after 46 min; runs/r5e_eco_routing.rst
 r8,2026-12-22,bef536c to 6dd2495 (RTL b652529; clean checkout; make final),global route (ended with its machine during detailed routing; build folder lost),-2.629 (after repair and incremental route; -1.364 at the end of setup repair; -1.578 before),-152.1,-0.472 (global-route parasitics; one scan shift path unrepaired),217 (before repair; after repair uncounted: GRT-0115),,,50.1,committed flow from synthesis; 54978 cells after synthesis; after the tree -0.035 ns and hold +0.048 ns (47 hold buffers); first incremental global route of commit bef536c stopped after 50 min and the stage rerun on 6dd2495; worst path read_select[67] to fma_c[15] with 5.5 ns in two buf_2 select drivers and 2.0 ns in three hold delay cells
 r5e4,2026-12-22,6dd2495 (ECO on r5b),eco (ended with its machine during detailed routing; build folder lost),-0.933 (after repair; estimated for changed nets),-30.3,+0.030 (after 1488 hold buffers),,,,,every signal wire routed again; router passes 23697 / 13189 / 11477 / 2878 / 1189 violations; runs/r5e_eco_routing.rst
-r9,2026-12-22,8467c13 (clean checkout; make gds),global route (antenna and fill running at this commit),-2.629 (after repair and incremental route; -1.578 before),-152.1,-0.472 (global-route parasitics),217 (before repair),,,50.1,repeat of r8 on a new machine: same figures through global route (54978 cells after synthesis; -0.035 / +0.048 ns after the tree); own global route of cts.odb before repair -1.451 ns (operand stage -0.386 ns); runs/r9_r10_read_select.rst
-r10,2026-12-22,f21eaa3 (RTL with per-lane read selects; make gds),global route (repair running at this commit),-3.075 (global routes before repair; -2.479 on an own global route of cts.odb),-1261.3,-1.100 (before repair),205,,1179102,51.57,10101 flops and 54924 cells after synthesis; first placement cluster share 24.87%; after the tree -0.016 / +0.045 ns; worst path u_fma/out_tag[6] to a register-file clock-gate GATE whose clock is 1.3 ns early; runs/r9_r10_read_select.rst
+r9,2026-12-22,8467c13 (clean checkout; make gds),global route (stopped: antenna repair rerouted 95 diodes for 2.5 h on one thread without output),-2.629 (after repair and incremental route; -1.578 before),-152.1,-0.472 (global-route parasitics),217 (before repair),,,50.1,repeat of r8 on a new machine: same figures through global route (54978 cells after synthesis; -0.035 / +0.048 ns after the tree); own global route of cts.odb before repair -1.451 ns (operand stage -0.386 ns); runs/r9_r10_read_select.rst
+r10,2026-12-22,f21eaa3 (RTL with per-lane read selects; make gds),global route (stopped in the same antenna repair as r9),-3.291 (after repair and incremental route; -3.075 before repair),-92.7,-0.355 (after repair),205,,1179102,51.57,"10101 flops and 54924 cells after synthesis; first placement cluster share 24.87%; after the tree -0.016 / +0.045 ns; worst path u_fma/out_tag[6] to a register-file clock-gate GATE whose clock is 1.3 ns early; after repair the operand stage limits again (read_select[73] to mul_b[11], 67 endpoints); runs/r9_r10_read_select.rst"
 r10x,2026-12-22,f21eaa3 (trial on r10 placement),clock tree,-0.016,,+0.048,,,,,trees built with -clk_nets {clk cmd_clk} so that no tree is built behind the clock gates; gate clock pins earlier still (setup skew 1.53 ns against 1.35); not kept
+r10y,2026-12-22,"24b0a44 trial (cts.tcl with clock gates on the register tree, on r10 placement)",clock tree and an own global route,-2.165 (own global route before repair; -0.016 after the tree),-179.6,+0.046 (after the tree),,,,,"gate enables -1.329 ns at 28 endpoints in the register file and -0.564 ns at 16 in the sample store, against -2.479 / 240 and -1.546 / 699 in r10; kept in the flow"

@@ -53,18 +53,24 @@ row names another run.
 - Runs r8 and r5e4 of the last round ended, unfinished, with the machine they ran on, and their build folder
   went with it: neither reached a result beyond the figures in `runs/runs.csv`, and neither was judged by
   `signoff`.
-- Runs r9 and r10 (`runs/r9_r10_read_select.rst`), neither judged by `signoff`:
-  - r9, the committed flow of 8467c13 from synthesis on the new machine (`make gds`). It repeats r8 figure
-    for figure through global routing (54,978 cells after synthesis, -0.035 ns and +0.048 ns after the tree,
-    217 overflow markers, -1.578 ns before and -2.629 ns after repair on the global routes), so the flow
-    repeats exactly. It was in its global-route stage's antenna repair at this commit.
-  - r10, the same flow on the RTL of f21eaa3 (`make gds`): 205 overflow markers, -3.075 ns on the global
-    routes before repair, repair running at this commit. Timed on an own global route before repair, the
-    operand stage reads -0.541 ns (r9: -0.386 ns), so the per-lane selects show no gain in slack there yet;
-    r9's -2.629 ns at the operand stage came from the repair's buffers and hold cells. Both runs are limited
-    by the clock-gate enables of the register file and sample store (r10: -2.479 ns, 240 and 699
-    endpoints), whose gate clock arrives 1.3 ns before the launching register's, 0.59 ns of it on the
-    `clk` port net between the tree builder's two roots.
+- Runs r9 and r10 (`runs/r9_r10_read_select.rst`), neither judged by `signoff`, both stopped in their
+  global-route stage's antenna repair, which rerouted its 95 diodes for 2.5 hours on one thread without
+  output:
+  - r9, the committed flow of 8467c13 from synthesis on the new machine. It repeats r8 figure for figure
+    (54,978 cells after synthesis, -0.035 ns and +0.048 ns after the tree, 217 overflow markers,
+    -1.578 ns before and -2.629 ns, TNS -152.1 ns, after repair on the global routes), so the flow
+    repeats exactly.
+  - r10, the same flow on the RTL of f21eaa3: 205 markers, -3.075 ns before and -3.291 ns, TNS -92.7 ns,
+    after repair. The operand stage limits it again after repair (`read_select[73]` to `mul_b[11]`, 67
+    endpoints), since a byte lane of one register-file entry still spans a long wire. Before repair both
+    runs are limited by the clock-gate enables, whose gate clock arrived 1.3 ns before the launching
+    register's in r10.
+- Flow changes of commit 24b0a44: the clock gates hang on the register tree one level above its leaves
+  (trial r10y on r10's placement: -2.165 ns and TNS -179.6 ns before repair on the global routes, against
+  -2.479 ns and -693.4 ns), and antennas are repaired after detailed routing only. No run of the whole
+  flow with these changes has finished; one was started at the end of this round.
+- `doc/interface.rst` states the outcome of every place where two requests meet that a cold reading of
+  it found open (`runs/interface_cold_reading.rst`); seven of those outcomes have no bench case yet.
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 3265bfb with an empty HOME in
   491 s, on 2026-12-22.
 
