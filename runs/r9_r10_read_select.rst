@@ -73,6 +73,8 @@ tree's nearest leaf buffer, removed the emptied gate tree and split the nets tha
 sinks. On its own global route before repair the design reads -2.165 ns and TNS -179.6 ns, against
 -2.479 ns and -693.4 ns for r10's tree, with the register-file gate enables at -1.329 ns (28 endpoints)
 and the sample-store gates at -0.564 ns (16 endpoints). The flow takes this step from commit 24b0a44.
+Run r11, that flow from r10's placement, reads 198 overflow markers and -1.296 ns, TNS -191.2 ns, in the
+global-route stage before repair (r10: -3.075 ns and -1,261 ns; r9: -1.578 ns).
 
 Both r9 and r10 were stopped in the global-route stage's antenna repair, whose reroute of about 95
 diodes ran for 2.5 hours on one thread without output. Commit 24b0a44 leaves antenna repair to the

@@ -29,3 +29,4 @@ r9,2026-12-22,8467c13 (clean checkout; make gds),global route (stopped: antenna 
 r10,2026-12-22,f21eaa3 (RTL with per-lane read selects; make gds),global route (stopped in the same antenna repair as r9),-3.291 (after repair and incremental route; -3.075 before repair),-92.7,-0.355 (after repair),205,,1179102,51.57,"10101 flops and 54924 cells after synthesis; first placement cluster share 24.87%; after the tree -0.016 / +0.045 ns; worst path u_fma/out_tag[6] to a register-file clock-gate GATE whose clock is 1.3 ns early; after repair the operand stage limits again (read_select[73] to mul_b[11], 67 endpoints); runs/r9_r10_read_select.rst"
 r10x,2026-12-22,f21eaa3 (trial on r10 placement),clock tree,-0.016,,+0.048,,,,,trees built with -clk_nets {clk cmd_clk} so that no tree is built behind the clock gates; gate clock pins earlier still (setup skew 1.53 ns against 1.35); not kept
 r10y,2026-12-22,"24b0a44 trial (cts.tcl with clock gates on the register tree, on r10 placement)",clock tree and an own global route,-2.165 (own global route before repair; -0.016 after the tree),-179.6,+0.046 (after the tree),,,,,"gate enables -1.329 ns at 28 endpoints in the register file and -0.564 ns at 16 in the sample store, against -2.479 / 240 and -1.546 / 699 in r10; kept in the flow"
+r11,2026-12-22,24b0a44 (RTL f21eaa3; from r10 placement; make gds),global route (repair running when the round ended),-1.296 (global routes before repair),-191.2,-0.843 (before repair),198,,,51.57,clock gates on the register tree; before repair r9 read -1.578 and r10 -3.075 ns in the same stage

@@ -68,7 +68,9 @@ row names another run.
 - Flow changes of commit 24b0a44: the clock gates hang on the register tree one level above its leaves
   (trial r10y on r10's placement: -2.165 ns and TNS -179.6 ns before repair on the global routes, against
   -2.479 ns and -693.4 ns), and antennas are repaired after detailed routing only. No run of the whole
-  flow with these changes has finished; one was started at the end of this round.
+  flow with these changes has finished. Run r11 (this flow from r10's placement) reads 198 overflow markers
+  and -1.296 ns, TNS -191.2 ns, on its global routes before repair, against -3.075 ns and -1,261 ns for r10
+  and -1.578 ns for r9 at the same point; its repair was running when this round ended.
 - `doc/interface.rst` states the outcome of every place where two requests meet that a cold reading of
   it found open (`runs/interface_cold_reading.rst`); seven of those outcomes have no bench case yet.
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 3265bfb with an empty HOME in
