@@ -86,3 +86,28 @@ Next
 - Drive the ``clk`` port net with one root buffer next to the port.
 - Place the register file and its read logic by bit slice, so that a lane's select stays short.
 - Run the flow of 24b0a44 through routing and the ECO stage to a whole ``signoff`` run.
+
+Report lines
+------------
+
+r10, global-route stage (``groute.log``), after repair and the incremental route::
+
+    global route: 205 overflow markers, 8 of them at the column's east end
+    wns max -3.291
+    tns max -92.673
+    worst slack min -0.355
+    u_fit/u_operand   67  -3.291  -36.789  u_fit/u_seq/read_select[73]$_DFF_P_/Q -> u_fit/u_operand/mul_b[11]$_DFF_P_/D
+    u_bank_b           7  -1.826   -8.575
+    u_fit/u_regfile   17  -1.561  -13.606
+
+r10y, own global route before repair, worst register-file gate path::
+
+    3.67  clock network delay at u_fit/u_fma/out_tag[5] (launch)
+    3.15  clock network delay at u_fit/u_regfile/g_entry[20].u_gate/u_cell/CLK (capture)
+   -1.33  slack (VIOLATED)
+
+r11, global-route stage before repair::
+
+    global route: 198 overflow markers, 8 of them at the column's east end
+    wns max -1.296
+    tns max -191.202

@@ -79,31 +79,36 @@ row names another run.
 ## Targets and results
 
 The column "s2" is the last whole `signoff` run, on the routed layout r2 of commit fe37d38, at the slow corner
-(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. The column "flow" gives the current flow's runs on
-its own estimates or extraction, which no `signoff` run has judged: r8 (the committed flow from synthesis,
-commits bef536c to 6dd2495, with the RTL of b652529) and the ECO stage on r5's routed database
-(`runs/r5e_eco_routing.rst`). The state follows s2.
+(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. The column "flow" gives the latest flow runs on
+their own global routes, which no `signoff` run has judged: r10 (commit f21eaa3, the RTL with per-lane read
+selects) and r11 (the flow of commit 24b0a44 on r10's placement), both stopped before detailed routing
+(`runs/r9_r10_read_select.rst`). The state follows s2.
 
-| target | specification | s2 (r2, fe37d38) | flow (r8, ECO on r5) | state |
+| target | specification | s2 (r2, fe37d38) | flow (r10 f21eaa3, r11 24b0a44) | state |
 |---|---|---|---|---|
-| core clock | 7.5 ns at the slow corner | WNS -2.318 ns, 539 of 19,612 endpoints (operand select, bank B pixel path, register-file clock gates) | -0.035 ns after the tree and -1.578 ns on the global routes before their repair (r8); -0.933 ns after the ECO's repair on r5, before its routing, at a path that the RTL change has removed | open |
+| core clock | 7.5 ns at the slow corner | WNS -2.318 ns, 539 of 19,612 endpoints (operand select, bank B pixel path, register-file clock gates) | r10: -0.016 ns after the tree, -3.291 ns (TNS -92.7 ns) after repair on the global routes, operand stage limiting; r11: -1.296 ns (TNS -191.2 ns) on the global routes before repair | open |
 | command link clock | 20 ns | worst `cmd_clk` setup slack +6.64 ns | not reported apart | met |
-| hold at the fast corner | 50 ps uncertainty | -0.444 ns at the fast corner, -0.562 ns at the slow corner (detector input registers on a late leaf) | +0.048 ns after the tree (r8, 47 hold buffers); -1.47 ns on r5's routed wires, +0.03 ns after the ECO's 1,488 hold buffers | open |
+| hold at the fast corner | 50 ps uncertainty | -0.444 ns at the fast corner, -0.562 ns at the slow corner (detector input registers on a late leaf) | r10: +0.045 ns after the tree, -0.355 ns after repair on the global routes; r11: -0.843 ns before repair | open |
 | wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats, 3 measurements (`test=workload`), also on the final netlist (gatesim) | bench 16 of 16 on the RTL of b652529 | met |
 | fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | 1,581 on the RTL of b652529 | met |
-| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,940 cells after synthesis, 51,748 logic cells without buffers and ties | 54,978 cells after synthesis (r8) | within the bound, above the estimate, see `doc/specification.rst` |
+| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,940 cells after synthesis, 51,748 logic cells without buffers and ties | 54,924 cells and 10,101 flops after synthesis (r10, f21eaa3) | within the bound, above the estimate, see `doc/specification.rst` |
 | outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box, notch 932.16 x 619.92 um, frozen | same | met |
-| utilization at first placement | 50% | 50.1% (p6) | 50.1% (r8) | met |
-| fit-cluster bounding box | at most 40% of the core | 24.9% at first placement (p6), 24.6% on the final layout | 24.9% at first placement (r8) | met |
+| utilization at first placement | 50% | 50.1% (p6) | 51.6% (r10, 480 select flops more in the frozen outline) | met, `make check-floorplan` passes |
+| fit-cluster bounding box | at most 40% of the core | 24.9% at first placement (p6), 24.6% on the final layout | 24.9% at first placement (r10) | met |
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified (`scripts/check_floorplan.py`, `make views`) | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC | same | met in the RTL, timing open |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | global route overflow 217 markers (r8) against 174 in r2 | met |
-| clock skew at port registers | near the mean arrival | detector registers up to 0.77 ns late (limit 0.5 ns in `signoff`) | detector registers 2.945 to 3.321 ns against a mean of 3.117 ns after the ECO's port leaves on r5 (0.79 ns late before), with the changed clock nets not yet extracted | open |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | global route overflow 205 markers (r10), 198 (r11), not routed | met on r2 |
+| clock skew at port registers | near the mean arrival | detector registers up to 0.77 ns late (limit 0.5 ns in `signoff`) | not measured on r10 or r11 (no routed layout) | open |
 | power on the workload | (no target) | 86.6 mW at the typical corner, 7.5 ns | not measured | recorded |
 | static IR drop | at most 3% per rail | 0.12% on VDD, 0.16% on VSS, fed over the 23 TopMetal1 straps of each rail at the workload's power | not measured | met |
 | LVS | clean | every pin and port on its net (the SRAMs are the kit's black boxes) | not run | met |
 | DRC | clean, no waiver | the kit's deck finds nothing in the GDS (the SRAMs are the kit's black boxes; density not checked by `signoff`) | not run | met |
-| antennas | none | 14 nets over the ratio of 200 (up to 285) after detailed routing | 17 nets after r5's detailed route, none after one round of repair (`check_antennas`) | open |
+| antennas | none | 14 nets over the ratio of 200 (up to 285) after detailed routing | not routed; the flow now repairs after detailed routing only | open |
+
+![r10 placed](doc/r10_place.png)
+
+Run r10 after placement (`make place-picture` on its `place.odb`, commit f21eaa3). Neither r10 nor r11 was
+routed.
 
 ![r5 routed](doc/r5_route.png)
 
