@@ -15,12 +15,29 @@ stated already) now has its outcome or is said to be free in order, and the miss
 apart from latency bounds, which the document still does not state. Three response bounds derived by
 counting cycles in the RTL were left out, since no run checks them.
 
-No bench case was added. These outcomes stated in the document are exercised by no bench run:
+The bench run ``+test=meetings`` (an extra bench in ``signoff/popa_fdp.toml``) now covers these outcomes.
+Each case takes its expected outcome from the section of ``doc/interface.rst`` that its comment names.
 
-- a setup write or a new RUN that straddles a detector beat
-- ABORT during a pending stop
-- a counter clear while ECC events are still queued, and overflow of that queue
-- a TABLE read during a core reset
-- a change of ``scan_mode`` during a fit
-- TABLE content at power-up
-- clock periods other than 7.5 ns and 20 ns
+- RUN = 1 written while a ``det_last`` goes by inside the packet, and with one just after the response. A
+  RUN = 0 packet with the first beat of a measurement inside it, and a setup write among beats that follow a
+  RUN = 0 response. ECC_INJECT_EN set and cleared by CTRL writes while beats go by.
+- ABORT while a stop is pending, with STATUS[2] after it and during the next measurement, and ABORT after
+  the last beat of a pending stop.
+- CNT_ECC_SINGLE cleared at six points across two measurements whose errors come from both banks.
+- TABLE read and written during a core reset, and a core reset swept across a TABLE read (14 of 20 answered
+  OK, the rest CORE_IN_RESET).
+- ``scan_mode`` raised during the fits of one measurement and dropped while the next accumulates.
+- TABLE read before any write, and again after a core reset, with a measurement that maps no wind (NaN
+  TBL_SCALE) before the table is written.
+- Two measurements with ``clk`` at 12.5 ns and ``cmd_clk`` at 8 ns, without resets.
+
+The design agrees with the document in every case. Each check was made to fail once by changing its expected
+value.
+
+Two outcomes stay uncovered. The ECC event queue cannot be filled from the ports, because injection corrupts
+only the lower codeword of a word and the queue never gets more than a few events deep. For the same reason the
+ports cannot show that events still queued at a clear are counted after it. The queue holds events for a few
+cycles only, and a clear lands anywhere between the last packet word and the response header. The clear run
+checks only that the counter ends between the events from beats after the response and the events not yet
+counted before the clear. The nanosecond bounds of the reset windows are stated for the nominal periods alone,
+so they are not run at other periods.

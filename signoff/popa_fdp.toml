@@ -64,6 +64,11 @@ top = "popa_fdp_tb"
 files = ["tb/popa_fdp_tb.sv"]
 plusargs = ["+test=control"]
 
+[[extra_bench]]
+top = "popa_fdp_tb"
+files = ["tb/popa_fdp_tb.sv"]
+plusargs = ["+test=meetings"]
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

@@ -262,6 +262,8 @@ module popa_fdp_tb;
   longint result_beats = 0;
   int res_ready_mode = 0;
   realtime last_result_time = 0.0;
+  // Result words below this index are compared only in res_last
+  int data_unchecked_until = 0;
   logic res_holding = 1'b0;
   logic [32:0] res_held;
 
@@ -310,7 +312,7 @@ module popa_fdp_tb;
       return;
     end
     expected = exp_mem[exp_pointer];
-    if (beat[31:0] !== expected[31:0] || beat[32] !== expected[40]) begin
+    if ((exp_pointer >= data_unchecked_until && beat[31:0] !== expected[31:0]) || beat[32] !== expected[40]) begin
       fail($sformatf("measurement %0d gate %0d %s: expected %08h got %08h, res_last expected %0d got %0d",
                      expected[55:48], expected[39:32], field_name(int'(expected[47:44])), expected[31:0],
                      beat[31:0], expected[40], beat[32]));
@@ -2024,6 +2026,385 @@ module popa_fdp_tb;
     check_register(FIT_GATES, 32'h0, 32'hFFFFFFFF);
   endtask
 
+  // Popa-FDP interface, Registers: TABLE powers up with unknown contents, which a core reset keeps, and a NaN
+  // TBL_SCALE maps no wind and reads no entry
+  task automatic table_at_power_up();
+    int entries [3] = '{0, 93, 255};
+    logic [31:0] first [3];
+    logic [31:0] data;
+
+    step = "meetings: TABLE as it powered up";
+    for (int i = 0; i < 3; i++) begin
+      read_register(TABLE_BASE + entries[i], first[i]);
+    end
+    core_reset_pulse(40.0);
+    wait_core_ready();
+    for (int i = 0; i < 3; i++) begin
+      read_register(TABLE_BASE + entries[i], data);
+      if (data !== first[i]) begin
+        fail($sformatf("TABLE[%0d] reads %08h after a core reset, %08h before", entries[i], data, first[i]));
+      end
+    end
+
+    step = "meetings: measurement without wind before TABLE is written";
+    configure(0);
+    expect_phase(0);
+    start_run();
+    send_phase(0);
+    wait_results(RESULT_LIMIT_NS);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(0);
+  endtask
+
+  // Popa-FDP interface, Core reset alone and Registers (TABLE): every access during a core reset is answered
+  // CORE_IN_RESET and not carried out, and TABLE keeps its contents. A read cut by a short reset is answered
+  // either OK with the entry or CORE_IN_RESET.
+  task automatic table_during_reset();
+    localparam int ENTRY = 7;
+    logic [1:0] status;
+    logic [31:0] data;
+    int carried;
+
+    step = "meetings: TABLE accesses during a core reset";
+    write_register(TABLE_BASE + ENTRY, 32'h4120_0000);
+    rst_n = 1'b0;
+    read_status(TABLE_BASE + ENTRY, CORE_IN_RESET, data);
+    write_status(TABLE_BASE + ENTRY, 32'hC120_0000, CORE_IN_RESET);
+    rst_n = 1'b1;
+    check_register_after_reset(TABLE_BASE + ENTRY, 32'h4120_0000);
+
+    step = "meetings: core reset swept across a TABLE read";
+    carried = 0;
+    for (int offset = 0; offset < 20; offset++) begin
+      link_put(1'b1, {1'b0, 3'b000, TABLE_BASE + 12'(ENTRY)});
+      fork
+        link_idle();
+        begin
+          #(0.5 + 15.3 * offset);
+          core_reset_pulse(15.0);
+        end
+      join
+      link_response(1'b0, TABLE_BASE + ENTRY, status, data);
+      if (status == OK) begin
+        carried++;
+        if (data != table_shadow[ENTRY]) begin
+          fail($sformatf("TABLE[%0d] read cut by a core reset returned %08h, expected %08h", ENTRY, data,
+                         table_shadow[ENTRY]));
+        end
+      end else if (status != CORE_IN_RESET) begin
+        fail($sformatf("TABLE read cut by a core reset answered %s", status_name(status)));
+      end
+      wait_core_ready();
+    end
+    $display("TABLE reads across a core reset: %0d of 20 answered OK", carried);
+    if (carried == 0 || carried == 20) begin
+      fail("the core reset sweep never met the TABLE read");
+    end
+  endtask
+
+  // Popa-FDP interface, Detector stream: RUN is set between the last word of the write packet and its response
+  // header. A det_last inside the packet leaves the discard running, one after the header ends it.
+  task automatic run_against_last_beat();
+    step = "meetings: det_last inside a RUN = 1 packet";
+    configure(1);
+    link_put(1'b1, {1'b1, 3'b000, CTRL});
+    link_put(1'b0, RUN[15:0]);
+    link_idle();
+    send_phase(1);
+    link_put(1'b0, 16'h0000);
+    link_idle();
+    expect_response(1'b1, CTRL, OK);
+    det_run = 1'b1;
+    expect_phase(2);
+    send_phase(2);
+    wait_results(RESULT_LIMIT_NS);
+    check_counters(2);
+
+    step = "meetings: det_last just after a RUN = 1 response";
+    stop_run();
+    send_phase(3);
+    expect_phase(4);
+    start_run();
+    send_phase(4);
+    wait_results(RESULT_LIMIT_NS);
+    check_counters(4);
+  endtask
+
+  // Popa-FDP interface, Detector stream and Registers: clearing RUN takes effect where setting it does, so a
+  // first beat inside the packet makes the measurement, which runs to its end with BUSY set and setup writes
+  // refused. After the response, beats are dropped and a setup write is carried out.
+  task automatic stop_against_first_beat();
+    logic [31:0] length;
+    longint base;
+
+    step = "meetings: first beat inside a RUN = 0 packet";
+    expect_phase(6);
+    link_put(1'b1, {1'b1, 3'b000, CTRL});
+    link_put(1'b0, 16'h0000);
+    link_idle();
+    send_phase(5);
+    link_put(1'b0, 16'h0000);
+    link_idle();
+    expect_response(1'b1, CTRL, OK);
+    det_run = 1'b0;
+    check_status(32'h1, 32'h3);
+    read_register(GATE_LEN_BASE + 40, length);
+    write_status(GATE_LEN_BASE + 40, length ^ 32'h5A, REFUSED);
+    check_register(GATE_LEN_BASE + 40, length, 32'hFFFFFFFF);
+    send_phase(6);
+    wait_results(RESULT_LIMIT_NS);
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(6);
+
+    step = "meetings: setup write among beats after RUN = 0";
+    expect_phase(7);
+    start_run();
+    send_phase(7);
+    wait_results(RESULT_LIMIT_NS);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(7);
+    base = det_accepted;
+    fork
+      send_phase(8);
+      begin
+        wait (det_accepted >= base + 2);
+        write_register(GATE_LEN_BASE + 40, length ^ 32'hA5);
+        if (det_accepted >= base + det_count(8)) begin
+          fail("the beats ended before the setup write was answered");
+        end
+      end
+    join
+    check_register(GATE_LEN_BASE + 40, length ^ 32'hA5, 32'hFFFFFFFF);
+    check_status(32'h8, 32'hB);
+    check_counters(8);
+  endtask
+
+  // Popa-FDP interface, Registers (ECC_INJECT_EN): a new setting applies to every beat after the response
+  // header. The writes go by during gate 0 beats, and gate 1 alone is injected.
+  task automatic inject_against_beats();
+    longint base;
+
+    step = "meetings: ECC_INJECT_EN set and cleared among beats";
+    configure(9);
+    expect_phase(11);
+    start_run();
+
+    // Phase 1 holds one shot, the length of the alignment shot ahead of gate 0
+    base = det_accepted;
+    fork
+      send_phase(9);
+      begin
+        wait (det_accepted >= base + det_count(1) + 1);
+        write_register(CTRL, RUN | ECC_INJECT_EN);
+      end
+    join
+    base = det_accepted;
+    fork
+      send_phase(10);
+      begin
+        wait (det_accepted >= base + 17);
+        write_register(CTRL, RUN);
+      end
+    join
+    send_phase(11);
+    wait_results(RESULT_LIMIT_NS);
+    check_counters(11);
+  endtask
+
+  // Popa-FDP interface, Registers (CTRL) and Where requests meet: ABORT discards a measurement whose stop is
+  // pending, STATUS[2] keeps naming its buffer, and the next measurement fills the other one. A last beat
+  // ahead of ABORT keeps its measurement.
+  task automatic abort_against_pending_stop();
+    logic [31:0] status_value;
+    logic [31:0] buffer;
+    longint base;
+
+    step = "meetings: ABORT while a stop is pending";
+    expect_phase(12);
+    send_phase(12);
+    stop_run();
+    check_status(32'h1, 32'h3);
+    read_register(STATUS, status_value);
+    buffer = status_value & 32'h4;
+    write_register(CTRL, ABORT);
+    check_register(CTRL, 32'h0, 32'h7);
+    wait_idle(IDLE_LIMIT_NS);
+    check_status(buffer, 32'h5);
+    send_phase(13);
+    check_counters(13);
+
+    step = "meetings: measurement after ABORT";
+    expect_phase(14);
+    start_run();
+    base = det_accepted;
+    fork
+      send_phase(14);
+      begin
+        wait (det_accepted >= base + det_count(1) + 1);
+        check_status((buffer ^ 32'h4) | 32'h3, 32'h7);
+        if (det_accepted >= base + det_count(14)) begin
+          fail("the measurement after ABORT ended before STATUS was read");
+        end
+      end
+    join
+    wait_results(RESULT_LIMIT_NS);
+    check_counters(14);
+
+    step = "meetings: last beat ahead of ABORT";
+    expect_phase(16);
+    send_phase(15);
+    stop_run();
+    send_phase(16);
+    write_register(CTRL, ABORT);
+    wait_results(RESULT_LIMIT_NS);
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(16);
+  endtask
+
+  // Events of one clear round that come from beats at or after the given index. Every read of gate 0 is in
+  // error, so each beat after the first shot adds one and the background read of a measurement eight.
+  function automatic int events_from(input int first, input int measurement_beats);
+    int count;
+    count = 0;
+    for (int i = first; i < 2 * measurement_beats; i++) begin
+      if (i % measurement_beats >= 8) begin
+        count++;
+      end
+    end
+    for (int measurement = 0; measurement < 2; measurement++) begin
+      if (measurement_beats * (measurement + 1) > first) begin
+        count += 8;
+      end
+    end
+    return count;
+  endfunction
+
+  // Popa-FDP interface, Registers (counters): a clear does not lose events that follow it. Events from beats
+  // after the clear's response are all counted, and no event is counted twice. The clear is moved across two
+  // measurements whose errors arrive from both banks.
+  task automatic clear_against_ecc_events();
+    logic [31:0] previous;
+    logic [31:0] counted;
+    longint base;
+    int rounds;
+    int per_round;
+    int events;
+    int measurement_beats;
+    int answered;
+    int low;
+    int high;
+
+    step = "meetings: counter clears among ECC events";
+    configure(17);
+    write_register(CTRL, RUN | ECC_INJECT_EN);
+    det_run = 1'b1;
+    send_phase(17);
+    expect_phase(18);
+    rounds = phase_param(18);
+    per_round = exp_count(18) / rounds;
+    events = phase_param(17);
+    measurement_beats = det_count(18) / 2;
+    for (int round = 0; round < rounds; round++) begin
+      exp_limit = exp_start(18) + per_round * (round + 1);
+      base = det_accepted;
+      fork
+        send_phase(18);
+        begin
+          wait (det_accepted >= base + 60 + 85 * round);
+          read_register(COUNTER_BASE, previous);
+          write_register(COUNTER_BASE, 32'h0);
+          answered = int'(det_accepted - base);
+        end
+      join
+      wait_results(RESULT_LIMIT_NS);
+      read_register(COUNTER_BASE, counted);
+      low = events_from(answered, measurement_beats);
+      high = events - int'(previous);
+      $display("clear round %0d: %0d beats before the answer, CNT_ECC_SINGLE %0d before and %0d after (bounds %0d to %0d)",
+               round, answered, previous, counted, low, high);
+      if (int'(counted) < low || int'(counted) > high) begin
+        fail($sformatf("CNT_ECC_SINGLE reads %0d after a clear, expected %0d to %0d", counted, low, high));
+      end
+      write_register(COUNTER_BASE, 32'h0);
+    end
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(18);
+  endtask
+
+  // Popa-FDP interface, Clocks and resets: scan_mode changed during fits leaves their values undefined, but not
+  // the number of results, res_last, CNT_MEAS_DONE, the accumulation buffers, the registers or TABLE
+  task automatic scan_mode_against_fit();
+    logic [31:0] expected;
+
+    step = "meetings: scan_mode pulse during a fit";
+    configure(19);
+    expect_phase(19);
+    exp_limit = exp_start(20) + exp_count(20);
+    data_unchecked_until = exp_start(19) + exp_count(19);
+    start_run();
+    send_phase(19);
+    repeat (300) @(posedge clk);
+    check_status(32'h1, 32'h9);
+    scan_mode = 1'b1;
+    fork
+      send_phase(20);
+      begin
+        repeat (120) @(posedge clk);
+        scan_mode = 1'b0;
+      end
+    join
+    wait_results(RESULT_LIMIT_NS);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    data_unchecked_until = 0;
+    check_counters(20);
+    check_register(FIT_GATES, 32'h2, 32'hFFFFFFFF);
+    for (int i = cfg_start(19); i < cfg_start(19) + cfg_count(19); i++) begin
+      check_register(cfg_mem[i][43:32], cfg_mem[i][31:0], 32'hFFFFFFFF);
+    end
+    for (int entry = 0; entry < 256; entry++) begin
+      check_register(TABLE_BASE + entry, table_shadow[entry], 32'hFFFFFFFF);
+    end
+  endtask
+
+  // Popa-FDP interface, Clocks and resets: only the nanosecond figures and cross-clock bounds are tied to the
+  // nominal periods. A slower core clock and a faster link clock are run here, without resets.
+  task automatic other_clock_periods();
+    step = "meetings: clk 12.5 ns, cmd_clk 8 ns";
+    clk_period = 12.5;
+    cmd_period = 8.0;
+    repeat (4) @(posedge cmd_clk);
+    expect_phase(21);
+    start_run();
+    send_phase(21);
+    write_status(SHOTS, 32'h2, REFUSED);
+    check_register(TABLE_BASE + 100, table_shadow[100], 32'hFFFFFFFF);
+    wait_results(RESULT_LIMIT_NS);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_counters(21);
+    check_register(SHOTS, 32'h1, 32'hFFFFFFFF);
+    clk_period = 7.5;
+    cmd_period = 20.0;
+    repeat (4) @(posedge cmd_clk);
+  endtask
+
+  task automatic test_meetings();
+    need_phases(22);
+    table_at_power_up();
+    table_during_reset();
+    run_against_last_beat();
+    stop_against_first_beat();
+    inject_against_beats();
+    abort_against_pending_stop();
+    clear_against_ecc_events();
+    scan_mode_against_fit();
+    other_clock_periods();
+  endtask
+
   logic [11:0] bad_addresses [] = '{12'h00C, 12'h00F, 12'h01A, 12'h01F, 12'h020, 12'h03F, 12'h090, 12'h0FF,
                                    12'h200, 12'h7FF, 12'h800, 12'hFFF};
 
@@ -2048,6 +2429,7 @@ module popa_fdp_tb;
       "registers": test_registers();
       "link": test_link();
       "control": test_control();
+      "meetings": test_meetings();
       default: abandon({"unknown test ", test});
     endcase
     finish_run();

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench cases in tests/cases from synthetic detector data and the reference model."""
 
+import copy
 import math
 import random
 import sys
@@ -26,6 +27,8 @@ CFG_DEPTH = 4096
 # Cycles from the last detector beat to the release of res_ready in the control run
 HOLD_SHORT = 8000
 HOLD_LONG = 10000
+# Rounds of the counter-clear sweep in the meetings run
+CLEAR_ROUNDS = 6
 
 
 def f32(x):
@@ -951,7 +954,170 @@ def control():
     return case
 
 
-RUNS = [workload, gaps, reference, busy, shots, resets, backpressure, ecc, limits, table, registers, link, control]
+def meetings():
+    case = Case("meetings", 114)
+    rng = case.rng
+    setup = base_setup(rng, 3, 1, 0, [2])
+    length = 8 * setup.gate_count()
+
+    # TABLE left as it powered up: a NaN scale maps no wind and reads no entry
+    blind = copy.deepcopy(setup)
+    blind.tbl_scale = fp32.QUIET_NAN
+    case.reset(blind)
+    untouched = case.phase()
+    untouched.cfg = blind.register_writes(table=False)
+    case.device.start_run()
+    done = case.stream(untouched, alignment_shot(rng, length) + measurement_beats(rng, blind, atmosphere(rng, blind)))
+    case.device.stop_run()
+    require(len(done) == 1 and all(result.wind == pm.QUIET_NAN for result in done[0].gates),
+            "meetings: a NaN scale gives NaN winds")
+    require(case.device.counters["tbl_clamp"] == 0 and case.device.counters["ref_invalid"] == 0,
+            "meetings: a NaN scale counts no clamp and no invalid reference")
+    case.check(untouched, stall=0)
+
+    # RUN set while a det_last goes by inside the write packet, then just after the response
+    case.reset(setup)
+    early = case.phase()
+    early.cfg = setup.register_writes()
+    case.stream(early, alignment_shot(rng, length))
+    case.device.start_run()
+    after = case.phase()
+    done = case.stream(after, alignment_shot(rng, length) + measurement_beats(rng, setup, atmosphere(rng, setup)))
+    require(len(done) == 1, "meetings: the discard goes on past a det_last sent before RUN is set")
+    case.check(after, stall=0)
+
+    case.device.stop_run()
+    head = case.phase()
+    shot = alignment_shot(rng, length)
+    case.stream(head, shot[:-1])
+    case.device.start_run()
+    tail = case.phase()
+    done = case.stream(tail, shot[-1:] + measurement_beats(rng, setup, atmosphere(rng, setup)))
+    require(len(done) == 1, "meetings: a det_last after the response ends the discard")
+    case.check(tail, stall=0)
+
+    # RUN cleared while the first beat of a measurement goes by inside the write packet
+    first = case.phase()
+    beats = measurement_beats(rng, setup, atmosphere(rng, setup))
+    case.stream(first, beats[:1])
+    case.device.stop_run()
+    rest = case.phase()
+    done = case.stream(rest, beats[1:])
+    require(len(done) == 1, "meetings: a measurement with a beat before RUN is cleared completes")
+    case.check(rest, stall=0)
+
+    # RUN cleared before the first beat: the beats that follow are dropped, wrong shots included
+    case.device.start_run()
+    before = case.phase()
+    done = case.stream(before, alignment_shot(rng, length) + measurement_beats(rng, setup, atmosphere(rng, setup)))
+    require(len(done) == 1, "meetings: measurement ahead of the stop")
+    case.check(before, stall=0)
+    case.device.stop_run()
+    dropped = case.phase()
+    scene = atmosphere(rng, setup)
+    beats = framed(shot_beats(rng, setup, scene)[:7]) + measurement_beats(rng, setup, scene, shots=3)
+    done = case.stream(dropped, beats)
+    require(not done and case.device.counters["shot_error"] == 0, "meetings: beats of a stopped acquisition")
+    case.check(dropped, stall=0)
+
+    # ECC_INJECT_EN set and cleared by CTRL writes while gate 0 beats go by; gate 1 is injected
+    setup.shots = 2
+    gate, mask = 1, 0x01
+    enable = case.phase()
+    enable.cfg = [(pm.SHOTS, setup.shots), (pm.ECC_INJECT, gate << 8 | mask)]
+    case.device.start_run()
+    measurement = measurement_beats(rng, setup, atmosphere(rng, setup))
+    case.stream(enable, alignment_shot(rng, length))
+    case.stream(enable, measurement[:8], lambda rng: 8)
+    case.device.inject(True, mask, gate)
+    disable = case.phase()
+    case.stream(disable, measurement[8:length])
+    case.stream(disable, measurement[length:length + 8], lambda rng: 8)
+    case.device.inject(False, mask, gate)
+    injected = case.phase()
+    done = case.stream(injected, measurement[length + 8:])
+    require(len(done) == 1 and case.device.counters["ecc_single"] == 8,
+            "meetings: the second shot reads the eight words of gate 1 written with injection")
+    case.check(injected, stall=0)
+
+    # ABORT while a stop is pending, then with the last beat ahead of it
+    pending = case.phase()
+    measurement = measurement_beats(rng, setup, atmosphere(rng, setup))
+    case.stream(pending, measurement[:length + 10])
+    case.device.stop_run()
+    case.device.abort()
+    leftover = case.phase()
+    done = case.stream(leftover, measurement[length + 10:])
+    require(not done and case.device.counters["shot_error"] == 0, "meetings: ABORT discards a pending stop")
+    case.check(leftover, stall=0)
+    case.device.start_run()
+    following = case.phase()
+    case.stream(following, alignment_shot(rng, length))
+    done = case.stream(following, measurement_beats(rng, setup, atmosphere(rng, setup)), lambda rng: 10)
+    require(len(done) == 1, "meetings: measurement after ABORT")
+    case.check(following, stall=0)
+    late_head = case.phase()
+    measurement = measurement_beats(rng, setup, atmosphere(rng, setup))
+    case.stream(late_head, measurement[:length + 10])
+    case.device.stop_run()
+    late_tail = case.phase()
+    done = case.stream(late_tail, measurement[length + 10:])
+    case.device.abort()
+    require(len(done) == 1, "meetings: a last beat ahead of ABORT keeps its measurement")
+    case.check(late_tail, stall=0)
+
+    # Counter clears while corrected errors arrive from both banks, one round of two measurements each
+    paired = case.phase()
+    ecc_setup = base_setup(rng, 1, 32, 0, [])
+    paired.cfg = ecc_setup.register_writes(table=False) + [(pm.ECC_INJECT, 0x01)]
+    case.device.setup = ecc_setup
+    case.device.inject(True, 0x01, 0)
+    case.device.start_run()
+    case.stream(paired, alignment_shot(rng, 8))
+    cleared = case.phase()
+    beats = []
+    for _ in range(2):
+        beats += measurement_beats(rng, ecc_setup, atmosphere(rng, ecc_setup))
+    singles = case.device.counters["ecc_single"]
+    done = case.stream(cleared, beats, repeat=CLEAR_ROUNDS)
+    paired.param = (case.device.counters["ecc_single"] - singles) // CLEAR_ROUNDS
+    require(len(done) == 2 * CLEAR_ROUNDS and paired.param == 2 * 256,
+            "meetings: 31 x 8 reads and 8 background reads in error per measurement")
+    case.device.stop_run()
+    case.check(cleared)
+    cleared.mask &= ~(1 << pm.COUNTERS.index("ecc_single"))
+
+    # scan_mode raised during the fits of one measurement and dropped while the next accumulates
+    scanned = case.phase()
+    setup.shots = 1
+    scanned.cfg = setup.register_writes(table=False) + [(pm.ECC_INJECT, 0)]
+    case.device.setup = setup
+    case.device.inject(False, 0, 0)
+    case.device.start_run()
+    case.stream(scanned, alignment_shot(rng, length) + measurement_beats(rng, setup, atmosphere(rng, setup)))
+    accumulated = case.phase()
+    done = case.stream(accumulated, measurement_beats(rng, setup, atmosphere(rng, setup)), lambda rng: 10)
+    case.device.stop_run()
+    require(len(done) == 1 and len(scanned.exp) == len(accumulated.exp) == 8, "meetings: two measurements of two gates")
+    case.check(accumulated)
+    for name in ("fit_invalid", "ref_invalid", "tbl_clamp"):
+        accumulated.mask &= ~(1 << pm.COUNTERS.index(name))
+
+    # Clocks away from their nominal periods
+    slow = case.phase()
+    case.device.start_run()
+    beats = alignment_shot(rng, length)
+    for _ in range(2):
+        beats += measurement_beats(rng, setup, atmosphere(rng, setup))
+    done = case.stream(slow, beats, small_gaps)
+    case.device.stop_run()
+    require(len(done) == 2, "meetings: two measurements at other clock periods")
+    case.check(slow)
+    return case
+
+
+RUNS = [workload, gaps, reference, busy, shots, resets, backpressure, ecc, limits, table, registers, link, control,
+        meetings]
 
 
 def main():
