@@ -197,6 +197,18 @@ Runs
      -
      - both streams back-pressured, ABORT, RUN = 0 against the measurement in progress, two events on one
        counter in one cycle
+   * - ``+test=meetings``
+     - TABLE read at power-up and after a core reset (equal), a measurement with a NaN TBL_SCALE before TABLE
+       is written (NaN winds, nothing else changed), TABLE read and write during a core reset (CORE_IN_RESET,
+       entry kept) and a 15 ns core reset swept across a TABLE read, RUN = 1 and RUN = 0 packets against
+       detector beats, a setup write while dropped beats go by, ECC injection switched among beats
+       (CNT_ECC_SINGLE exactly 8), ABORT during a pending stop (discarded, STATUS[2] kept) and just after
+       the last beat (kept), CNT_ECC_SINGLE cleared at six points among events, ``scan_mode`` raised during a
+       fit and dropped during the next accumulation, and two measurements at ``clk`` 12.5 ns and ``cmd_clk``
+       8 ns
+     -
+     - overflow of the ECC event queue and events still queued at a counter clear, neither of which can be
+       seen at the ports; reset bounds at other clock periods
 
 The stall counts in the back-pressure run follow from the rule that a stall is counted when a hand-over finds
 the other buffer taken. Every measurement there fills in about 32 cycles while a fit takes thousands, so every
@@ -211,7 +223,7 @@ Run times
 ---------
 
 Wall time of each run on the development machine, built with Verilator's default optimization, and the simulated
-time it covers, which every run prints before its verdict. All thirteen runs take about 23 s together. One bench may hold twelve runs in sign-off, so ``+test=control`` is listed as an extra bench in ``signoff/popa_fdp.toml``. The ``bench`` check then leaves it out, and coverage and mutants repeat it with the other twelve.
+time it covers, which every run prints before its verdict. All fourteen runs take about 25 s together. One bench may hold twelve runs in sign-off, so ``+test=control`` and ``+test=meetings`` are listed as extra benches in ``signoff/popa_fdp.toml``. The ``bench`` check then leaves them out, and coverage and mutants repeat them with the other twelve.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +271,9 @@ time it covers, which every run prints before its verdict. All thirteen runs tak
    * - ``+test=control``
      - 496
      - 1.8
+   * - ``+test=meetings``
+     - 678
+     - 2.2
 
 The workload run prints ``FIGURE gate_cycles 1581`` with two contexts. It also prints ``workload_start_ns`` and
 ``workload_end_ns``, the window from RUN to the last result, which the power analysis can use to leave out the
