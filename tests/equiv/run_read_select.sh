@@ -6,13 +6,15 @@
 set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BASE=${BASE:-8467c13}
+NEW=${NEW:-f21eaa3}
 WORK=$ROOT/build/equiv_select
-RTL=$ROOT/rtl
+rm -rf "$WORK/old" "$WORK/new"
 mkdir -p "$WORK/old" "$WORK/new"
-CHANGED="fit_sequencer.sv fit_regfile.sv fit_engine.sv"
-for f in $CHANGED; do
-  git -C "$ROOT" show "$BASE:rtl/$f" > "$WORK/old/$f"
-  cp "$RTL/$f" "$WORK/new/$f"
+
+# Both sides come whole from their commits, since later RTL changed the ports between the units
+for f in $(git -C "$ROOT" ls-tree --name-only "$NEW" rtl/ | grep '\.sv$'); do
+  git -C "$ROOT" show "$BASE:$f" > "$WORK/old/$(basename "$f")"
+  git -C "$ROOT" show "$NEW:$f" > "$WORK/new/$(basename "$f")"
 done
 if [ "${1:-}" = "--selftest" ]; then
   sed -i 's/& entry\[e\]\[8\*l +: 8\]/\& entry[e ^ (l \/ 3)][8*l +: 8]/' "$WORK/new/fit_regfile.sv"
@@ -36,10 +38,10 @@ COMMON=""
 for f in popa_pkg.sv fit_pkg.sv fp_partial_products.sv fp_carry_save_adder.sv fp_prefix_adder.sv \
          fp_leading_zeros.sv recip_seed_table.sv fp_fma.sv fp_mul.sv fit_samples.sv fit_check.sv \
          wind_index.sv wind_map.sv fit_operand.sv fit_context.sv fit_measure.sv; do
-  COMMON="$COMMON $RTL/$f"
+  COMMON="$COMMON $f"
 done
 load() {
-  echo "read_slang -D SYNTHESIS --ignore-assertions $COMMON $1/fit_regfile.sv $1/fit_sequencer.sv $1/fit_engine.sv $WORK/stubs.sv --top fit_engine"
+  echo "read_slang -D SYNTHESIS --ignore-assertions ${COMMON// / $1/} $1/fit_regfile.sv $1/fit_sequencer.sv $1/fit_engine.sv $WORK/stubs.sv --top fit_engine"
   echo "proc; flatten; memory; async2sync; opt_clean -purge"
   echo "expose -evert fit_engine/t:sram_256x32 fit_engine/t:clock_gate"
 }
