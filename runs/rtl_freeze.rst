@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 46c27c8, the last commit that changes ``rtl/``. Its one change after the first
+The RTL was frozen at commit 46c27c8. Its one change before that, after the first
 full pass came from a report: ``signoff`` rtl on the clock-tree database found 64 of 9,767 registers with the
 wrong next state, all in the level ring of ``bg_stage``, whose unpacked array Yosys had inferred as a memory
 and named apart from the RTL. As a packed array the ring proves equal. From here on an RTL change needs a
@@ -66,3 +66,16 @@ frozen RTL at the module's ports.
        wrapper and the clock gates cut out, their outputs free inputs), only the select registers unmatched; its self-test, one lane reading the neighbouring entry, leaves 40 unproven and
        fails; fit unit bench 31,566 passed at 1 to 3 contexts; sign-off bench passed (``--only
        lock,design,bench``, gate cycles 1,581), coverage and mutants pass
+   * - 73a4a5d
+     - r11 on global routes before repair: ``u_fit/u_fma/out_tag[5]`` to
+       ``u_fit/u_regfile/g_entry[20].u_gate/u_cell`` GATE -1.296 ns (77 endpoints in ``u_regfile``, 44 in
+       ``u_samples``, 157 in ``u_seq`` from the same tag)
+     - ``fp_fma`` and ``fp_mul`` give the valid and tag of the stage before their outputs; ``fit_engine``
+       decodes them into one-hot register-file, scratch and scoreboard hit vectors and registers them with
+       the reset of ``out_valid`` (160 flops more, 10,261 after synthesis); ``fit_regfile``,
+       ``fit_samples`` and ``fit_context`` take the vectors; no cycle changes
+     - ``tests/equiv/run_write_decode.sh`` (``make equiv-write``): ``fit_engine`` equal to 57dd48c, 18,191
+       equivalences proven, only the new registers unmatched; its self-test, one entry taking its
+       neighbour's hit, leaves 33 unproven and fails; fit unit bench 31,566 passed; sign-off bench passed
+       (gate cycles 1,581). First layout r13: 515 overflow markers and -2.034 ns on global routes before
+       repair, against 198 and -1.296 ns for r12 (``runs/r12_routed.rst``)

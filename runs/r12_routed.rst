@@ -1,0 +1,136 @@
+r12 and r12b: the flow of 24b0a44 routed, and sign-off run s3
+================================================================
+
+Run r12 is the committed flow of commit 57dd48c (RTL f21eaa3, flow 24b0a44) from synthesis, with eight
+threads, in ``build/flow_r12`` (``make gds``). It repeats r10's placement and r11's global routes figure for
+figure. To judge a routed layout early, the global routes of r12 before repair were also saved in a session
+of their own (the stage's script up to its repair, 30 congestion rounds, SRAM diodes), given their filler and
+routed with ``flow/route.tcl`` on seven threads. That layout, r12b, has the repair of the tree stage but no
+repair on global routes and no ECO. Its final database and views were made with ``flow/final.tcl``,
+``flow/gds.py`` and ``flow/views.tcl``, and the whole ``signoff`` run s3 judged it in a checkout of 57dd48c.
+Slack is at the slow corner in ``func`` mode unless a column says otherwise.
+
+Figures
+-------
+
+=========================================  =================================  ===============================
+figure                                     r12                                r12b
+=========================================  =================================  ===============================
+cells after synthesis                      54,924                             (r12's)
+utilization, fit cluster's share           51.57%, 24.87%                     (r12's)
+after the tree (estimates)                 -0.016 / +0.046 ns, 743 hold cells (r12's)
+global-route overflow markers              198                                198
+global routes before repair                -1.296 ns, TNS -191.2 ns           -1.296 ns, TNS -191.2 ns
+global routes after repair                 -0.580 ns, TNS -25.9 ns,           no repair
+                                           hold -0.386 ns
+global-route stage time                    80 min (repair 55 min)             20 min
+detailed routing                           0 violations, 90 min, two antenna  0 violations, 84 min, one
+                                           rounds (120 and 1 diodes)          antenna round (124 diodes)
+extracted, before the ECO                  -0.924 ns, TNS -7.0 ns,            -3.655 ns, TNS -536.4 ns,
+                                           hold -0.756 ns                     hold -0.944 ns
+=========================================  =================================  ===============================
+
+The global-route stage took 80 minutes, against more than three hours for r9 and r10, which were stopped in
+its antenna repair. Of the 55 minutes of repair, ``repair_design`` took about 25. A backtrace of the stalled
+process showed each repeater it inserts on global-route parasitics sending its net back through the
+global router (``ensureWireParasitic`` to ``updateDirtyRoutes`` to ``mazeRouteMSMD``).
+
+Sign-off run s3 on r12b
+-----------------------
+
+``signoff run signoff/popa_fdp.toml`` on r12b, with the pending list of 57dd48c, took 80 minutes (the DRC
+deck 4,829 s) and ends::
+
+    SIGNOFF FAIL popa_fdp (not signed off): 25 passed; failed: antenna, rebuilt, record; open: slack, clocks, electrical; not applicable: frozen, levels, faults
+
+The groups lock, design, size, structure, crossings, equiv, placement, bench, grid, parasitics, corners,
+coverage, exceptions, constrained, sdc, routing, macros, power, gatesim, ir, lvs, mutants, rtl, drc and
+goals pass. DRC finds nothing (the SRAMs are the kit's black boxes, density not checked), the router left no
+violation, IR drop is 0.145% (1.74 mV), and the workload takes 90.05 mW at the typical corner (29.4 mW of it
+in the clock tree). The misses:
+
+- ``antenna`` passes on the layout. Its group fails only because ``signoff/pending`` still holds an antenna
+  row, which the tool asks to remove ("nothing fails under the pending row popa_fdp:antenna"). The flow's
+  repair after detailed routing (24b0a44) has closed the class.
+- ``rebuilt``: the committed Liberty models are those of r2 (``clk`` capacitance 0.5742 against 0.6491 pF in
+  the models built from r12b, and 560 more entries). The views are renewed from the closing run only.
+- ``slack``: setup -3.654 ns (1,177 endpoints, ``u_fit/u_fma/out_tag[5]`` to ``u_fit/u_regfile/entry[793]``),
+  hold -0.944 ns slow, -0.771 typical, -0.637 fast (``u_bank_b/rd_stage_data[22]`` to ``sum_data[22]``), and
+  ``det_ready`` output hold -0.007 to -0.060 ns. r12b had no repair after the tree, so these are the
+  figures that r12's repair starts from. Setup is met at the typical (+0.646 ns) and fast (+2.234 ns)
+  corners and in ``shift`` (+1.933 ns slow).
+- ``electrical``: 556 slew, 113 capacitance and 9 fanout misses at the slow corner. The fanout misses are
+  clock buffers of the tree with 16 and 17 sinks (below).
+- ``record``: ``runs/signoff.csv`` holds s2, and setup and hold slack, cell area, wire length, power and
+  the endpoint counts moved beyond their tolerances. The record is renewed after the closing run only.
+- ``clocks``: port skew 0.641 ns at the detector (limit 0.5, 82 of 156 port registers over) and clock slew
+  up to 915 ps at six register-file clock pins at the typical corner (limit 150 ps).
+
+Clock tree on extracted wires
+-----------------------------
+
+On r12b's extraction the ``clk`` registers arrive from 3.34 to 5.15 ns (mean 4.13) at the slow corner, where
+the placement estimates of the same tree gave 2.38 to 3.37 ns (``flow/port_clocks.tcl``):
+
+==========  ======  ==========  ==========  ==========
+group       pins    min (ns)    mean (ns)   max (ns)
+==========  ======  ==========  ==========  ==========
+SRAM        6       3.489       3.992       4.485
+regfile     1024    4.436       4.524       5.145
+execution   1129    3.672       3.933       4.217
+rest        7801    3.338       4.102       5.054
+detector    82      3.453       3.546       4.775
+==========  ======  ==========  ==========  ==========
+
+Three causes were read from the expanded clock paths:
+
+- The four SRAMs of the accumulation banks span the column from x = 15 to 800 um, so the column is cut into
+  strips that meet only east of x = 800 um. Ten clock nets had pins in two strips, and their wires go
+  round the column's east end. ``clknet_3_3_0_clk_regs`` spans 300 um between its two pins and extracts at
+  0.468 pF with 0.777 ns through the next buffer, where the estimate gave 0.07 pF. ``clknet_8_122_0`` feeds
+  leaves 390 um below its driver across the same SRAM (0.448 pF, 0.770 ns). The registers of the banks and
+  the detector port sit below these nets.
+- The clock gates hang one level above the register leaves, so the gated register-file flops arrive about
+  1 ns after the execution units that read them (offset +1.02 ns against -0.45 ns).
+- The fanout split after the tree adds each clone to the net above, which left level-5 nets with 16 and 17
+  sinks against the limit of eight.
+
+The ``clk`` port net also carries 0.649 pF from the top edge to the tree root at (1168, 779) um, 1.24 ns of
+insertion common to every register.
+
+Trials r12c and r12d on r12's placement
+---------------------------------------
+
+Two changes to ``flow/cts.tcl`` were tried on r12's ``place.odb``, each routed globally in a session of its
+own (the stage's script up to its repair) and timed before repair:
+
+- r12c moves every tree buffer in the column whose parent lies in another strip to a net of the same depth
+  driven from its own strip, and repeats the fanout split up the tree until no clock net has more than
+  eight sinks. 25 buffers moved, the nets with pins in two strips fell from 10 to 4 (the rest are upper
+  levels with no driver of the same depth in the strip), and no clock net has more than eight sinks.
+- r12d repeats the fanout split up the tree and moves nothing.
+
+=================================  ================  ================  ================
+global routes before repair        r12               r12c              r12d
+=================================  ================  ================  ================
+overflow markers                   198               184               219
+setup WNS                          -1.296 ns         -1.984 ns         -1.272 ns
+setup TNS                          -191.2 ns         -329.5 ns         -146.7 ns
+hold                               -0.843 ns         -1.025 ns         -1.070 ns
+clock nets over eight sinks        9                 0                 0
+clock nets across an SRAM          10                4                 10
+=================================  ================  ================  ================
+
+The moves of r12c cost setup in the sequencer (274 endpoints, -166 ns, against 157 and -46.5 ns), where
+registers of one context module came to arrive 1.9 ns apart, so they were dropped. The repeated split of
+r12d is kept in the flow (commit 9421a56): it removes the fanout misses and lowers TNS, and under it
+the register-file gate enables fall from 77 endpoints at -1.296 ns to 10 at -0.284 ns. The worst path
+moves to the bank B pixel adders (``u_bank_b/sum_word[24]`` to ``px_data[46]``, -1.272 ns), below the
+nets that cross the column. Its hold figure before repair is 0.23 ns worse than r12's.
+
+Not checked
+-----------
+
+r12b's figures are those of a layout without repair on global routes or ECO, and they are not a result of
+the committed flow. The nets across the SRAM column, the gated-branch offset and the port net are not yet
+addressed, and r12d was not taken past global routing.

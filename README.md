@@ -9,126 +9,87 @@ domains (core and command link).
 
 ![Routed layout](doc/layout.png)
 
-The routed design of run r2 (`make picture`), Metal2 to Metal5 and the TopMetal1 supply straps: the SRAM
-column on the west side, the result SRAM at the top right, the notch at the lower right.
+The routed layout r12b of commit 57dd48c, judged by `signoff` run s3 (`flow/picture.py` on its GDS), Metal2 to
+Metal5 and the TopMetal1 supply straps: the four accumulation SRAMs across the west column, the result SRAM
+at the top right, the table SRAM east of the centre, the notch at the lower right.
 
 ## Status
 
-The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from two changes that
-layout reports called for (`runs/rtl_freeze.rst`). The last whole `signoff` run is s2, on the routed layout
-r2 of commit fe37d38 (`runs/s2_signoff.rst`), and the figures in the tables below come from it unless a
-row names another run.
+The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from three changes that
+layout reports called for (`runs/rtl_freeze.rst`). The last whole `signoff` run is s3 on r12b, a routed
+layout of commit 57dd48c (RTL f21eaa3, flow 24b0a44) that had the tree stage's repair but no repair on
+global routes and no ECO (`runs/r12_routed.rst`). The run r12 of the committed flow at the same commit was
+routed with zero router violations and is in its ECO stage; no `signoff` run has judged it yet.
 
-- The whole `signoff` run on r2 ends SIGNOFF OPEN: 25 checks pass, 4 are open (antenna, slack, clocks,
-  electrical), each a row in `signoff/pending`. No later layout has reached a whole `signoff` run.
-- Closed on r2: the full-size RTL passes its thirteen bench runs (twelve in the `bench` check, `test=control`
-  as an extra bench for coverage and mutants), coverage and mutants; gate-level simulation of the
-  synthesized and the final netlist, equivalence, the RTL proof, structure, crossings, placement, macros,
-  the power grid, routing, power, IR drop, DRC, LVS, parasitics, corners and every constraint check pass, in
-  both modes. The own checks pass on r2: four-state reset run, scan shift through all eight chains of the
-  final netlist, floorplan targets, port-register clocks, hand-off views.
-- Open: setup and hold slack, clock slew and port-register skew, slew, capacitance and the `cmd_clk` tree's
-  fanout, and antenna nets on r2.
-- RTL (commit b652529): `accum_bank` takes the first shot's zero base into `sum_word` a cycle earlier, so the
-  pixel adders start at a register. The path from `sum_first` through a 0.5 pF select tree to
-  `u_bank_b/px_data[46]` had missed setup by 2.25 ns on r5's wires and by 0.93 ns after the ECO's repair.
-  `make equiv-accum` proves the module equal to the frozen one at every output and SRAM port, and the
-  bench, coverage and mutants pass. With it, setup on the global routes of run r8 reads -1.58 ns, against
-  -3.94 ns in r7c with the same flow and the old RTL.
-- Congestion: runs r7a to r7c (`runs/r7_placement_passes.rst`) isolated the cause of the higher overflow of
-  r5 and r6. Tie cells shared in the fit fence doubled the global-route overflow (488 and 492 markers
-  against 222 and 285 with a tie a flop), and the second, routability-driven placement did not lower it. The
-  flow keeps a tie a flop and one placement pass (217 markers in r8, 174 in r2, which had no split gates).
-- Flow changes of this round: `scan_mode` is repaired like any net (its 384 clock-gate loads had no
-  buffer); the ECO stage moves stray port registers below the tree net that brings them to the mean
-  arrival (`flow/port_leaves.tcl`), splits clock drivers whose registers see over 0.15 ns of slew, and
-  routes every net again from the global routes when more than 200 cells are new or moved; incremental
-  global routes keep `-allow_congestion` with ten rounds, since each `global_route` call resets the router's
-  settings and the calls had spent 50 rounds on old overflow.
-- RTL (commit f21eaa3): the register-file read selects have one register per byte lane, so that each
-  drives eight AND inputs rather than 32 across the register file (s2: `read_select[154]` drove 824 fF
-  against 300 fF, and its path to `fma_a[22]` missed by 2.318 ns). `make equiv-select` proves `fit_engine`
-  equal to the version before at every output, SRAM port and clock-gate enable, with the SRAM wrapper and
-  clock gates cut out; the fit unit bench and the sign-off bench pass (`runs/rtl_freeze.rst`).
-- Runs r8 and r5e4 of the last round ended, unfinished, with the machine they ran on, and their build folder
-  went with it: neither reached a result beyond the figures in `runs/runs.csv`, and neither was judged by
-  `signoff`.
-- Runs r9 and r10 (`runs/r9_r10_read_select.rst`), neither judged by `signoff`, both stopped in their
-  global-route stage's antenna repair, which rerouted its 95 diodes for 2.5 hours on one thread without
-  output:
-  - r9, the committed flow of 8467c13 from synthesis on the new machine. It repeats r8 figure for figure
-    (54,978 cells after synthesis, -0.035 ns and +0.048 ns after the tree, 217 overflow markers,
-    -1.578 ns before and -2.629 ns, TNS -152.1 ns, after repair on the global routes), so the flow
-    repeats exactly.
-  - r10, the same flow on the RTL of f21eaa3: 205 markers, -3.075 ns before and -3.291 ns, TNS -92.7 ns,
-    after repair. The operand stage limits it again after repair (`read_select[73]` to `mul_b[11]`, 67
-    endpoints), since a byte lane of one register-file entry still spans a long wire. Before repair both
-    runs are limited by the clock-gate enables, whose gate clock arrived 1.3 ns before the launching
-    register's in r10.
-- Flow changes of commit 24b0a44: the clock gates hang on the register tree one level above its leaves
-  (trial r10y on r10's placement: -2.165 ns and TNS -179.6 ns before repair on the global routes, against
-  -2.479 ns and -693.4 ns), and antennas are repaired after detailed routing only. No run of the whole
-  flow with these changes has finished. Run r11 (this flow from r10's placement) reads 198 overflow markers
-  and -1.296 ns, TNS -191.2 ns, on its global routes before repair, against -3.075 ns and -1,261 ns for r10
-  and -1.578 ns for r9 at the same point; its repair was running when this round ended.
-- `doc/interface.rst` states the outcome of every place where two requests meet that a cold reading of
-  it found open (`runs/interface_cold_reading.rst`); seven of those outcomes have no bench case yet.
+- s3 ends SIGNOFF OPEN. Open, each a row in `signoff/pending`: slack, clocks, electrical, and the committed
+  hand-off views (`rebuilt`), which are still those of r2. Every other group passes, antennas included:
+  the repair after detailed routing of flow 24b0a44 closed that class (124 diodes, no net over the ratio).
+- r12: after repair on its global routes -0.580 ns (TNS -25.9 ns), hold -0.386 ns; on its extracted wires
+  before the ECO -0.924 ns (TNS -7.0 ns), hold -0.756 ns. The global-route stage took 80 minutes, against
+  more than three hours of r9 and r10, whose global-route antenna repair is gone from the flow.
+- The clock tree on extracted wires (r12b) spreads from 3.34 to 5.15 ns at the slow corner, where the
+  estimates gave 2.38 to 3.37 ns. Tree nets with pins on both sides of an accumulation SRAM are routed
+  round the SRAM column (up to 0.78 ns a net), the gated register-file flops arrive about 1 ns after the
+  execution units, and the fanout split left clock nets of 17 sinks. These set the detector port skew
+  (0.641 ns against 0.5 ns) and much of the hold and setup misses.
+- RTL 73a4a5d registers the write-back decode a stage ahead of the FMA and multiplier outputs, so each
+  register-file and scratch clock-gate enable starts at a flop (s3's worst path ran from `out_tag[5]`
+  through the decode). `make equiv-write` proves `fit_engine` equal to 57dd48c (18,191 equivalences,
+  self-test fails), and the fit unit bench and the sign-off bench pass. Its first layout, r13, reads 515
+  overflow markers and -2.034 ns (TNS -2,031 ns) on global routes before repair, against 198 and
+  -1.296 ns for r12, so the change is not yet a gain: the decoded hit vectors carry 160 wires into the
+  register file where five index bits went before.
+- The bench has a fourteenth run, `test=meetings` (an extra bench beside `test=control`), for the outcomes
+  of `doc/interface.rst` where two requests meet that no run exercised. All agree with the document. ECC
+  queue overflow and events still queued at a counter clear cannot be seen at the ports and stay
+  uncovered (`runs/interface_cold_reading.rst`).
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 3265bfb with an empty HOME in
   491 s, on 2026-12-22.
 
 ## Targets and results
 
-The column "s2" is the last whole `signoff` run, on the routed layout r2 of commit fe37d38, at the slow corner
-(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. The column "flow" gives the latest flow runs on
-their own global routes, which no `signoff` run has judged: r10 (commit f21eaa3, the RTL with per-lane read
-selects) and r11 (the flow of commit 24b0a44 on r10's placement), both stopped before detailed routing
-(`runs/r9_r10_read_select.rst`). The state follows s2.
+The column "s3" is the last whole `signoff` run, on r12b (commit 57dd48c), a routed layout without repair on
+global routes or ECO, at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a
+cell says otherwise. The column "r12" gives the committed flow of the same commit on its own global routes
+and extraction, which no `signoff` run has judged (`runs/r12_routed.rst`). The state follows s3.
 
-| target | specification | s2 (r2, fe37d38) | flow (r10 f21eaa3, r11 24b0a44) | state |
+| target | specification | s3 (r12b, 57dd48c) | r12 (57dd48c, flow 24b0a44) | state |
 |---|---|---|---|---|
-| core clock | 7.5 ns at the slow corner | WNS -2.318 ns, 539 of 19,612 endpoints (operand select, bank B pixel path, register-file clock gates) | r10: -0.016 ns after the tree, -3.291 ns (TNS -92.7 ns) after repair on the global routes, operand stage limiting; r11: -1.296 ns (TNS -191.2 ns) on the global routes before repair | open |
-| command link clock | 20 ns | worst `cmd_clk` setup slack +6.64 ns | not reported apart | met |
-| hold at the fast corner | 50 ps uncertainty | -0.444 ns at the fast corner, -0.562 ns at the slow corner (detector input registers on a late leaf) | r10: +0.045 ns after the tree, -0.355 ns after repair on the global routes; r11: -0.843 ns before repair | open |
-| wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats, 3 measurements (`test=workload`), also on the final netlist (gatesim) | bench 16 of 16 on the RTL of b652529 | met |
-| fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | 1,581 on the RTL of b652529 | met |
-| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,940 cells after synthesis, 51,748 logic cells without buffers and ties | 54,924 cells and 10,101 flops after synthesis (r10, f21eaa3) | within the bound, above the estimate, see `doc/specification.rst` |
+| core clock | 7.5 ns at the slow corner | WNS -3.654 ns, 1,177 of 20,861 endpoints (write decode into register-file entries); +0.646 ns at the typical corner | -1.296 ns on global routes before repair, -0.580 ns (TNS -25.9 ns) after, -0.924 ns (TNS -7.0 ns) extracted before the ECO | open |
+| command link clock | 20 ns | met (no `cmd_clk` endpoint among the misses) | met | met |
+| hold at the fast corner | 50 ps uncertainty | -0.637 ns fast, -0.944 ns slow (`u_bank_b/rd_stage_data[22]` to `sum_data[22]`) | -0.386 ns after repair on global routes, -0.756 ns extracted before the ECO | open |
+| wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats (`test=workload`), also on the final netlist (gatesim 24 of 24) | same RTL | met |
+| fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | same RTL | met |
+| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis, 52,193 logic cells | 54,924 cells, 10,101 flops after synthesis | within the bound, above the estimate, see `doc/specification.rst` |
 | outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box, notch 932.16 x 619.92 um, frozen | same | met |
-| utilization at first placement | 50% | 50.1% (p6) | 51.6% (r10, 480 select flops more in the frozen outline) | met, `make check-floorplan` passes |
-| fit-cluster bounding box | at most 40% of the core | 24.9% at first placement (p6), 24.6% on the final layout | 24.9% at first placement (r10) | met |
-| pin edges | detector on the notch edge, results on top, command link on the left | as specified (`scripts/check_floorplan.py`, `make views`) | as specified | met |
+| utilization at first placement | 50% | (r12's placement) | 51.57% | met, `make check-floorplan` passes |
+| fit-cluster bounding box | at most 40% of the core | (r12's placement) | 24.87% at first placement | met |
+| pin edges | detector on the notch edge, results on top, command link on the left | as specified | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC | same | met in the RTL, timing open |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | global route overflow 205 markers (r10), 198 (r11), not routed | met on r2 |
-| clock skew at port registers | near the mean arrival | detector registers up to 0.77 ns late (limit 0.5 ns in `signoff`) | not measured on r10 or r11 (no routed layout) | open |
-| power on the workload | (no target) | 86.6 mW at the typical corner, 7.5 ns | not measured | recorded |
-| static IR drop | at most 3% per rail | 0.12% on VDD, 0.16% on VSS, fed over the 23 TopMetal1 straps of each rail at the workload's power | not measured | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5, no router violation; grid passes | 198 overflow markers on global routes, routed with no violation | met |
+| clock skew at port registers | near the mean arrival | detector 0.641 ns from the mean (limit 0.5 ns in `signoff`), 82 of 156 port registers over | the ECO moves stray port registers (32 moved, 50 still over 0.25 ns) | open |
+| power on the workload | (no target) | 90.05 mW at the typical corner, 29.4 mW of it in the clock tree | not measured | recorded |
+| static IR drop | at most 3% per rail | 0.145% (1.74 mV) | not measured | met |
 | LVS | clean | every pin and port on its net (the SRAMs are the kit's black boxes) | not run | met |
-| DRC | clean, no waiver | the kit's deck finds nothing in the GDS (the SRAMs are the kit's black boxes; density not checked by `signoff`) | not run | met |
-| antennas | none | 14 nets over the ratio of 200 (up to 285) after detailed routing | not routed; the flow now repairs after detailed routing only | open |
-
-![r10 placed](doc/r10_place.png)
-
-Run r10 after placement (`make place-picture` on its `place.odb`, commit f21eaa3). Neither r10 nor r11 was
-routed.
-
-![r5 routed](doc/r5_route.png)
-
-Run r5 after detailed routing, before the ECO stage (`flow/route_picture.tcl` on its `route.odb`). It has
-no GDS: the ECO stage on it was stopped in its detailed route.
+| DRC | clean, no waiver | the kit's deck finds nothing (SRAMs black boxes, density not checked by `signoff`) | not run | met |
+| antennas | none | no net over the ratio (124 diodes after detailed routing) | no net over the ratio after detailed routing | met |
 
 ## Own checks
 
 `signoff` makes every check of the sign-off. The project's own scripts cover what it does not, and each
-one is seen to fail on a broken input by its self-test. Results on r2 at commit fe37d38:
+one is seen to fail on a broken input by its self-test. Results on r12b (commit 57dd48c), the layout of s3,
+run on its folder by the same scripts that the `make` targets call:
 
 | check | command | result |
 |---|---|---|
-| four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed (also on the RTL of b652529) |
-| scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed: 9,621 scan flops on chains of 1,353 or 1,354 (`clk`) and 147 (`cmd_clk`) flops |
-| floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (also on r8's first placement) |
-| fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 24.6% of the core on r2 (limit 40%) |
-| clock arrival at the port registers | `make port-clocks` | detector 3.39 to 4.14 ns, result 3.56 to 3.79 ns, command 2.07 to 2.12 ns; all `clk` registers 2.80 to 4.26 ns (mean 3.41) |
-| hand-off views against the outline, pins and each other | `make check-views` | pass |
+| four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed, self-test fails as it must |
+| scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed: 10,101 scan flops on seven `clk` chains of 1,422 and one `cmd_clk` chain of 147 |
+| floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (r12's first placement) |
+| fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 25.4% of the core (limit 40%) |
+| clock arrival at the port registers | `make port-clocks` | detector 3.453 to 4.775 ns (mean 3.546), result 3.998 to 4.163 ns, command 1.936 to 1.980 ns; all `clk` registers 3.338 to 5.145 ns (mean 4.126); by group in `runs/r12_routed.rst` |
+| hand-off views against the outline, pins and each other | `make check-views` | pass on the views built from r12b |
 | `accum_bank` equal to its frozen version at every output and SRAM port, across the first-shot change of b652529 (Yosys equivalence by induction) | `make equiv-accum` | 1,242 equivalences proven, only `sum_word` unmatched; the self-test with a wrong select fails (run on b652529) |
+| `fit_engine` equal to its version before the per-lane read selects of f21eaa3 | `make equiv-select` | proven (17,741 equivalences when first run at f21eaa3), and proven again at 60e0958 with both sides read from their commits; the self-test leaves 40 unproven and fails |
 
 ## Repository
 
