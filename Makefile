@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/popa_fdp.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all model units bench mutants coverage xcheck equiv-accum equiv-select equiv-write scan-check ci signoff clean cases
+.PHONY: all model units bench mutants coverage xcheck equiv-accum equiv-select scan-check ci signoff clean cases
 
 all: model bench
 
@@ -54,13 +54,6 @@ equiv-accum:
 equiv-select:
 	bash tests/equiv/run_read_select.sh
 	! bash tests/equiv/run_read_select.sh --selftest > $(BUILD)/equiv_select_selftest.log 2>&1
-
-# Equivalence of fit_engine with its frozen version across the registered write-back decode
-# The self-test gives one register-file entry its neighbour's hit and must fail at the proof
-equiv-write:
-	bash tests/equiv/run_write_decode.sh
-	! bash tests/equiv/run_write_decode.sh --selftest > $(BUILD)/equiv_write_selftest.log 2>&1
-	grep "unproven" $(BUILD)/equiv_write_selftest.log
 
 # Scan shift through every chain of the stitched (or final) netlist
 SCAN_DB ?= $(BUILD)/flow/stitch.odb

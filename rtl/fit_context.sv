@@ -34,7 +34,6 @@ module fit_context
   input  tag_t        mul_tag,
   input  logic        mul_invalid,
   input  logic        mul_stop,
-  input  logic [15:0] written,
 
   // Wind mapping state
   input  logic [1:0]  reference_done,
@@ -795,10 +794,13 @@ module fit_context
   end
 
   // Scratch words written by an operation still in a unit
+  logic [15:0] written;
   logic [15:0] claimed;
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
+      written[n] = (fma_done && (fma_tag.dest == DEST_SCRATCH) && (fma_tag.index == 4'(n))) ||
+                   (mul_done && (mul_tag.dest == DEST_SCRATCH) && (mul_tag.index == 4'(n)));
       claimed[n] = issue && (head.dest == DEST_SCRATCH) && (head.pixel == 4'(n));
     end
   end

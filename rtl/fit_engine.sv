@@ -102,19 +102,6 @@ module fit_engine
   logic                    mul_out_valid;
   tag_t                    mul_out_tag;
   logic [31:0]             mul_result;
-  logic                    fma_next_valid;
-  tag_t                    fma_next_tag;
-  logic                    mul_next_valid;
-  tag_t                    mul_next_tag;
-
-  // Write-back decode
-  logic [INDEX_WIDTH-1:0]  fma_next_index;
-  logic [INDEX_WIDTH-1:0]  mul_next_index;
-  logic [16*N-1:0]         fma_reg_hit;
-  logic [16*N-1:0]         mul_reg_hit;
-  logic [16*N-1:0]         fma_scratch_hit;
-  logic [16*N-1:0]         mul_scratch_hit;
-  logic [16*N-1:0]         scratch_written;
 
   // Wind mapping
   logic [1:0]              reference_done;
@@ -153,7 +140,6 @@ module fit_engine
     .mul_out_valid          (mul_out_valid),
     .mul_out_tag            (mul_out_tag),
     .mul_result             (mul_result),
-    .scratch_written        (scratch_written),
     .reference_done         (reference_done),
     .reference_valid        (reference_valid),
     .words_ready            (words_ready),
@@ -194,42 +180,22 @@ module fit_engine
     .fit_active             (fit_active)
   );
 
-  // Write-back from the unit output registers. The entry and word decode is registered from the
-  // stage before them, so every clock-gate enable and the sequencer's scratch scoreboard start at a
-  // flop rather than at the long fanout of the output tags.
+  // Write-back from the unit output registers
+  logic                   fma_reg_write;
+  logic                   mul_reg_write;
+  logic                   fma_scratch_write;
+  logic                   mul_scratch_write;
+  logic [INDEX_WIDTH-1:0] fma_index;
+  logic [INDEX_WIDTH-1:0] mul_index;
   logic                   base_write;
   logic                   base_parity;
 
-  assign fma_next_index = INDEX_WIDTH'({fma_next_tag.context_index, fma_next_tag.index});
-  assign mul_next_index = INDEX_WIDTH'({mul_next_tag.context_index, mul_next_tag.index});
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fma_reg_hit <= '0;
-      mul_reg_hit <= '0;
-      fma_scratch_hit <= '0;
-      mul_scratch_hit <= '0;
-      scratch_written <= '0;
-    end else begin
-      for (int e = 0; e < 16 * N; e++) begin
-        fma_reg_hit[e] <= fma_next_valid && (fma_next_tag.dest == DEST_REG) && (int'(fma_next_index) == e);
-        mul_reg_hit[e] <= mul_next_valid && (mul_next_tag.dest == DEST_REG) && (int'(mul_next_index) == e);
-        fma_scratch_hit[e] <= fma_next_valid && (fma_next_tag.dest == DEST_SCRATCH) && (int'(fma_next_index) == e);
-        mul_scratch_hit[e] <= mul_next_valid && (mul_next_tag.dest == DEST_SCRATCH) && (int'(mul_next_index) == e);
-      end
-      // The scoreboard gets a copy of its own, keeping its loads off the gate-enable registers
-      for (int c = 0; c < N; c++) begin
-        for (int n = 0; n < 16; n++) begin
-          scratch_written[16*c + n] <=
-            (fma_next_valid && (fma_next_tag.context_index == 2'(c)) && (fma_next_tag.dest == DEST_SCRATCH) &&
-             (fma_next_tag.index == 4'(n))) ||
-            (mul_next_valid && (mul_next_tag.context_index == 2'(c)) && (mul_next_tag.dest == DEST_SCRATCH) &&
-             (mul_next_tag.index == 4'(n)));
-        end
-      end
-    end
-  end
-
+  assign fma_reg_write = fma_out_valid && (fma_out_tag.dest == DEST_REG);
+  assign mul_reg_write = mul_out_valid && (mul_out_tag.dest == DEST_REG);
+  assign fma_scratch_write = fma_out_valid && (fma_out_tag.dest == DEST_SCRATCH);
+  assign mul_scratch_write = mul_out_valid && (mul_out_tag.dest == DEST_SCRATCH);
+  assign fma_index = INDEX_WIDTH'({fma_out_tag.context_index, fma_out_tag.index});
+  assign mul_index = INDEX_WIDTH'({mul_out_tag.context_index, mul_out_tag.index});
   assign base_write = fma_out_valid && (fma_out_tag.dest == DEST_BASE);
   always_comb begin
     base_parity = 1'b0;
@@ -245,9 +211,11 @@ module fit_engine
   ) u_regfile (
     .clk         (clk),
     .scan_mode   (scan_mode),
-    .fma_write   (fma_reg_hit),
+    .fma_write   (fma_reg_write),
+    .fma_index   (fma_index),
     .fma_data    (fma_result),
-    .mul_write   (mul_reg_hit),
+    .mul_write   (mul_reg_write),
+    .mul_index   (mul_index),
     .mul_data    (mul_result),
     .read_select (read_select),
     .read_data   (read_data)
@@ -262,9 +230,11 @@ module fit_engine
     .load_context   (ld_ctx),
     .load_pixel     (ld_pixel),
     .load_data      (ld_data),
-    .fma_write      (fma_scratch_hit),
+    .fma_write      (fma_scratch_write),
+    .fma_index      (fma_index),
     .fma_data       (fma_result),
-    .mul_write      (mul_scratch_hit),
+    .mul_write      (mul_scratch_write),
+    .mul_index      (mul_index),
     .mul_data       (mul_result),
     .sample_select  (sample_select),
     .scratch_select (scratch_select),
@@ -323,35 +293,31 @@ module fit_engine
   fp_fma #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_fma (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .in_valid   (fma_valid),
-    .a          (fma_a),
-    .b          (fma_b),
-    .c          (fma_c),
-    .in_tag     (fma_in_tag),
-    .out_valid  (fma_out_valid),
-    .out_tag    (fma_out_tag),
-    .result     (fma_result),
-    .next_valid (fma_next_valid),
-    .next_tag   (fma_next_tag)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (fma_valid),
+    .a         (fma_a),
+    .b         (fma_b),
+    .c         (fma_c),
+    .in_tag    (fma_in_tag),
+    .out_valid (fma_out_valid),
+    .out_tag   (fma_out_tag),
+    .result    (fma_result)
   );
 
   fp_mul #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_mul (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .in_valid   (mul_valid),
-    .op         (mul_op),
-    .a          (mul_a),
-    .b          (mul_b),
-    .in_tag     (mul_in_tag),
-    .out_valid  (mul_out_valid),
-    .out_tag    (mul_out_tag),
-    .result     (mul_result),
-    .next_valid (mul_next_valid),
-    .next_tag   (mul_next_tag)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (mul_valid),
+    .op        (mul_op),
+    .a         (mul_a),
+    .b         (mul_b),
+    .in_tag    (mul_in_tag),
+    .out_valid (mul_out_valid),
+    .out_tag   (mul_out_tag),
+    .result    (mul_result)
   );
 
   wind_map u_wind (

@@ -1,17 +1,18 @@
 // Fit register file: 16 entries per context in flops, three FMA and two multiplier read ports with
 // one-hot selects that arrive registered (one copy per byte lane), and one write port per unit.
-// Each entry is clocked through its own clock gate, and the write enables arrive decoded and
-// registered, one bit per entry, so the gate and the write need only the choice between the two
-// units' results.
+// Each entry is clocked through its own clock gate, so the write needs only the choice between the
+// two units' results.
 
 module fit_regfile #(
   parameter int NUM_CONTEXTS = 2
 ) (
   input  logic                         clk,
   input  logic                         scan_mode,
-  input  logic [16*NUM_CONTEXTS-1:0]   fma_write,
+  input  logic                         fma_write,
+  input  logic [$clog2(16*NUM_CONTEXTS)-1:0] fma_index,
   input  logic [31:0]                  fma_data,
-  input  logic [16*NUM_CONTEXTS-1:0]   mul_write,
+  input  logic                         mul_write,
+  input  logic [$clog2(16*NUM_CONTEXTS)-1:0] mul_index,
   input  logic [31:0]                  mul_data,
   input  logic [16*NUM_CONTEXTS-1:0]   read_select [5][4],
   output logic [31:0]                  read_data [5]
@@ -28,8 +29,8 @@ module fit_regfile #(
     logic        gated_clk;
     logic [31:0] word;
 
-    assign fma_hit = fma_write[e];
-    assign mul_hit = mul_write[e];
+    assign fma_hit = fma_write && (int'(fma_index) == e);
+    assign mul_hit = mul_write && (int'(mul_index) == e);
 
     clock_gate u_gate (
       .clk       (clk),

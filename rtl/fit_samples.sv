@@ -1,7 +1,6 @@
 // Sample buffers and pixel scratch, 16 words each per context. Samples are written by the load port,
-// scratch words by either unit's output register through one-hot write enables that arrive
-// registered. Each has one read port with a one-hot select that arrives registered. The sequencer
-// never issues two operations that read the same kind in one cycle.
+// scratch words by either unit's output register. Each has one read port with a one-hot select that
+// arrives registered. The sequencer never issues two operations that read the same kind in one cycle.
 
 module fit_samples #(
   parameter int NUM_CONTEXTS = 2
@@ -12,9 +11,11 @@ module fit_samples #(
   input  logic [1:0]                         load_context,
   input  logic [3:0]                         load_pixel,
   input  logic [31:0]                        load_data,
-  input  logic [16*NUM_CONTEXTS-1:0]         fma_write,
+  input  logic                               fma_write,
+  input  logic [$clog2(16*NUM_CONTEXTS)-1:0] fma_index,
   input  logic [31:0]                        fma_data,
-  input  logic [16*NUM_CONTEXTS-1:0]         mul_write,
+  input  logic                               mul_write,
+  input  logic [$clog2(16*NUM_CONTEXTS)-1:0] mul_index,
   input  logic [31:0]                        mul_data,
   input  logic [16*NUM_CONTEXTS-1:0]         sample_select,
   input  logic [16*NUM_CONTEXTS-1:0]         scratch_select,
@@ -53,8 +54,8 @@ module fit_samples #(
     assign sample[w] = sample_word;
 
     // Scratch word
-    assign fma_hit = fma_write[w];
-    assign mul_hit = mul_write[w];
+    assign fma_hit = fma_write && (int'(fma_index) == w);
+    assign mul_hit = mul_write && (int'(mul_index) == w);
 
     clock_gate u_scratch_gate (
       .clk       (clk),

@@ -31,7 +31,6 @@ module fit_sequencer
   input  logic                            mul_out_valid,
   input  tag_t                            mul_out_tag,
   input  logic [31:0]                     mul_result,
-  input  logic [16*NUM_CONTEXTS-1:0]      scratch_written,
 
   // Wind mapping
   input  logic [1:0]                      reference_done,
@@ -155,7 +154,6 @@ module fit_sequencer
       .mul_tag         (mul_out_tag),
       .mul_invalid     (mul_invalid),
       .mul_stop        (mul_stop),
-      .written         (scratch_written[16*c +: 16]),
       .reference_done  (reference_done),
       .reference_valid (reference_valid),
       .words_ready     (words_ready),

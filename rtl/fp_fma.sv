@@ -14,9 +14,7 @@ module fp_fma #(
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
-  output logic [31:0]          result,
-  output logic                 next_valid,
-  output logic [TAG_WIDTH-1:0] next_tag
+  output logic [31:0]          result
 );
 
   localparam int WINDOW = 74;
@@ -367,10 +365,6 @@ module fp_fma #(
       packed_result = {stage4_sign, biased_exponent[7:0], rounded[22:0]};
     end
   end
-
-  // Valid and tag one stage ahead of the output
-  assign next_valid = stage4_valid;
-  assign next_tag = stage4_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -13,9 +13,7 @@ module fp_mul #(
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
-  output logic [31:0]          result,
-  output logic                 next_valid,
-  output logic [TAG_WIDTH-1:0] next_tag
+  output logic [31:0]          result
 );
 
   // Operand classes
@@ -236,10 +234,6 @@ module fp_mul #(
       packed_result = {stage2_sign, biased_exponent[7:0], fraction};
     end
   end
-
-  // Valid and tag one stage ahead of the output
-  assign next_valid = stage2_valid;
-  assign next_tag = stage2_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
