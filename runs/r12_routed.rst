@@ -128,6 +128,31 @@ the register-file gate enables fall from 77 endpoints at -1.296 ns to 10 at -0.2
 moves to the bank B pixel adders (``u_bank_b/sum_word[24]`` to ``px_data[46]``, -1.272 ns), below the
 nets that cross the column. Its hold figure before repair is 0.23 ns worse than r12's.
 
+Run r13: the write decode registered
+------------------------------------
+
+Run r13 is the committed flow of 73a4a5d, whose RTL registers the write-back decode a stage ahead of the
+FMA and multiplier outputs (``make groute``, four threads). It reaches 10,261 flops and 54,981 cells
+after synthesis, 51.98% utilization and -0.017 / +0.031 ns after the tree.
+
+=================================  ====================  ====================
+global routes                      r12 (57dd48c)         r13 (73a4a5d)
+=================================  ====================  ====================
+overflow markers                   198                   515
+before repair                      -1.296 ns, -191.2 ns  -2.034 ns, -2,031 ns
+after repair                       -0.580 ns, -25.9 ns   -1.394 ns, -59.3 ns
+hold after repair                  -0.386 ns             +0.003 ns
+failing gate-enable endpoints      0                     0
+=================================  ====================  ====================
+
+No register-file or scratch clock-gate enable fails after repair in r13, but none fails in r12 either,
+whose repair mended them on the global routes. The worst path moves to ``res_ready`` into ``u_result/ev_meas_done`` (-1.394 ns), then the sequencer (82
+endpoints, -0.826 ns) and the operand stage (-0.638 ns). Overflow rose 2.6 times, most of it over the register file
+and sample store, since the decoded one-hot vectors carry 160 wires from the units into them where the
+tag's index bits went before. The
+RTL change was taken out again (91e6457). Registering the tag beside the register file and decoding there
+would keep both the short enable path and the few wires, and is not yet written.
+
 Not checked
 -----------
 

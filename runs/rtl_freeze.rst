@@ -77,5 +77,6 @@ frozen RTL at the module's ports.
      - ``tests/equiv/run_write_decode.sh`` (``make equiv-write``): ``fit_engine`` equal to 57dd48c, 18,191
        equivalences proven, only the new registers unmatched; its self-test, one entry taking its
        neighbour's hit, leaves 33 unproven and fails; fit unit bench 31,566 passed; sign-off bench passed
-       (gate cycles 1,581). First layout r13: 515 overflow markers and -2.034 ns on global routes before
-       repair, against 198 and -1.296 ns for r12 (``runs/r12_routed.rst``)
+       (gate cycles 1,581). First layout r13: -1.394 ns, TNS -59.3 ns and
+       515 overflow markers after repair on global routes, against -0.580 ns, -25.9 ns and 198 for r12
+       (``runs/r12_routed.rst``); taken out again in 91e6457, whose RTL equals that of f21eaa3

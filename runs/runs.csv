@@ -34,4 +34,4 @@ r12,2026-12-22,57dd48c (RTL f21eaa3; flow 24b0a44; make gds),"eco (detailed rout
 r12b,2026-12-22,57dd48c (r12's global routes before repair routed directly; no ECO),final (signoff s3),-3.654,-534,-0.944 (slow); -0.637 (fast),198,0,1423752,55.35,"s3: SIGNOFF FAIL, 25 passed, failed antenna (stale pending row), rebuilt, record, open slack, clocks, electrical; DRC, LVS, IR (0.145%), power (90.05 mW) pass; clk arrives 3.34 to 5.15 ns on extracted wires; runs/r12_routed.rst"
 r12c,2026-12-22,57dd48c trial (cts.tcl: column buffers rehung in their strip and repeated fanout split; r12 placement),own global route before repair,-1.984,-329.5,-1.025,184,,,,"crossing clock nets 10 to 4, clock nets over eight sinks 9 to 0; sequencer registers 1.9 ns apart; not kept"
 r12d,2026-12-22,9421a56 trial (repeated fanout split only; r12 placement),own global route before repair,-1.272,-146.7,-1.070,219,,,,"clock nets over eight sinks 0; register-file gate enables 10 endpoints at -0.284 ns against 77 at -1.296 ns; kept (9421a56)"
-r13,2026-12-22,73a4a5d (RTL with registered write decode; flow 24b0a44; make groute),global route,-2.034 (before repair),-2031.2,-0.864 (before repair),515,,,51.98,"10261 flops and 54981 cells after synthesis; after the tree -0.017 / +0.031 ns; overflow in the register file 2.6 times r12's; runs/r12_routed.rst"
+r13,2026-12-22,73a4a5d (RTL with registered write decode; flow 24b0a44; make groute),global route,-1.394 (after repair; -2.034 before),-59.3,+0.003 (after repair),515 (before repair),,,51.98,"10261 flops and 54981 cells after synthesis; after the tree -0.017 / +0.031 ns; no failing register-file or scratch gate enable; worst res_ready to u_result/ev_meas_done; overflow 2.6 times r12's; RTL taken out again (91e6457); runs/r12_routed.rst"

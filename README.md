@@ -15,15 +15,18 @@ at the top right, the table SRAM east of the centre, the notch at the lower righ
 
 ## Status
 
-The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from three changes that
-layout reports called for (`runs/rtl_freeze.rst`). The last whole `signoff` run is s3 on r12b, a routed
-layout of commit 57dd48c (RTL f21eaa3, flow 24b0a44) that had the tree stage's repair but no repair on
+The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from two changes that
+layout reports called for, a third having been taken out again (`runs/rtl_freeze.rst`). The last whole
+`signoff` run is s3 on r12b, a routed layout of commit 57dd48c (RTL f21eaa3, flow 24b0a44) that had the tree stage's repair but no repair on
 global routes and no ECO (`runs/r12_routed.rst`). The run r12 of the committed flow at the same commit was
 routed with zero router violations and is in its ECO stage; no `signoff` run has judged it yet.
 
-- s3 ends SIGNOFF OPEN. Open, each a row in `signoff/pending`: slack, clocks, electrical, and the committed
-  hand-off views (`rebuilt`), which are still those of r2. Every other group passes, antennas included:
-  the repair after detailed routing of flow 24b0a44 closed that class (124 diodes, no net over the ratio).
+- s3 ended SIGNOFF FAIL under the pending list of 57dd48c. Slack, clocks and electrical were open. The
+  antenna check passed, so its pending row had to go: the repair after detailed routing of flow 24b0a44
+  closed that class (124 diodes, no net over the ratio). The committed hand-off views (`rebuilt`) and the
+  figure record (`record`) still hold r2 and s2 and were not listed. The pending list now drops the
+  antenna row and lists views and record until the closing run. DRC, LVS, IR drop and the 22 other groups
+  pass; no run has been made with the new list.
 - r12: after repair on its global routes -0.580 ns (TNS -25.9 ns), hold -0.386 ns; on its extracted wires
   before the ECO -0.924 ns (TNS -7.0 ns), hold -0.756 ns. The global-route stage took 80 minutes, against
   more than three hours of r9 and r10, whose global-route antenna repair is gone from the flow.
@@ -31,14 +34,17 @@ routed with zero router violations and is in its ECO stage; no `signoff` run has
   estimates gave 2.38 to 3.37 ns. Tree nets with pins on both sides of an accumulation SRAM are routed
   round the SRAM column (up to 0.78 ns a net), the gated register-file flops arrive about 1 ns after the
   execution units, and the fanout split left clock nets of 17 sinks. These set the detector port skew
-  (0.641 ns against 0.5 ns) and much of the hold and setup misses.
-- RTL 73a4a5d registers the write-back decode a stage ahead of the FMA and multiplier outputs, so each
-  register-file and scratch clock-gate enable starts at a flop (s3's worst path ran from `out_tag[5]`
-  through the decode). `make equiv-write` proves `fit_engine` equal to 57dd48c (18,191 equivalences,
-  self-test fails), and the fit unit bench and the sign-off bench pass. Its first layout, r13, reads 515
-  overflow markers and -2.034 ns (TNS -2,031 ns) on global routes before repair, against 198 and
-  -1.296 ns for r12, so the change is not yet a gain: the decoded hit vectors carry 160 wires into the
-  register file where five index bits went before.
+  (0.641 ns against 0.5 ns) and much of the hold and setup misses. Commit 9421a56 repeats the fanout
+  split up the tree (trial r12d on r12's placement: no clock net over eight sinks, and -1.272 ns, TNS
+  -146.7 ns on global routes before repair against -1.296 ns and -191.2 ns). Moving column buffers to a
+  parent in their own strip (trial r12c) cost 0.7 ns and was dropped.
+- RTL 73a4a5d registered the write-back decode a stage ahead of the FMA and multiplier outputs, so each
+  register-file and scratch clock-gate enable started at a flop (s3's worst path runs from `out_tag[5]`
+  through the decode). It was proven equal to 57dd48c and passed the benches. Its first layout, r13, read
+  -1.394 ns (TNS -59.3 ns) after repair on its global routes, against -0.580 ns (TNS -25.9 ns) for r12,
+  with 515 overflow markers against 198, most of them where the decoded hit vectors carry 160 wires into
+  the register file in place of five index bits. Commit 91e6457 takes it out again, so the RTL is that of
+  f21eaa3.
 - The bench has a fourteenth run, `test=meetings` (an extra bench beside `test=control`), for the outcomes
   of `doc/interface.rst` where two requests meet that no run exercised. All agree with the document. ECC
   queue overflow and events still queued at a counter clear cannot be seen at the ports and stay
