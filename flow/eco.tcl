@@ -148,19 +148,3 @@ foreach net [$block getNets] {
 puts "ECO: $moved_cells cells new or moved, $changed nets to route again"
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 write_db $build/eco_placed.odb
-
-# Detailed routing and antennas
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -verbose 1 -output_drc $build/reports/eco_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas]} break
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -verbose 1 -output_drc $build/reports/eco_drc.rpt
-}
-check_antennas -report_file $build/reports/eco_antennas.txt
-report_units $build/reports/units_eco.txt
-write_db $build/eco.odb

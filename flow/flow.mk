@@ -51,7 +51,7 @@ $(FLOW_STAMPS)/place.md5: $(FLOW_BUILD)/stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_
 $(FLOW_STAMPS)/cts.md5: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/groute.md5: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/route.md5: $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/eco.md5: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/eco.md5: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/port_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/gds.md5: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.py
 $(FLOW_STAMPS)/picture.md5: $(FLOW_BUILD)/final.gds $(FLOW_DIR)/picture.py
@@ -64,12 +64,14 @@ $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.md5
 $(FLOW_BUILD)/%.odb: $(FLOW_STAMPS)/%.md5
 	$(call OPENROAD_STAGE,$*)
 
-# The ECO reads the routed database's wires, extracted in a session of their own.
+# The ECO reads the routed database's wires, extracted in a session of their own, and its detailed
+# route runs in a session of its own too.
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.md5
 	cd $(FLOW_ROOT) && FLOW_EXTRACT_DB=$(FLOW_BUILD)/route.odb FLOW_EXTRACT_SPEF=$(FLOW_BUILD)/route.spef \
 		openroad -no_init -exit $(FLOW_DIR)/extract.tcl > $(FLOW_LOGS)/extract_route.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/extract_route.log; exit 1; }
 	$(call OPENROAD_STAGE,eco)
+	$(call OPENROAD_STAGE,eco_route)
 
 # The stream is made from final.def, which the final stage writes beside final.odb.
 $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.md5

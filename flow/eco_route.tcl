@@ -1,0 +1,23 @@
+# Detailed routing of the ECO and antenna rounds, in a session of its own
+# The ECO's incremental global route leaves the router's congestion in memory, and in run r12 the
+# global reroute of the first antenna round then stopped detailed routing with DRT-0352 (guides
+# congested). Read back from the database, as in the route stage, the same rounds run.
+source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/clocks.tcl
+read_db $build/eco_placed.odb
+set_clock_routing
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -verbose 1 -output_drc $build/reports/eco_drc.rpt
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas]} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -verbose 1 -output_drc $build/reports/eco_drc.rpt
+}
+check_antennas -report_file $build/reports/eco_antennas.txt
+report_units $build/reports/units_eco.txt
+write_db $build/eco.odb
