@@ -1,7 +1,7 @@
-# Detailed routing of the ECO and antenna rounds, in a session of its own
-# The ECO's incremental global route leaves the router's congestion in memory, and in run r12 the
-# global reroute of the first antenna round then stopped detailed routing with DRT-0352 (guides
-# congested). Read back from the database, as in the route stage, the same rounds run.
+# Detailed routing of the ECO and antenna rounds, in a session of their own
+# In run r12 the first antenna round's global reroute stopped detailed routing with DRT-0352 (route
+# guides congested), in the session that had run the ECO's incremental global route. The route
+# stage reads its guides from the database and runs the same rounds, so this stage does too.
 source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 read_db $build/eco_placed.odb

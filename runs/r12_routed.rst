@@ -35,6 +35,25 @@ its antenna repair. Of the 55 minutes of repair, ``repair_design`` took about 25
 process showed each repeater it inserts on global-route parasitics sending its net back through the
 global router (``ensureWireParasitic`` to ``updateDirtyRoutes`` to ``mazeRouteMSMD``).
 
+ECO stage of r12
+----------------
+
+On r12's extracted wires the ECO stage (``flow/eco.tcl``) found 72 setup endpoints (-0.924 ns, TNS -7.0 ns)
+and 104 hold endpoints (-0.756 ns, TNS -6.8 ns). It moved 32 port registers below tree nets nearer the
+mean arrival of 4.16 ns (50 stay more than 0.25 ns from it), split five clock drivers whose registers saw
+over 0.15 ns of slew, and repaired on the extracted wires with estimates for the changed nets: setup to
+-0.116 ns at one endpoint, hold to +0.032 ns with 119 hold buffers. With 508 cells new or moved, every
+net was routed again. Detailed routing reached zero violations, and the first antenna
+round found 41 nets and inserted 145 diodes. Its global reroute then stopped the detailed router::
+
+    [ERROR DRT-0352] Input route guides are congested.
+    Error: eco.tcl, 163 DRT-0352
+
+The same rounds pass in the route stage, which reads its guides from the database rather than from an
+incremental global route in the same session. The ECO's detailed route and antenna rounds now run in a session
+of their own that reads ``eco_placed.odb`` (``flow/eco_route.tcl``, commit 23088d7), and r12 was taken on
+from its ``eco_placed.odb`` with it.
+
 Sign-off run s3 on r12b
 -----------------------
 

@@ -126,7 +126,7 @@ Python 3.11, the IHP SG13G2 PDK in `$PDK_ROOT` and the `signoff` command, which 
 | `make bench`, `make coverage`, `make mutants` | `signoff` groups lock, design and bench; coverage; mutants |
 | `make ci` | the test command of CI: the above, the flow through global placement with its checks, `signoff --early` and the floorplan check |
 | `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make gds` | the flow up to each stage, from synthesis; a stage reruns when the content of its inputs changes |
-| `make eco` | the ECO stage on the routed database: extraction in a session of its own, stray port registers onto buffers below the tree net nearest the mean arrival, clock drivers with slow register slews split, repair on extracted wires, incremental global route, detailed route of the changed nets (of every net past 200 new or moved cells), antenna rounds |
+| `make eco` | the ECO stage on the routed database: extraction in a session of its own, stray port registers onto buffers below the tree net nearest the mean arrival, clock drivers with slow register slews split, repair on extracted wires, incremental global route; then, in a session of its own (`flow/eco_route.tcl`), detailed route of the changed nets (of every net past 200 new or moved cells) and antenna rounds |
 | `make signoff` | the flow to GDS through the ECO stage and the hand-off views, the whole `signoff` run, then the own checks: `make xcheck`, `make scan-check SCAN_DB=build/flow/final.odb`, `make check-floorplan-final`, `make port-clocks`, `make check-views` |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at the slow and fast corners (one session each), netlists, SPEF, SDC of both modes, pin order of the notch and top edges |
 | `make handoff` | copies the LEF, both Liberty models and the pin order into `views/`, the committed hand-off set that the sign-off's `rebuilt` check compares with a fresh build |
