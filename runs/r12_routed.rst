@@ -117,10 +117,10 @@ Three causes were read from the expanded clock paths:
 The ``clk`` port net also carries 0.649 pF from the top edge to the tree root at (1168, 779) um, 1.24 ns of
 insertion common to every register.
 
-Trials r12c and r12d on r12's placement
----------------------------------------
+Trials r12c to r12e on r12's placement
+--------------------------------------
 
-Two changes to ``flow/cts.tcl`` were tried on r12's ``place.odb``, each routed globally in a session of its
+Three changes to ``flow/cts.tcl`` were tried on r12's ``place.odb``, each routed globally in a session of its
 own (the stage's script up to its repair) and timed before repair:
 
 - r12c moves every tree buffer in the column whose parent lies in another strip to a net of the same depth
@@ -129,16 +129,16 @@ own (the stage's script up to its repair) and timed before repair:
   levels with no driver of the same depth in the strip), and no clock net has more than eight sinks.
 - r12d repeats the fanout split up the tree and moves nothing.
 
-=================================  ================  ================  ================
-global routes before repair        r12               r12c              r12d
-=================================  ================  ================  ================
-overflow markers                   198               184               219
-setup WNS                          -1.296 ns         -1.984 ns         -1.272 ns
-setup TNS                          -191.2 ns         -329.5 ns         -146.7 ns
-hold                               -0.843 ns         -1.025 ns         -1.070 ns
-clock nets over eight sinks        9                 0                 0
-clock nets across an SRAM          10                4                 10
-=================================  ================  ================  ================
+=================================  ================  ================  ================  ================
+global routes before repair        r12               r12c              r12d              r12e
+=================================  ================  ================  ================  ================
+overflow markers                   198               184               219               195
+setup WNS                          -1.296 ns         -1.984 ns         -1.272 ns         -1.613 ns
+setup TNS                          -191.2 ns         -329.5 ns         -146.7 ns         -164.7 ns
+hold                               -0.843 ns         -1.025 ns         -1.070 ns         -0.606 ns
+clock nets over eight sinks        9                 0                 0                 0
+clock nets across an SRAM          10                4                 10                10
+=================================  ================  ================  ================  ================
 
 The moves of r12c cost setup in the sequencer (274 endpoints, -166 ns, against 157 and -46.5 ns), where
 registers of one context module came to arrive 1.9 ns apart, so they were dropped. The repeated split of
@@ -146,6 +146,13 @@ r12d is kept in the flow (commit 9421a56): it removes the fanout misses and lowe
 the register-file gate enables fall from 77 endpoints at -1.296 ns to 10 at -0.284 ns. The worst path
 moves to the bank B pixel adders (``u_bank_b/sum_word[24]`` to ``px_data[46]``, -1.272 ns), below the
 nets that cross the column. Its hold figure before repair is 0.23 ns worse than r12's.
+
+A third trial, r12e, took r12d and hung the clock gates two levels above the register leaves instead of
+one. On the tree's estimates the register-file flops came 0.15 ns nearer the mean (offset +0.233 ns
+against +0.379 ns, execution units -0.304 against -0.316 ns). On the global routes before repair it read
+-1.613 ns, TNS -164.7 ns, hold -0.606 ns and 195 markers: the earlier register-file clock moves the worst
+path into the register file (``u_fit/u_fma/out_tag[6]`` to ``u_fit/u_regfile/entry[792]``, 30 endpoints),
+while the paths out of it gain. It was not kept.
 
 Run r13: the write decode registered
 ------------------------------------

@@ -35,3 +35,4 @@ r12b,2026-12-22,57dd48c (r12's global routes before repair routed directly; no E
 r12c,2026-12-22,57dd48c trial (cts.tcl: column buffers rehung in their strip and repeated fanout split; r12 placement),own global route before repair,-1.984,-329.5,-1.025,184,,,,"crossing clock nets 10 to 4, clock nets over eight sinks 9 to 0; sequencer registers 1.9 ns apart; not kept"
 r12d,2026-12-22,9421a56 trial (repeated fanout split only; r12 placement),own global route before repair,-1.272,-146.7,-1.070,219,,,,"clock nets over eight sinks 0; register-file gate enables 10 endpoints at -0.284 ns against 77 at -1.296 ns; kept (9421a56)"
 r13,2026-12-22,73a4a5d (RTL with registered write decode; flow 24b0a44; make groute),global route,-1.394 (after repair; -2.034 before),-59.3,+0.003 (after repair),515 (before repair),,,51.98,"10261 flops and 54981 cells after synthesis; after the tree -0.017 / +0.031 ns; no failing register-file or scratch gate enable; worst res_ready to u_result/ev_meas_done; overflow 2.6 times r12's; RTL taken out again (91e6457); runs/r12_routed.rst"
+r12e,2026-12-23,9421a56 trial (clock gates two levels above the register leaves; r12 placement),own global route before repair,-1.613,-164.7,-0.606,195,,,,"register-file offset on estimates +0.233 ns against +0.379 ns; worst path moves into the register file (out_tag[6] to entry[792]); not kept"
