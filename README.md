@@ -17,9 +17,11 @@ at the top right, the table SRAM east of the centre, the notch at the lower righ
 
 The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from two changes that
 layout reports called for, a third having been taken out again (`runs/rtl_freeze.rst`). The last whole
-`signoff` run is s3 on r12b, a routed layout of commit 57dd48c (RTL f21eaa3, flow 24b0a44) that had the tree stage's repair but no repair on
-global routes and no ECO (`runs/r12_routed.rst`). The run r12 of the committed flow at the same commit was
-routed with zero router violations and is in its ECO stage; no `signoff` run has judged it yet.
+`signoff` run is s3 on r12b, a routed layout of commit 57dd48c (RTL f21eaa3, flow 24b0a44) that had
+the tree stage's repair but no repair on global routes and no ECO (`runs/r12_routed.rst`). The run r12 of
+the committed flow at the same commit was routed with zero router violations and taken through its ECO
+stage, whose detailed route was in its antenna rounds when this status was written; no `signoff` run has
+judged it yet.
 
 - s3 ended SIGNOFF FAIL under the pending list of 57dd48c. Slack, clocks and electrical were open. The
   antenna check passed, so its pending row had to go: the repair after detailed routing of flow 24b0a44
@@ -28,8 +30,12 @@ routed with zero router violations and is in its ECO stage; no `signoff` run has
   antenna row and lists views and record until the closing run. DRC, LVS, IR drop and the 22 other groups
   pass; no run has been made with the new list.
 - r12: after repair on its global routes -0.580 ns (TNS -25.9 ns), hold -0.386 ns; on its extracted wires
-  before the ECO -0.924 ns (TNS -7.0 ns), hold -0.756 ns. The global-route stage took 80 minutes, against
-  more than three hours of r9 and r10, whose global-route antenna repair is gone from the flow.
+  before the ECO -0.924 ns (TNS -7.0 ns, 72 endpoints), hold -0.756 ns (104 endpoints). The ECO's repair
+  reached -0.116 ns and +0.032 ns on its estimates and changed 508 cells, so every net was routed again.
+  The global-route stage took 80 minutes, against more than three hours of r9 and r10, whose global-route
+  antenna repair is gone from the flow. The ECO's first antenna round stopped the router with DRT-0352
+  after the stage's incremental global route; its detailed route and antenna rounds now run in a session
+  of their own (commit 23088d7), where r12's ran without that stop (41 antenna nets, then 1).
 - The clock tree on extracted wires (r12b) spreads from 3.34 to 5.15 ns at the slow corner, where the
   estimates gave 2.38 to 3.37 ns. Tree nets with pins on both sides of an accumulation SRAM are routed
   round the SRAM column (up to 0.78 ns a net), the gated register-file flops arrive about 1 ns after the
@@ -49,8 +55,9 @@ routed with zero router violations and is in its ECO stage; no `signoff` run has
   of `doc/interface.rst` where two requests meet that no run exercised. All agree with the document. ECC
   queue overflow and events still queued at a counter clear cannot be seen at the ports and stay
   uncovered (`runs/interface_cold_reading.rst`).
-- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 3265bfb with an empty HOME in
-  491 s, on 2026-12-22.
+- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 91e6457 with an empty HOME in
+  664 s (6 of 6 groups), on 2026-12-22. Later commits change only the flow's ECO stage, which CI does not
+  run, and the documents.
 
 ## Targets and results
 
