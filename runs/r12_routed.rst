@@ -54,6 +54,30 @@ incremental global route in the same session. The ECO's detailed route and anten
 of their own that reads ``eco_placed.odb`` (``flow/eco_route.tcl``, commit 23088d7), and r12 was taken on
 from its ``eco_placed.odb`` with it.
 
+There the detailed route reached zero violations again, and three antenna rounds found 41 nets (145
+diodes), then one, then one, after which no net is over the ratio. The session wrote ``eco.odb`` and then
+stopped on a garbled last line, because the script's comment header had been edited while it ran (the
+session reads its script as it goes); the database was written before. The final stage
+(``flow/final.tcl``) on it reads, on the flow's own extraction at the slow corner::
+
+    router violations: 0
+    wns max -0.713
+    tns max -4.676
+    worst slack min -0.296
+    tns min -17.084
+
+==================  =========  ==========  ===========================================================
+unit                endpoints  worst (ns)  worst path
+==================  =========  ==========  ===========================================================
+u_fit/u_seq         13         -0.713      ``g_context[0].u_context/head[37]`` to ``read_select[133]``
+u_fit/u_fma         26         -0.160      ``u_operand/fma_b[24]`` to ``stage1_sum[25]``
+u_fit/u_samples     1          -0.136      ``u_fma/out_tag[6]`` to a scratch clock-gate GATE
+u_fit/u_mul         1          -0.012      ``u_operand/mul_op`` to ``stage1_sum[26]``
+==================  =========  ==========  ===========================================================
+
+The setup skew that the final stage reports is still 1.88 ns (``u_bank_a/u_sram_odd/rdata[33]`` at 5.15 ns
+against ``u_bank_a/sum_single[1]`` at 3.27 ns), the SRAM column's crossings being untouched.
+
 Sign-off run s3 on r12b
 -----------------------
 

@@ -19,9 +19,9 @@ The design is **not signed off**. The outline is frozen, and the RTL is frozen a
 layout reports called for, a third having been taken out again (`runs/rtl_freeze.rst`). The last whole
 `signoff` run is s3 on r12b, a routed layout of commit 57dd48c (RTL f21eaa3, flow 24b0a44) that had
 the tree stage's repair but no repair on global routes and no ECO (`runs/r12_routed.rst`). The run r12 of
-the committed flow at the same commit was routed with zero router violations and taken through its ECO
-stage, whose detailed route was in its antenna rounds when this status was written; no `signoff` run has
-judged it yet.
+the committed flow at the same commit went through routing, its ECO stage and the final stage with no
+router violation and no antenna net, and reads -0.713 ns (TNS -4.7 ns, 41 endpoints) and hold -0.296 ns
+on the flow's own extraction at the slow corner; no `signoff` run has judged it yet.
 
 - s3 ended SIGNOFF FAIL under the pending list of 57dd48c. Slack, clocks and electrical were open. The
   antenna check passed, so its pending row had to go: the repair after detailed routing of flow 24b0a44
@@ -35,7 +35,9 @@ judged it yet.
   The global-route stage took 80 minutes, against more than three hours of r9 and r10, whose global-route
   antenna repair is gone from the flow. The ECO's first antenna round stopped the router with DRT-0352
   after the stage's incremental global route; its detailed route and antenna rounds now run in a session
-  of their own (commit 23088d7), where r12's ran without that stop (41 antenna nets, then 1).
+  of their own (commit 23088d7), where r12's ran without that stop (41 antenna nets, then 1, then none).
+  After the ECO the worst paths are in the sequencer (13 endpoints, `head[37]` to `read_select[133]`,
+  -0.713 ns) and the FMA's first stage (26 endpoints, -0.160 ns).
 - The clock tree on extracted wires (r12b) spreads from 3.34 to 5.15 ns at the slow corner, where the
   estimates gave 2.38 to 3.37 ns. Tree nets with pins on both sides of an accumulation SRAM are routed
   round the SRAM column (up to 0.78 ns a net), the gated register-file flops arrive about 1 ns after the
@@ -68,9 +70,9 @@ and extraction, which no `signoff` run has judged (`runs/r12_routed.rst`). The s
 
 | target | specification | s3 (r12b, 57dd48c) | r12 (57dd48c, flow 24b0a44) | state |
 |---|---|---|---|---|
-| core clock | 7.5 ns at the slow corner | WNS -3.654 ns, 1,177 of 20,861 endpoints (write decode into register-file entries); +0.646 ns at the typical corner | -1.296 ns on global routes before repair, -0.580 ns (TNS -25.9 ns) after, -0.924 ns (TNS -7.0 ns) extracted before the ECO | open |
+| core clock | 7.5 ns at the slow corner | WNS -3.654 ns, 1,177 of 20,861 endpoints (write decode into register-file entries); +0.646 ns at the typical corner | -1.296 ns on global routes before repair, -0.580 ns (TNS -25.9 ns) after, -0.924 ns (TNS -7.0 ns) extracted before the ECO, -0.713 ns (TNS -4.7 ns, 41 endpoints) on the final layout | open |
 | command link clock | 20 ns | met (no `cmd_clk` endpoint among the misses) | met | met |
-| hold at the fast corner | 50 ps uncertainty | -0.637 ns fast, -0.944 ns slow (`u_bank_b/rd_stage_data[22]` to `sum_data[22]`) | -0.386 ns after repair on global routes, -0.756 ns extracted before the ECO | open |
+| hold at the fast corner | 50 ps uncertainty | -0.637 ns fast, -0.944 ns slow (`u_bank_b/rd_stage_data[22]` to `sum_data[22]`) | -0.386 ns after repair on global routes, -0.756 ns extracted before the ECO, -0.296 ns (TNS -17.1 ns) on the final layout | open |
 | wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats (`test=workload`), also on the final netlist (gatesim 24 of 24) | same RTL | met |
 | fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | same RTL | met |
 | size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis, 52,193 logic cells | 54,924 cells, 10,101 flops after synthesis | within the bound, above the estimate, see `doc/specification.rst` |
