@@ -78,6 +78,40 @@ u_fit/u_mul         1          -0.012      ``u_operand/mul_op`` to ``stage1_sum[
 The setup skew that the final stage reports is still 1.88 ns (``u_bank_a/u_sram_odd/rdata[33]`` at 5.15 ns
 against ``u_bank_a/sum_single[1]`` at 3.27 ns), the SRAM column's crossings being untouched.
 
+Sign-off run s4 on r12
+----------------------
+
+r12's final database, GDS and views were judged in a checkout of d9ddae5, whose RTL, bench, constraints and
+``design.json`` equal those of 57dd48c, with its pending list. The run left out the source groups, which
+s3 ran on the same sources (bench, coverage, mutants, rtl), and DRC, which runs on its own. It took 20
+minutes and ends::
+
+    SIGNOFF FAIL popa_fdp (not signed off): 20 passed; failed: goals; open: slack, clocks, electrical, rebuilt, record; not run: bench, coverage, mutants, rtl, frozen, drc, levels, faults
+
+The ``goals`` error is one of the run's selection: the gate-cycle goal reads a figure of the bench group,
+which was left out. Antennas, LVS, routing (no violation), IR drop (0.146%), gatesim (24 of 24), equiv,
+power (91.21 mW at the typical corner) and the constraint groups pass. Against s3:
+
+=======================================  ============================  ============================
+item                                     s3 (r12b)                     s4 (r12)
+=======================================  ============================  ============================
+setup, slow corner                       -3.654 ns, 1,177 endpoints    -0.713 ns, 41 endpoints,
+                                                                       4.67 ns in all
+setup, typical corner                    +0.646 ns                     +1.651 ns
+hold, slow / typical / fast (func)       -0.944 / -0.771 / -0.637 ns   -0.422 / -0.410 / -0.385 ns
+hold endpoints, fast (func)              268                           154
+hold, slow (shift)                       -0.944 ns                     -0.908 ns (``scan_in[5]``)
+slew / capacitance / fanout, slow        556 / 113 / 9 pins            37 / 15 / 9 pins
+detector port skew                       0.641 ns                      0.642 ns
+clock slew at register pins, typical     915 ps at 6 pins              534 ps at 1 pin
+=======================================  ============================  ============================
+
+The hold misses in ``func`` start at the detector inputs (``det_data[27]`` to ``u_front/hold_data[27]``),
+whose registers arrive early against the port budget, and in ``shift`` at ``scan_in[5]``. The worst
+slew is ``u_bank_b/u_sram_even`` A_DIN[25] (4.93 ns against 0.595 ns). The fanout misses are the clock
+nets of 17 and 18 sinks that commit 9421a56 removes, which r12 predates. The committed Liberty models
+(``rebuilt``) and the figure record (``record``) stay those of r2 and s2.
+
 Sign-off run s3 on r12b
 -----------------------
 

@@ -21,8 +21,16 @@ layout reports called for, a third having been taken out again (`runs/rtl_freeze
 the tree stage's repair but no repair on global routes and no ECO (`runs/r12_routed.rst`). The run r12 of
 the committed flow at the same commit went through routing, its ECO stage and the final stage with no
 router violation and no antenna net, and reads -0.713 ns (TNS -4.7 ns, 41 endpoints) and hold -0.296 ns
-on the flow's own extraction at the slow corner; no `signoff` run has judged it yet.
+on the flow's own extraction at the slow corner. A `signoff` run of it without DRC and the source groups,
+s4, confirms the slack (41 endpoints) and reads hold -0.422 ns slow and -0.385 ns fast, with slack,
+clocks, electrical, views and record open (see below).
 
+- s4 on r12 (20 groups run, DRC in a run of its own): setup -0.713 ns at 41 endpoints, +1.651 ns at the
+  typical corner; hold -0.422 / -0.410 / -0.385 ns at the slow, typical and fast corners from the detector
+  inputs; 37 slew, 15 capacitance and 9 fanout misses (the clock nets of 17 and 18 sinks that 9421a56
+  removes); detector port skew 0.642 ns; antennas, LVS, routing, IR drop, gatesim and equivalence pass.
+  Its verdict line reads FAIL only for the gate-cycle goal, whose figure comes from the bench group that the
+  run left out.
 - s3 ended SIGNOFF FAIL under the pending list of 57dd48c. Slack, clocks and electrical were open. The
   antenna check passed, so its pending row had to go: the repair after detailed routing of flow 24b0a44
   closed that class (124 diodes, no net over the ratio). The committed hand-off views (`rebuilt`) and the
@@ -66,13 +74,14 @@ on the flow's own extraction at the slow corner; no `signoff` run has judged it 
 The column "s3" is the last whole `signoff` run, on r12b (commit 57dd48c), a routed layout without repair on
 global routes or ECO, at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a
 cell says otherwise. The column "r12" gives the committed flow of the same commit on its own global routes
-and extraction, which no `signoff` run has judged (`runs/r12_routed.rst`). The state follows s3.
+and extraction, and the `signoff` run s4 of its final layout, which left out DRC (run on its own) and the
+source groups that s3 ran on the same sources (`runs/r12_routed.rst`). The state follows s3 and s4.
 
 | target | specification | s3 (r12b, 57dd48c) | r12 (57dd48c, flow 24b0a44) | state |
 |---|---|---|---|---|
 | core clock | 7.5 ns at the slow corner | WNS -3.654 ns, 1,177 of 20,861 endpoints (write decode into register-file entries); +0.646 ns at the typical corner | -1.296 ns on global routes before repair, -0.580 ns (TNS -25.9 ns) after, -0.924 ns (TNS -7.0 ns) extracted before the ECO, -0.713 ns (TNS -4.7 ns, 41 endpoints) on the final layout | open |
 | command link clock | 20 ns | met (no `cmd_clk` endpoint among the misses) | met | met |
-| hold at the fast corner | 50 ps uncertainty | -0.637 ns fast, -0.944 ns slow (`u_bank_b/rd_stage_data[22]` to `sum_data[22]`) | -0.386 ns after repair on global routes, -0.756 ns extracted before the ECO, -0.296 ns (TNS -17.1 ns) on the final layout | open |
+| hold at the fast corner | 50 ps uncertainty | -0.637 ns fast, -0.944 ns slow (`u_bank_b/rd_stage_data[22]` to `sum_data[22]`) | -0.386 ns after repair on global routes, -0.756 ns extracted before the ECO, -0.296 ns (TNS -17.1 ns) on the final layout; s4: -0.422 ns slow, -0.385 ns fast (154 endpoints, detector inputs) | open |
 | wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats (`test=workload`), also on the final netlist (gatesim 24 of 24) | same RTL | met |
 | fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | same RTL | met |
 | size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis, 52,193 logic cells | 54,924 cells, 10,101 flops after synthesis | within the bound, above the estimate, see `doc/specification.rst` |
@@ -82,12 +91,12 @@ and extraction, which no `signoff` run has judged (`runs/r12_routed.rst`). The s
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC | same | met in the RTL, timing open |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5, no router violation; grid passes | 198 overflow markers on global routes, routed with no violation | met |
-| clock skew at port registers | near the mean arrival | detector 0.641 ns from the mean (limit 0.5 ns in `signoff`), 82 of 156 port registers over | the ECO moves stray port registers (32 moved, 50 still over 0.25 ns) | open |
-| power on the workload | (no target) | 90.05 mW at the typical corner, 29.4 mW of it in the clock tree | not measured | recorded |
-| static IR drop | at most 3% per rail | 0.145% (1.74 mV) | not measured | met |
-| LVS | clean | every pin and port on its net (the SRAMs are the kit's black boxes) | not run | met |
-| DRC | clean, no waiver | the kit's deck finds nothing (SRAMs black boxes, density not checked by `signoff`) | not run | met |
-| antennas | none | no net over the ratio (124 diodes after detailed routing) | no net over the ratio after detailed routing | met |
+| clock skew at port registers | near the mean arrival | detector 0.641 ns from the mean (limit 0.5 ns in `signoff`), 82 of 156 port registers over | s4: 0.642 ns, 82 over, after the ECO moved 32 port registers | open |
+| power on the workload | (no target) | 90.05 mW at the typical corner, 29.4 mW of it in the clock tree | s4: 91.21 mW | recorded |
+| static IR drop | at most 3% per rail | 0.145% (1.74 mV) | s4: 0.146% | met |
+| LVS | clean | every pin and port on its net (the SRAMs are the kit's black boxes) | s4: pass | met |
+| DRC | clean, no waiver | the kit's deck finds nothing (SRAMs black boxes, density not checked by `signoff`) | running in a run of its own at this commit | met on r12b |
+| antennas | none | no net over the ratio (124 diodes after detailed routing) | s4: pass | met |
 
 ## Own checks
 
