@@ -30,7 +30,7 @@ r10,2026-12-22,f21eaa3 (RTL with per-lane read selects; make gds),global route (
 r10x,2026-12-22,f21eaa3 (trial on r10 placement),clock tree,-0.016,,+0.048,,,,,trees built with -clk_nets {clk cmd_clk} so that no tree is built behind the clock gates; gate clock pins earlier still (setup skew 1.53 ns against 1.35); not kept
 r10y,2026-12-22,"24b0a44 trial (cts.tcl with clock gates on the register tree, on r10 placement)",clock tree and an own global route,-2.165 (own global route before repair; -0.016 after the tree),-179.6,+0.046 (after the tree),,,,,"gate enables -1.329 ns at 28 endpoints in the register file and -0.564 ns at 16 in the sample store, against -2.479 / 240 and -1.546 / 699 in r10; kept in the flow"
 r11,2026-12-22,24b0a44 (RTL f21eaa3; from r10 placement; make gds),global route (repair running when the round ended),-1.296 (global routes before repair),-191.2,-0.843 (before repair),198,,,51.57,clock gates on the register tree; before repair r9 read -1.578 and r10 -3.075 ns in the same stage
-r12,2026-12-22,"57dd48c (RTL f21eaa3; flow 24b0a44; ECO route from eco_placed.odb with eco_route.tcl of 23088d7)",final,-0.713 (final extraction; -0.924 before the ECO; -0.580 after repair on global routes; -1.296 before),-4.7,-0.296 (final extraction; -0.756 before the ECO),198 (before repair),0 (router),,51.57,"743 hold cells at the tree; global-route stage 80 min; detailed routing 90 min, 121 diodes; ECO: 72 setup / 104 hold endpoints before, 32 port registers moved, 5 clock drivers split, 508 cells changed, every net routed again, antenna rounds 41 / 1 / 1 nets then none; first ECO session stopped with DRT-0352 in its antenna round; not yet judged by signoff; runs/r12_routed.rst"
+r12,2026-12-22,"57dd48c (RTL f21eaa3; flow 24b0a44; ECO route from eco_placed.odb with eco_route.tcl of 23088d7)",final,-0.713 (final extraction; -0.924 before the ECO; -0.580 after repair on global routes; -1.296 before),-4.7,-0.296 (final extraction; -0.756 before the ECO),198 (before repair),0 (router),,51.57,"743 hold cells at the tree; global-route stage 80 min; detailed routing 90 min, 121 diodes; ECO: 72 setup / 104 hold endpoints before, 32 port registers moved, 5 clock drivers split, 508 cells changed, every net routed again, antenna rounds 41 / 1 / 1 nets then none; first ECO session stopped with DRT-0352 in its antenna round; signoff s4 (DRC and source groups apart): setup -0.713 ns at 41 endpoints, hold -0.422 slow / -0.385 fast, 37 slew / 15 capacitance / 9 fanout misses, port skew 0.642 ns; runs/r12_routed.rst"
 r12b,2026-12-22,57dd48c (r12's global routes before repair routed directly; no ECO),final (signoff s3),-3.654,-534,-0.944 (slow); -0.637 (fast),198,0,1423752,55.35,"s3: SIGNOFF FAIL, 25 passed, failed antenna (stale pending row), rebuilt, record, open slack, clocks, electrical; DRC, LVS, IR (0.145%), power (90.05 mW) pass; clk arrives 3.34 to 5.15 ns on extracted wires; runs/r12_routed.rst"
 r12c,2026-12-22,57dd48c trial (cts.tcl: column buffers rehung in their strip and repeated fanout split; r12 placement),own global route before repair,-1.984,-329.5,-1.025,184,,,,"crossing clock nets 10 to 4, clock nets over eight sinks 9 to 0; sequencer registers 1.9 ns apart; not kept"
 r12d,2026-12-22,9421a56 trial (repeated fanout split only; r12 placement),own global route before repair,-1.272,-146.7,-1.070,219,,,,"clock nets over eight sinks 0; register-file gate enables 10 endpoints at -0.284 ns against 77 at -1.296 ns; kept (9421a56)"

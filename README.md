@@ -9,9 +9,10 @@ domains (core and command link).
 
 ![Routed layout](doc/layout.png)
 
-The routed layout r12b of commit 57dd48c, judged by `signoff` run s3 (`flow/picture.py` on its GDS), Metal2 to
-Metal5 and the TopMetal1 supply straps: the four accumulation SRAMs across the west column, the result SRAM
-at the top right, the table SRAM east of the centre, the notch at the lower right.
+The final layout of run r12 (commit 57dd48c, through the ECO stage), judged by `signoff` run s4
+(`flow/picture.py` on its GDS), Metal2 to Metal5 and the TopMetal1 supply straps: the four accumulation
+SRAMs across the west column, the result SRAM at the top right, the table SRAM east of the centre, the
+notch at the lower right.
 
 ## Status
 
