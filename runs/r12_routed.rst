@@ -88,7 +88,8 @@ minutes and ends::
 
     SIGNOFF FAIL popa_fdp (not signed off): 20 passed; failed: goals; open: slack, clocks, electrical, rebuilt, record; not run: bench, coverage, mutants, rtl, frozen, drc, levels, faults
 
-The ``goals`` error is one of the run's selection: the gate-cycle goal reads a figure of the bench group,
+The DRC group, run on its own on the same GDS, passes in 4,932 s (the SRAMs are the kit's black boxes,
+density not checked). The ``goals`` error is one of the run's selection: the gate-cycle goal reads a figure of the bench group,
 which was left out. Antennas, LVS, routing (no violation), IR drop (0.146%), gatesim (24 of 24), equiv,
 power (91.21 mW at the typical corner) and the constraint groups pass. Against s3:
 

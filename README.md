@@ -29,7 +29,8 @@ clocks, electrical, views and record open (see below).
 - s4 on r12 (20 groups run, DRC in a run of its own): setup -0.713 ns at 41 endpoints, +1.651 ns at the
   typical corner; hold -0.422 / -0.410 / -0.385 ns at the slow, typical and fast corners from the detector
   inputs; 37 slew, 15 capacitance and 9 fanout misses (the clock nets of 17 and 18 sinks that 9421a56
-  removes); detector port skew 0.642 ns; antennas, LVS, routing, IR drop, gatesim and equivalence pass.
+  removes); detector port skew 0.642 ns; antennas, LVS, routing, IR drop, gatesim and equivalence pass, and
+  its DRC run, made on its own, finds nothing.
   Its verdict line reads FAIL only for the gate-cycle goal, whose figure comes from the bench group that the
   run left out.
 - s3 ended SIGNOFF FAIL under the pending list of 57dd48c. Slack, clocks and electrical were open. The
@@ -96,7 +97,7 @@ source groups that s3 ran on the same sources (`runs/r12_routed.rst`). The state
 | power on the workload | (no target) | 90.05 mW at the typical corner, 29.4 mW of it in the clock tree | s4: 91.21 mW | recorded |
 | static IR drop | at most 3% per rail | 0.145% (1.74 mV) | s4: 0.146% | met |
 | LVS | clean | every pin and port on its net (the SRAMs are the kit's black boxes) | s4: pass | met |
-| DRC | clean, no waiver | the kit's deck finds nothing (SRAMs black boxes, density not checked by `signoff`) | running in a run of its own at this commit | met on r12b |
+| DRC | clean, no waiver | the kit's deck finds nothing (SRAMs black boxes, density not checked by `signoff`) | s4's DRC run: the kit's deck finds nothing (4,932 s) | met |
 | antennas | none | no net over the ratio (124 diodes after detailed routing) | s4: pass | met |
 
 ## Own checks
