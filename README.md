@@ -17,14 +17,13 @@ notch at the lower right.
 ## Status
 
 The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from two changes that
-layout reports called for, a third having been taken out again (`runs/rtl_freeze.rst`). The last whole
-`signoff` run is s3 on r12b, a routed layout of commit 57dd48c (RTL f21eaa3, flow 24b0a44) that had
-the tree stage's repair but no repair on global routes and no ECO (`runs/r12_routed.rst`). The run r12 of
-the committed flow at the same commit went through routing, its ECO stage and the final stage with no
-router violation and no antenna net, and reads -0.713 ns (TNS -4.7 ns, 41 endpoints) and hold -0.296 ns
-on the flow's own extraction at the slow corner. A `signoff` run of it without DRC and the source groups,
-s4, confirms the slack (41 endpoints) and reads hold -0.422 ns slow and -0.385 ns fast, with slack,
-clocks, electrical, views and record open (see below).
+layout reports called for, a third having been taken out again (`runs/rtl_freeze.rst`). The latest
+`signoff` run is s4, on the final layout of run r12: the committed flow of commit 57dd48c (RTL f21eaa3,
+flow 24b0a44) with its ECO's detailed route run by `flow/eco_route.tcl` of 23088d7. It reads -0.713 ns
+setup at 41 endpoints and -0.385 ns hold at the fast corner. s4 left out the source groups, so the last
+whole run is s3, on r12b, the same commit's global routes routed without repair after the tree
+(`runs/r12_routed.rst`). Every miss is a row in `signoff/pending` with its figure, and the interface
+outcomes that have no bench case are rows there too.
 
 - s4 on r12 (20 groups run, DRC in a run of its own): setup -0.713 ns at 41 endpoints, +1.651 ns at the
   typical corner; hold -0.422 / -0.410 / -0.385 ns at the slow, typical and fast corners from the detector
@@ -38,7 +37,7 @@ clocks, electrical, views and record open (see below).
   closed that class (124 diodes, no net over the ratio). The committed hand-off views (`rebuilt`) and the
   figure record (`record`) still hold r2 and s2 and were not listed. The pending list now drops the
   antenna row and lists views and record until the closing run. DRC, LVS, IR drop and the 22 other groups
-  pass; no run has been made with the new list.
+  pass. s4 ran with the new list; the two interface rows were added after it.
 - r12: after repair on its global routes -0.580 ns (TNS -25.9 ns), hold -0.386 ns; on its extracted wires
   before the ECO -0.924 ns (TNS -7.0 ns, 72 endpoints), hold -0.756 ns (104 endpoints). The ECO's repair
   reached -0.116 ns and +0.032 ns on its estimates and changed 508 cells, so every net was routed again.
@@ -73,38 +72,44 @@ clocks, electrical, views and record open (see below).
 
 ## Targets and results
 
-The column "s3" is the last whole `signoff` run, on r12b (commit 57dd48c), a routed layout without repair on
-global routes or ECO, at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a
-cell says otherwise. The column "r12" gives the committed flow of the same commit on its own global routes
-and extraction, and the `signoff` run s4 of its final layout, which left out DRC (run on its own) and the
-source groups that s3 ran on the same sources (`runs/r12_routed.rst`). The state follows s3 and s4.
+The column "s4" is the latest `signoff` run, on the final layout of run r12: the committed flow of commit
+57dd48c (RTL f21eaa3, flow 24b0a44) with its ECO's detailed route run by `flow/eco_route.tcl` of commit
+23088d7. s4 ran every layout group, with DRC in a run of its own. It left out the source groups (bench,
+coverage, mutants, rtl), which the whole run s3 ran on the same sources, so its verdict line reads FAIL for
+the gate-cycle goal alone, whose figure comes from the bench. The column "s3" is that whole run, on r12b,
+the same commit's global routes routed without any repair after the tree. Figures are at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise
+(`runs/r12_routed.rst`). The state follows s4.
 
-| target | specification | s3 (r12b, 57dd48c) | r12 (57dd48c, flow 24b0a44) | state |
+| target | specification | s4 (r12, 57dd48c) | s3 (r12b, 57dd48c) | state |
 |---|---|---|---|---|
-| core clock | 7.5 ns at the slow corner | WNS -3.654 ns, 1,177 of 20,861 endpoints (write decode into register-file entries); +0.646 ns at the typical corner | -1.296 ns on global routes before repair, -0.580 ns (TNS -25.9 ns) after, -0.924 ns (TNS -7.0 ns) extracted before the ECO, -0.713 ns (TNS -4.7 ns, 41 endpoints) on the final layout | open |
+| core clock | 7.5 ns at the slow corner | WNS -0.713 ns, 41 of 20,861 endpoints, 4.67 ns in all (sequencer `head[37]` to `read_select[133]`, FMA stage 1); +1.651 ns at the typical corner | -3.654 ns, 1,177 endpoints; +0.646 ns typical | open |
 | command link clock | 20 ns | met (no `cmd_clk` endpoint among the misses) | met | met |
-| hold at the fast corner | 50 ps uncertainty | -0.637 ns fast, -0.944 ns slow (`u_bank_b/rd_stage_data[22]` to `sum_data[22]`) | -0.386 ns after repair on global routes, -0.756 ns extracted before the ECO, -0.296 ns (TNS -17.1 ns) on the final layout; s4: -0.422 ns slow, -0.385 ns fast (154 endpoints, detector inputs) | open |
-| wind results bit-exact on a 16-gate workload | bit for bit | 192 of 192 result beats (`test=workload`), also on the final netlist (gatesim 24 of 24) | same RTL | met |
-| fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | same RTL | met |
-| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis, 52,193 logic cells | 54,924 cells, 10,101 flops after synthesis | within the bound, above the estimate, see `doc/specification.rst` |
+| hold | 50 ps uncertainty at the fast corner | -0.385 ns fast (154 endpoints), -0.410 ns typical, -0.422 ns slow, from `det_data[27]` to `u_front/hold_data[27]`; `shift` -0.908 ns slow from `scan_in[5]` | -0.637 ns fast, -0.944 ns slow | open |
+| wind results bit-exact on a 16-gate workload | bit for bit | final netlist: gatesim 24 of 24 | 192 of 192 result beats (`test=workload`), gatesim 24 of 24 | met |
+| fit-engine cycles per gate | at most 1,800 | same RTL as s3 | 1,581 (`FIGURE gate_cycles`) | met |
+| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis | 54,918 cells, 52,193 logic cells | within the bound, above the estimate, see `doc/specification.rst` |
 | outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box, notch 932.16 x 619.92 um, frozen | same | met |
-| utilization at first placement | 50% | (r12's placement) | 51.57% | met, `make check-floorplan` passes |
-| fit-cluster bounding box | at most 40% of the core | (r12's placement) | 24.87% at first placement | met |
+| utilization at first placement | 50% | 51.57% (r12, `make check-floorplan` passes) | same placement | met |
+| fit-cluster bounding box | at most 40% of the core | 24.87% at first placement, 25.4% on the final layout | 25.4% on the final layout | met |
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC | same | met in the RTL, timing open |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5, no router violation; grid passes | 198 overflow markers on global routes, routed with no violation | met |
-| clock skew at port registers | near the mean arrival | detector 0.641 ns from the mean (limit 0.5 ns in `signoff`), 82 of 156 port registers over | s4: 0.642 ns, 82 over, after the ECO moved 32 port registers | open |
-| power on the workload | (no target) | 90.05 mW at the typical corner, 29.4 mW of it in the clock tree | s4: 91.21 mW | recorded |
-| static IR drop | at most 3% per rail | 0.145% (1.74 mV) | s4: 0.146% | met |
-| LVS | clean | every pin and port on its net (the SRAMs are the kit's black boxes) | s4: pass | met |
-| DRC | clean, no waiver | the kit's deck finds nothing (SRAMs black boxes, density not checked by `signoff`) | s4's DRC run: the kit's deck finds nothing (4,932 s) | met |
-| antennas | none | no net over the ratio (124 diodes after detailed routing) | s4: pass | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | 198 overflow markers on global routes, routed on Metal2 to Metal5 with no router violation; grid passes | same | met |
+| electrical | kit limits, 0.75 ns transition in the flow | 37 slew, 15 capacitance and 9 fanout misses (clock nets of 17 and 18 sinks, removed by flow commit 9421a56) | 556, 113 and 9 | open |
+| clock skew at port registers | near the mean arrival | detector 0.642 ns from the mean (limit 0.5 ns in `signoff`), 82 of 156 port registers over | 0.641 ns | open |
+| clock slew at register pins | 150 ps at the typical corner | 534 ps at one register-file pin | 915 ps at six pins | open |
+| power on the workload | (no target) | 91.21 mW at the typical corner | 90.05 mW, 29.4 mW of it in the clock tree | recorded |
+| static IR drop | at most 3% per rail | 0.146% | 0.145% (1.74 mV) | met |
+| LVS | clean | pass (the SRAMs are the kit's black boxes) | pass | met |
+| DRC | clean, no waiver | the kit's deck finds nothing in 4,932 s (SRAMs black boxes, density not checked by `signoff`) | nothing | met |
+| antennas | none | no net over the ratio | no net over the ratio | met |
+| hand-off views and figure record | equal to the closing run | committed views and `runs/signoff.csv` are still those of r2 and s2 | same | open until the closing run |
 
 ## Own checks
 
 `signoff` makes every check of the sign-off. The project's own scripts cover what it does not, and each
-one is seen to fail on a broken input by its self-test. Results on r12b (commit 57dd48c), the layout of s3,
-run on its folder by the same scripts that the `make` targets call:
+one is seen to fail on a broken input by its self-test. Results on r12's final layout (commit 57dd48c), the
+layout of s4, run on its folder by the same scripts that the `make` targets call:
 
 | check | command | result |
 |---|---|---|
@@ -112,8 +117,8 @@ run on its folder by the same scripts that the `make` targets call:
 | scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed: 10,101 scan flops on seven `clk` chains of 1,422 and one `cmd_clk` chain of 147 |
 | floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (r12's first placement) |
 | fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 25.4% of the core (limit 40%) |
-| clock arrival at the port registers | `make port-clocks` | detector 3.453 to 4.775 ns (mean 3.546), result 3.998 to 4.163 ns, command 1.936 to 1.980 ns; all `clk` registers 3.338 to 5.145 ns (mean 4.126); by group in `runs/r12_routed.rst` |
-| hand-off views against the outline, pins and each other | `make check-views` | pass on the views built from r12b |
+| clock arrival at the port registers | `make port-clocks` | r12's final layout: detector 3.597 to 4.925 ns (mean 4.141), result 4.140 to 4.295 ns, command 1.933 to 1.985 ns; all `clk` registers 3.477 to 5.308 ns (mean 4.270); register file +0.795 ns and execution units -0.463 ns from the mean |
+| hand-off views against the outline, pins and each other | `make check-views` | pass on the views built from r12 |
 | `accum_bank` equal to its frozen version at every output and SRAM port, across the first-shot change of b652529 (Yosys equivalence by induction) | `make equiv-accum` | 1,242 equivalences proven, only `sum_word` unmatched; the self-test with a wrong select fails (run on b652529) |
 | `fit_engine` equal to its version before the per-lane read selects of f21eaa3 | `make equiv-select` | proven (17,741 equivalences when first run at f21eaa3), and proven again at 60e0958 with both sides read from their commits; the self-test leaves 40 unproven and fails |
 
