@@ -36,7 +36,9 @@ proc split_driver {driver output size} {
     set groups [location_groups $loads $size]
     set index 0
     foreach group [lrange $groups 1 end] {
+        # A second ECO pass finds the first pass's clones: their names are skipped.
         incr index
+        while {[$block findInst "[$driver getName]_split_$index"] ne "NULL"} { incr index }
         set name "[$driver getName]_split_$index"
         set clone [odb::dbInst_create $block [$driver getMaster] $name]
         foreach pin [$driver getITerms] {

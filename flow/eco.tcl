@@ -1,7 +1,13 @@
 # ECO on the routed database: port clocks, timing and electrical repair on extracted wires
+# Two passes. The first reads route.odb and writes eco_placed.odb; the second reads the first's
+# routed result, eco.odb, and writes eco2_placed.odb (FLOW_ECO_PASS=2). eco_route.tcl routes each.
 source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/clocks.tcl
-read_db $build/route.odb
+set pass [expr {[info exists ::env(FLOW_ECO_PASS)] ? $::env(FLOW_ECO_PASS) : 1}]
+if {$pass ni {1 2}} { error "FLOW_ECO_PASS must be 1 or 2, not $pass" }
+set eco_input [dict get {1 route 2 eco} $pass]
+set eco_output [dict get {1 eco_placed 2 eco2_placed} $pass]
+read_db $build/$eco_input.odb
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints func
@@ -21,8 +27,8 @@ proc report_state {label} {
 # Extracted wires before the ECO
 # Extraction drops the router's patches from the database, so the routed database is extracted
 # in a session of its own (flow/extract.tcl) and its SPEF read here.
-read_corner_spefs $build/route.spef
-report_state "before the ECO"
+read_corner_spefs $build/$eco_input.spef
+report_state "before the ECO (pass $pass)"
 
 # Cells and pins as routed
 # A net keeps its wires through the ECO only if its pins are the same and none of its cells has
@@ -41,12 +47,46 @@ foreach net [$block getNets] { set nets_before([$net getName]) [net_pins $net] }
 remove_fillers
 global_route -start_incremental
 
+# Scan-port hold
+# The functional constraints time scan_in and scan_out by set_max_delay alone, so hold repair
+# here did not see them, and signoff s4 on r12's final layout read shift-mode hold misses of up
+# to -0.908 ns from scan_in[4..6] and -0.063 ns to scan_out[1]. The shift constraints' minimum
+# delays (constraints/popa_fdp.shift.sdc, 0.0 ns at each domain's mean arrival) are added here
+# for the repair only; sign-off reads the two modes' files unchanged.
+source /opt/signoff/sdc.tcl
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $core_scan_in
+set_output_delay {*}[at_mean_arrival clk] -min 0.0 $core_scan_out
+set_input_delay {*}[at_mean_arrival cmd_clk] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}[at_mean_arrival cmd_clk] -min 0.0 [get_ports {scan_out[7]}]
+
+# Clock fanout
+# The tree stage's fanout split of r12 added clones to the net above and left nine clock nets of
+# 10 to 18 sinks (signoff s4: clkbuf_5_14_0_clk_regs drives 18, the kit's limit is 8). Each clock
+# driver with more than eight sinks is split into clones of eight nearby sinks.
+set wide_drivers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    # Antenna diodes count as capacitance, not as fanout.
+    set sinks [llength [lmap pin [$net getITerms] {
+        expr {[$pin isOutputSignal] || [[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp" ? [continue] : $pin}
+    }]]
+    if {$sinks > 8} { lappend wide_drivers [$driver getInst] [[$driver getMTerm] getName] $sinks }
+}
+foreach {inst output sinks} $wide_drivers {
+    puts "[$inst getName]: $sinks clock sinks, split into [split_driver $inst $output 8]"
+}
+puts "clock fanout: [expr {[llength $wide_drivers] / 3}] clock drivers over eight sinks split"
+
 # Port registers near the mean arrival
 # On the routed wires of run r5 the detector port registers spread from 2.83 to 3.91 ns against a
 # mean of 3.12 ns, where the tree's estimates had held them within 0.15 ns. Each stray group
 # gets a buffer of its own below the tree net whose arrival brings it nearest the mean.
 source $::env(FLOW_DIR)/port_leaves.tcl
-balance_port_registers 0.25
+balance_port_registers 0.25 [expr {$pass == 2 ? 8 : 0}]
 
 # Clock slew at the registers
 # On r5's routed wires 13 register clock pins saw more than 0.15 ns of slew at the slow corner (up to
@@ -58,7 +98,10 @@ proc worst_sink_slew {net} {
     set worst 0.0
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal] || [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} continue
-        set slew [get_property [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max_rise]
+        # Antenna diodes have no timing view, so the timer has no pin for them.
+        set sta_pin [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        if {$sta_pin eq "NULL"} continue
+        set slew [get_property $sta_pin slew_max_rise]
         if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
     }
     return $worst
@@ -127,7 +170,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists cells_before($name)] || $cells_before($name) ne [cell_state $inst]} { incr moved_cells }
 }
-set full_route [expr {$moved_cells > 200}]
+# The second pass keeps every unchanged wire, whatever the count: its changes are local.
+set full_route [expr {$pass == 1 && $moved_cells > 200}]
 set changed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -147,4 +191,4 @@ foreach net [$block getNets] {
 }
 puts "ECO: $moved_cells cells new or moved, $changed nets to route again"
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
-write_db $build/eco_placed.odb
+write_db $build/$eco_output.odb

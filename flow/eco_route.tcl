@@ -4,20 +4,24 @@
 # stage reads its guides from the database and runs the same rounds, so this stage does too.
 source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/clocks.tcl
-read_db $build/eco_placed.odb
+set pass [expr {[info exists ::env(FLOW_ECO_PASS)] ? $::env(FLOW_ECO_PASS) : 1}]
+if {$pass ni {1 2}} { error "FLOW_ECO_PASS must be 1 or 2, not $pass" }
+set eco_input [dict get {1 eco_placed 2 eco2_placed} $pass]
+set eco_output [dict get {1 eco 2 eco2} $pass]
+read_db $build/$eco_input.odb
 set_clock_routing
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -verbose 1 -output_drc $build/reports/eco_drc.rpt
+detailed_route -verbose 1 -output_drc $build/reports/${eco_output}_drc.rpt
 for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas]} break
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -verbose 1 -output_drc $build/reports/eco_drc.rpt
+    detailed_route -verbose 1 -output_drc $build/reports/${eco_output}_drc.rpt
 }
-check_antennas -report_file $build/reports/eco_antennas.txt
-report_units $build/reports/units_eco.txt
-write_db $build/eco.odb
+check_antennas -report_file $build/reports/${eco_output}_antennas.txt
+report_units $build/reports/units_${eco_output}.txt
+write_db $build/$eco_output.odb

@@ -1,6 +1,6 @@
 # Port registers of clk moved onto buffers of their own near the mean clock arrival
 
-proc balance_port_registers {limit} {
+proc balance_port_registers {limit {stages 0} {stage_master_name sg13g2_buf_2} {stage_delay 0.12}} {
     set started [clock milliseconds]
     set block [ord::get_db_block]
 
@@ -90,6 +90,7 @@ proc balance_port_registers {limit} {
     foreach inst $leaf_buffers { dict incr counts [[$inst getMaster] getName] }
     set master_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
     set master [[ord::get_db] findMaster $master_name]
+    set stage_master [[ord::get_db] findMaster $stage_master_name]
     set delays {}
     foreach inst $leaf_buffers {
         if {[[$inst getMaster] getName] ne $master_name} continue
@@ -154,13 +155,17 @@ proc balance_port_registers {limit} {
                 set best $net
                 set best_error $error
                 set best_distance $nearest_distance
+                set best_nearest $nearest
             }
         }
         if {$best eq ""} {
             puts "[llength $group] port registers stay: no tree net with room lies within 150 um"
             continue
         }
-        if {$best_error > $limit} {
+        # A group that arrives early on every tree net within reach gets delay stages ahead of its
+        # buffer (below). One that arrives late stays.
+        set early [expr {[dict get $arrivals $best_nearest] + $delay < $mean}]
+        if {$best_error > $limit && !($early && $stages)} {
             puts [format "%d port registers stay: the best tree net within 150 um, %s, would put them %.3f ns from the mean" \
                 [llength $group] [$best getName] $best_error]
             continue
@@ -184,6 +189,39 @@ proc balance_port_registers {limit} {
         puts [format "%s: %d registers, taps %s %.0f um away, %.3f ns expected from the mean" \
             $name [llength $group] [$best getName] [microns $best_distance] $best_error]
         incr moved [llength $group]
+
+        # Delay stages
+        # On the extracted wires of run r12 the detector port registers on the west edge arrived
+        # 0.42 to 0.61 ns before the mean on every tree net within 150 um, since the tree is
+        # balanced to the registers' mean and not to the ports'. Buffers of the smallest clock size
+        # in use go one at a time between the tap and the group's buffer, until the group's mean
+        # arrival comes within half a stage of the clock's mean. The new nets are timed without
+        # wires here: the stages stand together at the group's center.
+        if {$best_error > $limit || $early} {
+            set group_arrival {{group} {
+                expr {[tcl::mathop::+ 0.0 {*}[lmap pin $group { apply $::port_arrival $pin }]] / [llength $group]}
+            }}
+            set ::port_arrival $arrival
+            set added 0
+            while {$added < $stages} {
+                set now [apply $group_arrival $group]
+                if {$now >= $mean - $stage_delay / 2.0} break
+                set stage [odb::dbInst_create $block $stage_master ${name}_delay_$added]
+                set stage_net [odb::dbNet_create $block ${name}_delay_${added}_net]
+                $stage_net setSigType CLOCK
+                set input [[$buffer findITerm A] getNet]
+                [$buffer findITerm A] disconnect
+                [$stage findITerm A] connect $input
+                [$stage findITerm X] connect $stage_net
+                [$buffer findITerm A] connect $stage_net
+                $stage setLocation $x $y
+                $stage setPlacementStatus PLACED
+                lappend changed $stage_net
+                incr added
+            }
+            puts [format "%s: %d delay stages, group at %.3f ns against a mean of %.3f ns" \
+                $name $added [apply $group_arrival $group] $mean]
+        }
     }
 
     # Emptied leaves
