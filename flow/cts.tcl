@@ -158,21 +158,14 @@ puts "clock gates: $moved moved onto the register tree, $removed emptied buffers
 
 # Fanout of the tree's nets
 # The builder gave the first level of the small cmd_clk tree 16 sinks a buffer in run r2, against
-# the kit's fanout limit of eight. Such buffers get clones as the gates did. Each clone adds a
-# sink to the net above, which left clock nets of 16 and 17 sinks in r12b, so the split repeats
-# up the tree until every net is within the limit.
-set split 1
-while {$split} {
-    set split 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-        set sinks [llength [$net getITerms]]
-        if {$sinks > 9} {
-            puts "[$net getName]: [expr {$sinks - 1}] sinks split into [split_driver [$driver getInst] X 8]"
-            set split 1
-        }
+# the kit's fanout limit of eight. Such buffers get clones as the gates did.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks [llength [$net getITerms]]
+    if {$sinks > 9} {
+        puts "[$net getName]: [expr {$sinks - 1}] sinks split into [split_driver [$driver getInst] X 8]"
     }
 }
 

@@ -47,39 +47,47 @@ foreach net [$block getNets] { set nets_before([$net getName]) [net_pins $net] }
 remove_fillers
 global_route -start_incremental
 
+# Second pass only: scan-port hold and clock fanout
+# The first pass is the one that made run r12's routed result; the second adds these two repairs,
+# whose misses signoff s4 found on that result.
+#
 # Scan-port hold
 # The functional constraints time scan_in and scan_out by set_max_delay alone, so hold repair
 # here did not see them, and signoff s4 on r12's final layout read shift-mode hold misses of up
 # to -0.908 ns from scan_in[4..6] and -0.063 ns to scan_out[1]. The shift constraints' minimum
 # delays (constraints/popa_fdp.shift.sdc, 0.0 ns at each domain's mean arrival) are added here
 # for the repair only; sign-off reads the two modes' files unchanged.
-source /opt/signoff/sdc.tcl
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 $core_scan_in
-set_output_delay {*}[at_mean_arrival clk] -min 0.0 $core_scan_out
-set_input_delay {*}[at_mean_arrival cmd_clk] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}[at_mean_arrival cmd_clk] -min 0.0 [get_ports {scan_out[7]}]
+if {$pass == 2} {
+    source /opt/signoff/sdc.tcl
+    set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $core_scan_in
+    set_output_delay {*}[at_mean_arrival clk] -min 0.0 $core_scan_out
+    set_input_delay {*}[at_mean_arrival cmd_clk] -min 0.0 [get_ports {scan_in[7]}]
+    set_output_delay {*}[at_mean_arrival cmd_clk] -min 0.0 [get_ports {scan_out[7]}]
 
-# Clock fanout
-# The tree stage's fanout split of r12 added clones to the net above and left nine clock nets of
-# 10 to 18 sinks (signoff s4: clkbuf_5_14_0_clk_regs drives 18, the kit's limit is 8). Each clock
-# driver with more than eight sinks is split into clones of eight nearby sinks.
-set wide_drivers {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    # Antenna diodes count as capacitance, not as fanout.
-    set sinks [llength [lmap pin [$net getITerms] {
-        expr {[$pin isOutputSignal] || [[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp" ? [continue] : $pin}
-    }]]
-    if {$sinks > 8} { lappend wide_drivers [$driver getInst] [[$driver getMTerm] getName] $sinks }
+    # Clock fanout
+    # The tree stage's fanout split of r12 added clones to the net above and left nine clock nets of
+    # 10 to 18 sinks (signoff s4: clkbuf_5_14_0_clk_regs drives 18, the kit's limit is 8). Each clock
+    # driver with more than eight sinks is split into clones of eight nearby sinks. Repeating the
+    # split up the tree at the tree stage instead (run r14) left global routing after repair at
+    # -2.460 ns against r12's -0.580 ns, so the tree stage keeps r12's single split.
+    set wide_drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        # Antenna diodes count as capacitance, not as fanout.
+        set sinks [llength [lmap pin [$net getITerms] {
+            expr {[$pin isOutputSignal] || [[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp" ? [continue] : $pin}
+        }]]
+        if {$sinks > 8} { lappend wide_drivers [$driver getInst] [[$driver getMTerm] getName] $sinks }
+    }
+    foreach {inst output sinks} $wide_drivers {
+        puts "[$inst getName]: $sinks clock sinks, split into [split_driver $inst $output 8]"
+    }
+    puts "clock fanout: [expr {[llength $wide_drivers] / 3}] clock drivers over eight sinks split"
 }
-foreach {inst output sinks} $wide_drivers {
-    puts "[$inst getName]: $sinks clock sinks, split into [split_driver $inst $output 8]"
-}
-puts "clock fanout: [expr {[llength $wide_drivers] / 3}] clock drivers over eight sinks split"
 
 # Port registers near the mean arrival
 # On the routed wires of run r5 the detector port registers spread from 2.83 to 3.91 ns against a
