@@ -1,12 +1,13 @@
 # ECO on the routed database: port clocks, timing and electrical repair on extracted wires
-# Two passes. The first reads route.odb and writes eco_placed.odb; the second reads the first's
-# routed result, eco.odb, and writes eco2_placed.odb (FLOW_ECO_PASS=2). eco_route.tcl routes each.
+# Passes. The first reads route.odb and writes eco_placed.odb; each later pass N reads the routed
+# result of the pass before (eco.odb, eco2.odb, ...) and writes ecoN_placed.odb (FLOW_ECO_PASS=N).
+# eco_route.tcl routes each.
 source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 set pass [expr {[info exists ::env(FLOW_ECO_PASS)] ? $::env(FLOW_ECO_PASS) : 1}]
-if {$pass ni {1 2}} { error "FLOW_ECO_PASS must be 1 or 2, not $pass" }
-set eco_input [dict get {1 route 2 eco} $pass]
-set eco_output [dict get {1 eco_placed 2 eco2_placed} $pass]
+if {![string is integer -strict $pass] || $pass < 1} { error "FLOW_ECO_PASS must be 1 or more, not $pass" }
+set eco_input [expr {$pass == 1 ? "route" : $pass == 2 ? "eco" : "eco[expr {$pass - 1}]"}]
+set eco_output [expr {$pass == 1 ? "eco_placed" : "eco${pass}_placed"}]
 read_db $build/$eco_input.odb
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -47,8 +48,8 @@ foreach net [$block getNets] { set nets_before([$net getName]) [net_pins $net] }
 remove_fillers
 global_route -start_incremental
 
-# Second pass only: scan-port hold and clock fanout
-# The first pass is the one that made run r12's routed result; the second adds these two repairs,
+# Later passes only: scan-port hold and clock fanout
+# The first pass is the one that made run r12's routed result; later passes add these two repairs,
 # whose misses signoff s4 found on that result.
 #
 # Scan-port hold
@@ -57,7 +58,7 @@ global_route -start_incremental
 # to -0.908 ns from scan_in[4..6] and -0.063 ns to scan_out[1]. The shift constraints' minimum
 # delays (constraints/popa_fdp.shift.sdc, 0.0 ns at each domain's mean arrival) are added here
 # for the repair only; sign-off reads the two modes' files unchanged.
-if {$pass == 2} {
+if {$pass >= 2} {
     source /opt/signoff/sdc.tcl
     set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
     set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -94,7 +95,7 @@ if {$pass == 2} {
 # mean of 3.12 ns, where the tree's estimates had held them within 0.15 ns. Each stray group
 # gets a buffer of its own below the tree net whose arrival brings it nearest the mean.
 source $::env(FLOW_DIR)/port_leaves.tcl
-balance_port_registers 0.25 [expr {$pass == 2 ? 8 : 0}]
+balance_port_registers 0.25 [expr {$pass >= 2 ? 8 : 0}]
 
 # Clock slew at the registers
 # On r5's routed wires 13 register clock pins saw more than 0.15 ns of slew at the slow corner (up to
@@ -178,7 +179,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists cells_before($name)] || $cells_before($name) ne [cell_state $inst]} { incr moved_cells }
 }
-# The second pass keeps every unchanged wire, whatever the count: its changes are local.
+# Later passes keep every unchanged wire, whatever the count: their changes are local.
 set full_route [expr {$pass == 1 && $moved_cells > 200}]
 set changed 0
 foreach net [$block getNets] {

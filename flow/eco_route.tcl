@@ -5,9 +5,9 @@
 source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 set pass [expr {[info exists ::env(FLOW_ECO_PASS)] ? $::env(FLOW_ECO_PASS) : 1}]
-if {$pass ni {1 2}} { error "FLOW_ECO_PASS must be 1 or 2, not $pass" }
-set eco_input [dict get {1 eco_placed 2 eco2_placed} $pass]
-set eco_output [dict get {1 eco 2 eco2} $pass]
+if {![string is integer -strict $pass] || $pass < 1} { error "FLOW_ECO_PASS must be 1 or more, not $pass" }
+set eco_input [expr {$pass == 1 ? "eco_placed" : "eco${pass}_placed"}]
+set eco_output [expr {$pass == 1 ? "eco" : "eco${pass}"}]
 read_db $build/$eco_input.odb
 set_clock_routing
 

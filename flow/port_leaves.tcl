@@ -171,6 +171,8 @@ proc balance_port_registers {limit {stages 0} {stage_master_name sg13g2_buf_2} {
             continue
         }
 
+        # A later ECO pass finds the names of earlier passes' buffers taken, some of them freed again.
+        while {[$block findInst port_clock_$index] ne "NULL"} { incr index }
         set name port_clock_$index
         incr index
         set buffer [odb::dbInst_create $block $master $name]
