@@ -48,6 +48,14 @@ foreach net [$block getNets] { set nets_before([$net getName]) [net_pins $net] }
 remove_fillers
 global_route -start_incremental
 
+# Clock edits
+# Passes one to three edit the clock tree (port registers, fanout, slew). New clock nets are timed
+# without wires in the pass that makes them, so its hold repair sees them early: after the third
+# pass on r12, hold read -0.675 ns into result port registers that the pass had moved (runs
+# r12y). The fourth and last pass leaves the tree as routed and repairs the data paths on its
+# extracted arrivals.
+set clock_edits [expr {$pass <= 3}]
+
 # Later passes only: scan-port hold and clock fanout
 # The first pass is the one that made run r12's routed result; later passes add these two repairs,
 # whose misses signoff s4 found on that result.
@@ -74,7 +82,7 @@ if {$pass >= 2} {
     # split up the tree at the tree stage instead (run r14) left global routing after repair at
     # -2.460 ns against r12's -0.580 ns, so the tree stage keeps r12's single split.
     set wide_drivers {}
-    foreach net [$block getNets] {
+    foreach net [expr {$clock_edits ? [$block getNets] : {}}] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
@@ -95,7 +103,7 @@ if {$pass >= 2} {
 # mean of 3.12 ns, where the tree's estimates had held them within 0.15 ns. Each stray group
 # gets a buffer of its own below the tree net whose arrival brings it nearest the mean.
 source $::env(FLOW_DIR)/port_leaves.tcl
-balance_port_registers 0.25 [expr {$pass >= 2 ? 8 : 0}]
+if {$clock_edits} { balance_port_registers 0.25 [expr {$pass >= 2 ? 8 : 0}] }
 
 # Clock slew at the registers
 # On r5's routed wires 13 register clock pins saw more than 0.15 ns of slew at the slow corner (up to
@@ -116,7 +124,7 @@ proc worst_sink_slew {net} {
     return $worst
 }
 set slow_drivers {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$clock_edits ? [$block getInsts] : {}}] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_slgcp* $master]} {
         set output GCLK

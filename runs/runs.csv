@@ -36,3 +36,5 @@ r12c,2026-12-22,57dd48c trial (cts.tcl: column buffers rehung in their strip and
 r12d,2026-12-22,9421a56 trial (repeated fanout split only; r12 placement),own global route before repair,-1.272,-146.7,-1.070,219,,,,"clock nets over eight sinks 0; register-file gate enables 10 endpoints at -0.284 ns against 77 at -1.296 ns; kept (9421a56)"
 r13,2026-12-22,73a4a5d (RTL with registered write decode; flow 24b0a44; make groute),global route,-1.394 (after repair; -2.034 before),-59.3,+0.003 (after repair),515 (before repair),,,51.98,"10261 flops and 54981 cells after synthesis; after the tree -0.017 / +0.031 ns; no failing register-file or scratch gate enable; worst res_ready to u_result/ev_meas_done; overflow 2.6 times r12's; RTL taken out again (91e6457); runs/r12_routed.rst"
 r12e,2026-12-23,9421a56 trial (clock gates two levels above the register leaves; r12 placement),own global route before repair,-1.613,-164.7,-0.606,195,,,,"register-file offset on estimates +0.233 ns against +0.379 ns; worst path moves into the register file (out_tag[6] to entry[792]); not kept"
+r14,2026-12-23,0d27452 (flow 9421a56: fanout split repeated up the tree; r12 synthesis and placement),global route (after repair; stopped in detailed route),-2.460 (after repair; -1.272 before),-549.1,+0.051 (after repair),219,,,,"repair_design and setup repair ended at -2.317 ns (u_bg/ld_data[24]); 488 u_fit/u_seq endpoints after hold repair; both paths pass on placement estimates (+0.401, +0.952 ns): global-route detours; tree split taken back in dc5c90e; runs/r12_eco_passes.rst"
+r12x,2026-12-23,55f04b2 (r12 routed ECO result; second ECO pass),final (signoff s5),-0.562,-4.03,"-0.442 slow, -0.296 fast",,0 (router; DRC run apart),1471600,,"87 port registers moved (buf_2 delay stages), 9 clock drivers split, 405 cells new or moved, 917 nets rerouted to 0 violations; detector port skew 0.583 ns (7 over); 47 slew, 14 capacitance, 1 fanout misses; runs/r12_eco_passes.rst"
