@@ -141,3 +141,47 @@ The own checks on r12y's folder: scan shift through the eight chains passes (sev
 the fit cluster's box on the final layout is 30.9% of the core, the views check passes, and
 ``flow/port_clocks.tcl`` reads the detector registers at 4.145 to 4.980 ns (mean 4.219), the result registers
 at 4.000 to 5.026 ns (mean 4.361) and every ``clk`` register at 3.418 to 5.209 ns (mean 4.206).
+
+Fourth ECO pass: r12z
+---------------------
+
+The fourth pass (commit 85b5627, ``make eco4``, the last before the final stage) read r12y's routed result and
+its extraction, left the clock tree as routed, and repaired 147 nets for slew, capacitance and fanout (32
+resized, 2 buffers), 18 setup endpoints (3 resized, 29 pin swaps; +0.001 ns on its estimates) and 32 hold
+endpoints (53 buffers, +0.031 ns). With 90 cells new or moved it routed 330 nets again: 0 router violations,
+antenna rounds 2 nets, then none, 50 minutes in all.
+
+Its final extraction reads -0.505 ns setup (TNS -9.4 ns) and -0.194 ns hold at one endpoint (register-file
+scan input, ``entry[173]`` to ``entry[973]``). The hold misses into the port registers are gone, but the setup
+misses are now some forty paths from the input ``res_ready`` to ``u_result/res_data`` and ``skid_data``, whose
+data inputs received the hold buffers for the paths from the result SRAM's read register; the pass checked
+the setup side of each hold buffer without the buffer's wires. ``flow/port_clocks.tcl`` on r12z: detector
+4.140 to 4.985 ns (mean 4.214), result 3.996 to 5.035 ns (mean 4.362), every ``clk`` register 3.413 to
+5.200 ns (mean 4.204); scan shift through the eight chains passes, the fit cluster's box is 30.9% of the
+core, and the views check passes.
+
+signoff s7 on r12z ran every group but DRC in a checkout of 6f98fa2, whose committed views are r12z's (DRC in
+a run of its own, ``signoff_s7drc``). It ends SIGNOFF PARTIAL with 26 groups passed and slack, clocks,
+electrical and record open:
+
+=================================  ======================================
+check                              s7 (r12z, fourth pass)
+=================================  ======================================
+setup, slow / typical              -0.177 ns, 28 endpoints, 1.48 ns in all (``res_ready`` to
+                                   ``u_result/skid_data[15]``) / +1.213 ns
+hold slow / typ / fast             -0.028 / -0.147 / -0.194 ns, 1 to 2 endpoints (``u_fit/u_regfile/entry[173]``
+                                   to ``entry[973]`` SCD)
+shift hold                         as ``func``; no scan-port miss
+port skew                          0.792 ns slow, 0.576 ns typical (result registers, 8 of 156 over)
+clock slew, typical                943 ps, 13 pins (``u_result/res_data[24]``)
+slew / capacitance / fanout        40 / 16 / 0
+power (typical, workload)          92.14 mW, 30.4 mW in the clock tree
+IR drop                            0.149% (1.79 mV)
+bench, coverage, mutants, rtl      pass
+rebuilt                            pass (4 of 4)
+=================================  ======================================
+
+The flow's own final report on r12z reads -0.505 ns (TNS -9.4 ns) where s7 reads -0.177 ns (TNS -1.5 ns).
+Every miss is an input-port path, whose budget counts from the mean clock arrival; the flow times both
+corners in one session and ``signoff`` one corner a run. On r12, r12x and r12y, whose worst paths lie inside
+the block, the two agreed within 2 ps. The figures of this record are ``signoff``'s.

@@ -39,3 +39,4 @@ r12e,2026-12-23,9421a56 trial (clock gates two levels above the register leaves;
 r14,2026-12-23,0d27452 (flow 9421a56: fanout split repeated up the tree; r12 synthesis and placement),global route (after repair; stopped in detailed route),-2.460 (after repair; -1.272 before),-549.1,+0.051 (after repair),219,,,,"repair_design and setup repair ended at -2.317 ns (u_bg/ld_data[24]); 488 u_fit/u_seq endpoints after hold repair; both paths pass on placement estimates (+0.401, +0.952 ns): global-route detours; tree split taken back in dc5c90e; runs/r12_eco_passes.rst"
 r12x,2026-12-23,55f04b2 (r12 routed ECO result; second ECO pass),final (signoff s5),-0.562,-4.03,"-0.442 slow, -0.296 fast",,0 (router; DRC run apart),1471600,,"87 port registers moved (buf_2 delay stages), 9 clock drivers split, 405 cells new or moved, 917 nets rerouted to 0 violations; detector port skew 0.583 ns (7 over); 47 slew, 14 capacitance, 1 fanout misses; runs/r12_eco_passes.rst"
 r12y,2026-12-23,1a15388 (r12x routed result; third ECO pass),final (signoff s6),-0.427,-1.62,"-0.675 slow, -0.463 fast",,0 (router; DRC run apart),1475600,,"52 port registers moved, 1 clock driver split, 212 hold buffers, 282 cells new or moved, 707 nets rerouted to 0 violations; s6 SIGNOFF PARTIAL, 26 passed (bench, mutants, coverage, rebuilt among them); port skew 0.781 ns (result registers), clock slew 929 ps, 77 slew / 17 capacitance misses; runs/r12_eco_passes.rst"
+r12z,2026-12-23,85b5627 (r12y routed result; fourth ECO pass; views of 6f98fa2),final (signoff s7),-0.177 (signoff; -0.505 on the flow's own final report),-1.48,"-0.028 slow, -0.194 fast",,0 (router; DRC run apart),1476584,,"clock tree left as routed; 53 hold buffers, 90 cells new or moved, 330 nets rerouted to 0 violations; s7 SIGNOFF PARTIAL, 26 passed; setup misses res_ready to result registers; port skew 0.792 ns, clock slew 943 ps, 40 slew / 16 capacitance misses; runs/r12_eco_passes.rst"

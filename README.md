@@ -9,8 +9,8 @@ domains (core and command link).
 
 ![Routed layout](doc/layout.png)
 
-The final layout of run r12y (r12's routed result after the second and third ECO passes), judged by
-`signoff` run s6 (`flow/picture.py` on its GDS), Metal2 to Metal5 and the TopMetal1 supply straps: the four
+The final layout of run r12z (r12's routed result through the committed flow's four ECO passes), judged by
+`signoff` run s7 (`flow/picture.py` on its GDS), Metal2 to Metal5 and the TopMetal1 supply straps: the four
 accumulation SRAMs across the west column, the result SRAM at the top right, the table SRAM east of the
 centre, the notch at the lower right.
 
@@ -18,61 +18,66 @@ centre, the notch at the lower right.
 
 The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from two changes that
 layout reports called for, a third having been taken out again (`runs/rtl_freeze.rst`). The latest
-`signoff` run is s6, on the final layout of run r12y: r12's routed ECO result (commit 57dd48c, RTL f21eaa3)
-taken through the second and third ECO passes of the flow of commit 1a15388 (`runs/r12_eco_passes.rst`).
-s6 ran every group but DRC, which runs on its own (see below), and ends **SIGNOFF PARTIAL**: 26 groups pass,
+`signoff` run is s7, on the final layout of run r12z: r12's routed ECO result (commit 57dd48c, RTL f21eaa3,
+which the committed flow's first ECO pass reproduces) taken through the second, third and fourth ECO passes
+of the committed flow (commits 55f04b2 to 85b5627; `runs/r12_eco_passes.rst`). s7 ran every group but DRC,
+which runs on its own (see below), in a checkout of 6f98fa2, and ends **SIGNOFF PARTIAL**: 26 groups pass,
 and slack, clocks, electrical and record are open, each a row in `signoff/pending` with its figure. The
-committed hand-off views are r12y's, and `rebuilt` passes.
+committed hand-off views are r12z's, and `rebuilt` passes.
 
-- s6 on r12y: setup -0.427 ns at 23 endpoints (1.62 ns in all; register-file `entry[544]` to the FMA's
-  `fma_c[0]`), +1.632 ns at the typical corner; hold -0.675 / -0.549 / -0.463 ns at the slow, typical and fast
-  corners at 20 to 22 endpoints, all into result and detector port registers that the third pass moved
-  (`u_result/write_width[0]` to `res_data[20]`); no scan-port miss in `shift`; port skew 0.781 ns at the
-  result registers (8 of 156 over 0.5 ns); clock slew 929 ps at 9 register clock pins at the typical corner;
-  77 slew and 17 capacitance misses at the slow corner, no fanout miss; bench 16 of 16, coverage, mutants,
-  equivalence, gatesim 24 of 24, LVS, routing, antennas, IR drop (0.149%) and power (92.09 mW) pass.
-- s5 on r12x (the second pass alone; the groups of s4): setup -0.562 ns at 47 endpoints; hold -0.442 ns
-  slow, -0.296 ns fast (156 endpoints); port skew 0.583 ns (7 over); clock slew 571 ps at 8 pins; 47 slew,
-  14 capacitance and 1 fanout misses. s4 on r12's final layout (the first pass alone): setup -0.713 ns at 41
-  endpoints, hold -0.385 ns fast at 154 endpoints and -0.908 ns in `shift` from `scan_in[5]`, port skew
+- s7 on r12z: setup -0.177 ns at 28 endpoints (1.48 ns in all), all from the input `res_ready` to the result
+  registers `res_data` and `skid_data`, whose data inputs got hold buffers in the fourth pass; +1.213 ns at
+  the typical corner. Hold -0.028 / -0.147 / -0.194 ns at the slow, typical and fast corners at one or two
+  register-file scan inputs (`entry[173]` to `entry[973]`); `shift` as `func`, no scan-port miss. Port skew
+  0.792 ns at the result registers (8 of 156 over 0.5 ns) and clock slew 943 ps at 13 register clock pins at
+  the typical corner, both behind the port-register buffers that the third pass placed. 40 slew and 16
+  capacitance misses at the slow corner, no fanout miss. Bench 16 of 16, coverage, mutants, rtl,
+  equivalence, gatesim 24 of 24, LVS, routing, antennas, IR drop (0.149%) and power (92.14 mW) pass.
+- The earlier runs of this series: s6 on r12y (third pass): setup -0.427 ns at 23 endpoints, hold -0.675 ns
+  slow into the port registers the pass moved, port skew 0.781 ns, 77 slew misses; s5 on r12x (second pass):
+  -0.562 ns at 47 endpoints, hold -0.296 ns fast at 156, port skew 0.583 ns; s4 on r12's final layout (first
+  pass alone): -0.713 ns at 41 endpoints, hold -0.385 ns fast at 154 and -0.908 ns in `shift`, port skew
   0.642 ns (82 over), 37 slew, 15 capacitance and 9 fanout misses.
-- What the later passes did: the second pass gave the scan ports the shift mode's minimum delays for hold
-  repair (the `shift` misses are gone), split nine clock drivers of up to 18 sinks (the fanout misses are
-  gone), and put the detector registers, which arrived 0.4 to 0.6 ns early, behind delay stages. Each pass
-  routes only the nets it touches (405, then 282 cells new or moved), to 0 router violations. But a pass
-  times its new clock nets without wires, since OpenROAD 26Q2 does not estimate nets in a session whose
-  other nets come from a SPEF (EST-0104); on the extracted wires its clock edits arrive later than it
-  repaired hold against. The third pass thus left hold misses into the port registers that it moved, and
-  the register-file nets that received hold buffers are routed round the register file's rows (setup, and
-  most of the new slew and capacitance misses). The committed flow now ends with a fourth pass that leaves
-  the tree as routed and repairs data paths only (commit 85b5627); its layout is r12z (below).
-- The worst slew miss is the same in every run since r2: bank B's even SRAM `A_DIN[25]` (4.79 ns against
+- What the later passes do: each reads the routed result of the pass before and its extraction, and routes
+  only the nets it touches (917, 707, 330) to 0 router violations. The second and third give the scan ports
+  the shift mode's minimum delays for hold repair (the `shift` misses are gone), split clock drivers of more
+  than eight sinks (the fanout misses are gone) and put early port-register groups behind delay stages; the
+  fourth leaves the tree as routed. A pass times its new nets without wires, since OpenROAD 26Q2 does not
+  estimate nets in a session whose other nets come from a SPEF (EST-0104). On the extracted wires the clock
+  edits arrive later than the pass assumed, which left hold misses into moved port registers after the
+  third pass, the port skew and clock slew of s6 and s7, and register-file nets with hold buffers routed
+  round the register file's rows.
+- The worst slew miss is the same in every run since r2: bank B's even SRAM `A_DIN[25]` (4.80 ns against
   0.595 ns), whose driver stands south of bank A's odd SRAM while the pin faces north on the next SRAM, so
   its 0.96 pF of wire runs round the SRAM column. No repair on estimated or extracted wires sees the detour;
   the cause is the placement of bank B's write-data drivers.
+- On r12z the flow's own final report reads -0.505 ns setup, where s7 reads -0.177 ns: the misses are
+  input-port paths, whose budgets count from the mean clock arrival, and the flow times both corners in
+  one session while `signoff` times one corner a run. On the earlier layouts, whose worst paths were inside
+  the block, the two agreed.
 - r14, the committed flow of 0d27452 (the tree stage's fanout split repeated up the tree, 9421a56), read
   -2.460 ns (TNS -549 ns) after repair on its global routes, against r12's -0.580 ns, and was stopped;
   commit dc5c90e puts the tree stage back to r12's. With the scripts of dc5c90e the first ECO pass on
   r12's routed database wrote the same placed database as r12's, byte for byte in DEF, so the committed
   flow reaches r12's routed ECO result from its stages' inputs (the stages before it were not rerun).
-- DRC: the DRC group of r12's final layout passed in 4,932 s (s4's DRC run); s6's DRC run on r12y is listed
-  below when it has ended.
+- DRC: the DRC group of r12's final layout passed in 4,932 s (s4's DRC run). The DRC runs of r12y (s6) and
+  r12z (s7) had not ended when these figures were written.
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 1a15388 with an empty HOME in
   739 s (6 of 6 groups), on 2026-12-23. Later commits change the ECO stage, the views and documents.
 
 ## Targets and results
 
-The column "s6" is the latest `signoff` run, on the final layout of r12y (r12 through the second and third
-ECO passes of commit 1a15388; checkout 5da2c51); it ran every group but DRC. The column "s4" is the run on
-r12's final layout, the first ECO pass alone (commit 57dd48c), whose DRC run passed. Figures are at the slow
-corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise
-(`runs/r12_eco_passes.rst`, `runs/r12_routed.rst`). The state follows s6.
+The column "s7" is the latest `signoff` run, on the final layout of r12z (r12 through the committed flow's
+four ECO passes; checkout 6f98fa2); it ran every group but DRC. The column "s4" is the run on r12's final
+layout, the first ECO pass alone (commit 57dd48c), whose DRC run passed. Figures are at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise
+(`runs/r12_eco_passes.rst`, `runs/r12_routed.rst`). The state follows s7.
 
-| target | specification | s6 (r12y) | s4 (r12, 57dd48c) | state |
+| target | specification | s7 (r12z) | s4 (r12, 57dd48c) | state |
 |---|---|---|---|---|
-| core clock | 7.5 ns at the slow corner | WNS -0.427 ns, 23 of 20,863 endpoints, 1.62 ns in all (register file to FMA operand, FMA stage 1); +1.632 ns at the typical corner | -0.713 ns, 41 endpoints, 4.67 ns; +1.651 ns typical | open |
+| core clock | 7.5 ns at the slow corner | WNS -0.177 ns, 28 of 20,863 endpoints, 1.48 ns in all (`res_ready` to the result registers); +1.213 ns at the typical corner | -0.713 ns, 41 endpoints, 4.67 ns; +1.651 ns typical | open |
 | command link clock | 20 ns | met (no `cmd_clk` endpoint among the misses) | met | met |
-| hold | 50 ps uncertainty at the fast corner | -0.463 ns fast (22 endpoints), -0.549 ns typical, -0.675 ns slow, into result and detector port registers; `shift` as `func`, no scan-port miss | -0.385 ns fast (154 endpoints), -0.422 ns slow; `shift` -0.908 ns from `scan_in[5]` | open |
+| hold | 50 ps uncertainty at the fast corner | -0.194 ns fast (2 endpoints), -0.147 ns typical, -0.028 ns slow (1 endpoint), register-file scan input; `shift` as `func`, no scan-port miss | -0.385 ns fast (154 endpoints), -0.422 ns slow; `shift` -0.908 ns from `scan_in[5]` | open |
 | wind results bit-exact on a 16-gate workload | bit for bit | bench 16 of 16 (192 result beats), gatesim 24 of 24 on the final netlist | gatesim 24 of 24 | met |
 | fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | same RTL | met |
 | size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis, 52,193 logic cells | same | within the bound, above the estimate, see `doc/specification.rst` |
@@ -82,21 +87,21 @@ corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell s
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC | same | met in the RTL, timing open |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | same | met |
-| electrical | kit limits, 0.75 ns transition in the flow | 77 slew and 17 capacitance misses, no fanout miss (worst `u_bank_b` SRAM `A_DIN[25]`, register-file nets with hold buffers) | 37, 15 and 9 | open |
-| clock skew at port registers | near the mean arrival | result registers 0.781 ns from the mean (limit 0.5 ns in `signoff`), 8 of 156 over | detector 0.642 ns, 82 over | open |
-| clock slew at register pins | 150 ps at the typical corner | 929 ps at 9 pins | 534 ps at one pin | open |
-| power on the workload | (no target) | 92.09 mW at the typical corner, 30.4 mW of it in the clock tree | 91.21 mW | recorded |
+| electrical | kit limits, 0.75 ns transition in the flow | 40 slew and 16 capacitance misses, no fanout miss (worst `u_bank_b` SRAM `A_DIN[25]` 4.80 ns, `read_select[259]` 966 fF) | 37, 15 and 9 | open |
+| clock skew at port registers | near the mean arrival | result registers 0.792 ns from the mean (limit 0.5 ns in `signoff`), 8 of 156 over | detector 0.642 ns, 82 over | open |
+| clock slew at register pins | 150 ps at the typical corner | 943 ps at 13 pins | 534 ps at one pin | open |
+| power on the workload | (no target) | 92.14 mW at the typical corner, 30.4 mW of it in the clock tree | 91.21 mW | recorded |
 | static IR drop | at most 3% per rail | 0.149% (1.79 mV) | 0.146% | met |
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | pass | met |
-| DRC | clean, no waiver | s6's DRC run on r12y: see Status | the kit's deck finds nothing in 4,932 s (SRAMs black boxes, density not checked by `signoff`) | met on r12 |
+| DRC | clean, no waiver | s7's DRC run had not ended (see Status) | the kit's deck finds nothing in 4,932 s (SRAMs black boxes, density not checked by `signoff`) | met on r12 |
 | antennas | none | no net over the ratio | no net over the ratio | met |
-| hand-off views | equal to the final layout | committed views are r12y's; `rebuilt` 4 of 4 | (r2's views) | met for r12y |
+| hand-off views | equal to the final layout | committed views are r12z's; `rebuilt` 4 of 4 | (r2's views) | met for r12z |
 | figure record | renewed after the closing run | `runs/signoff.csv` still holds s2 | same | open until the closing run |
 
 ## Own checks
 
 `signoff` makes every check of the sign-off. The project's own scripts cover what it does not, and each
-one is seen to fail on a broken input by its self-test. Results on r12y's final layout, the layout of s6,
+one is seen to fail on a broken input by its self-test. Results on r12z's final layout, the layout of s7,
 run on its folder by the scripts that the `make` targets call (`make xcheck` reads only the RTL, which is
 that of f21eaa3, and was last run on it):
 
@@ -106,8 +111,8 @@ that of f21eaa3, and was last run on it):
 | scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed: seven `clk` chains of 1,422 and one `cmd_clk` chain of 147 |
 | floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (r12's first placement) |
 | fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 30.9% of the core (limit 40%); its self-test rejects a spread cluster (106%) |
-| clock arrival at the port registers | `make port-clocks` | detector 4.145 to 4.980 ns (mean 4.219), result 4.000 to 5.026 ns (mean 4.361), command 1.941 to 1.993 ns; all `clk` registers 3.418 to 5.209 ns (mean 4.206); register file +0.718 ns and execution units -0.457 ns from the mean |
-| hand-off views against the outline, pins and each other | `make check-views` | pass on r12y's views; its self-test rejects each broken copy |
+| clock arrival at the port registers | `make port-clocks` | detector 4.140 to 4.985 ns (mean 4.214), result 3.996 to 5.035 ns (mean 4.362), command 1.936 to 1.988 ns; all `clk` registers 3.413 to 5.200 ns (mean 4.204); register file +0.753 ns and execution units -0.461 ns from the mean |
+| hand-off views against the outline, pins and each other | `make check-views` | pass on r12z's views; its self-test rejects each broken copy |
 | `accum_bank` equal to its frozen version at every output and SRAM port, across the first-shot change of b652529 (Yosys equivalence by induction) | `make equiv-accum` | 1,242 equivalences proven, only `sum_word` unmatched; the self-test with a wrong select fails (run on b652529) |
 | `fit_engine` equal to its version before the per-lane read selects of f21eaa3 | `make equiv-select` | proven (17,741 equivalences when first run at f21eaa3), and proven again at 60e0958 with both sides read from their commits; the self-test leaves 40 unproven and fails |
 
