@@ -103,12 +103,16 @@ proc balance_port_registers {limit {stages 0} {stage_master_name sg13g2_buf_2} {
     # Registers that stray
     # Only registers on the ungated tree can move, because a gated clock carries its enable.
     set strays {}
+    set stray_sets {}
     set gated 0
     dict for {interface pins} $port_pins {
+        set interface_strays {}
         foreach pin $pins {
             if {abs([apply $arrival $pin] - $mean) <= $limit} continue
-            if {[$pin getNet] in $tree} { lappend strays $pin } else { incr gated }
+            if {[$pin getNet] in $tree} { lappend interface_strays $pin } else { incr gated }
         }
+        lappend strays {*}$interface_strays
+        if {[llength $interface_strays]} { lappend stray_sets $interface_strays }
     }
     if {$gated} { puts "$gated stray port registers are behind a clock gate and stay" }
 
@@ -121,7 +125,12 @@ proc balance_port_registers {limit {stages 0} {stage_master_name sg13g2_buf_2} {
     set changed {}
     set moved 0
     set arrivals [dict create]
-    set groups [expr {[llength $strays] ? [location_groups $strays 8] : {}}]
+    # Groups are made for each interface apart. Made over all strays at once, the third ECO pass on
+    # r12 put six result registers at y = 1397 um and two detector registers at y = 577 um, 900 um
+    # away, on one buffer (port_clock_0 of r12z: 943 ps of clock slew and 0.79 ns of port skew in
+    # signoff s7), since the halving along the longer side leaves a remainder group across both.
+    set groups {}
+    foreach interface_strays $stray_sets { lappend groups {*}[location_groups $interface_strays 8] }
     foreach group $groups {
         set sum_x 0
         set sum_y 0
