@@ -185,3 +185,19 @@ The flow's own final report on r12z reads -0.505 ns (TNS -9.4 ns) where s7 reads
 Every miss is an input-port path, whose budget counts from the mean clock arrival; the flow times both
 corners in one session and ``signoff`` one corner a run. On r12, r12x and r12y, whose worst paths lie inside
 the block, the two agreed within 2 ps. The figures of this record are ``signoff``'s.
+
+A port-register group across two interfaces
+-------------------------------------------
+
+The clock pin behind s7's worst clock slew and port skew, ``u_result/res_data[24]``, hangs on
+``port_clock_0``, a buffer of the third pass at (1181, 1191) um. Its net carries six result registers at
+y = 1397 um and two detector registers, ``u_front/hold_addr[5]`` and ``beat_index[8]``, at y = 577 um, 900 um
+away: the pass grouped the strays of both interfaces at once, and the halving along the longer side left a
+remainder group across both. The same two detector registers carried r12y's hold misses from
+``beat_index[5]`` and ``ld_ctx_ready[0]``. Commit 8b48958 makes the groups for each interface apart. The first
+pass on r12 had detector strays only, so its result is unchanged; the second and third passes change.
+
+Run r15 takes r12's routed ECO result (the stage outputs of ``build/flow_r12`` up to ``eco.odb``, stamped as
+built with the inputs of 8b48958) through ``make gds views`` of 8b48958, that is the second to fourth passes
+with the fix. It was started at the end of the session of 2026-12-23 and had not ended when this record was
+written.

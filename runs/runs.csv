@@ -40,3 +40,4 @@ r14,2026-12-23,0d27452 (flow 9421a56: fanout split repeated up the tree; r12 syn
 r12x,2026-12-23,55f04b2 (r12 routed ECO result; second ECO pass),final (signoff s5),-0.562,-4.03,"-0.442 slow, -0.296 fast",,0 (router; DRC run apart),1471600,,"87 port registers moved (buf_2 delay stages), 9 clock drivers split, 405 cells new or moved, 917 nets rerouted to 0 violations; detector port skew 0.583 ns (7 over); 47 slew, 14 capacitance, 1 fanout misses; runs/r12_eco_passes.rst"
 r12y,2026-12-23,1a15388 (r12x routed result; third ECO pass),final (signoff s6),-0.427,-1.62,"-0.675 slow, -0.463 fast",,0 (router; DRC run apart),1475600,,"52 port registers moved, 1 clock driver split, 212 hold buffers, 282 cells new or moved, 707 nets rerouted to 0 violations; s6 SIGNOFF PARTIAL, 26 passed (bench, mutants, coverage, rebuilt among them); port skew 0.781 ns (result registers), clock slew 929 ps, 77 slew / 17 capacitance misses; runs/r12_eco_passes.rst"
 r12z,2026-12-23,85b5627 (r12y routed result; fourth ECO pass; views of 6f98fa2),final (signoff s7),-0.177 (signoff; -0.505 on the flow's own final report),-1.48,"-0.028 slow, -0.194 fast",,0 (router; DRC run apart),1476584,,"clock tree left as routed; 53 hold buffers, 90 cells new or moved, 330 nets rerouted to 0 violations; s7 SIGNOFF PARTIAL, 26 passed; setup misses res_ready to result registers; port skew 0.792 ns, clock slew 943 ps, 40 slew / 16 capacitance misses; runs/r12_eco_passes.rst"
+r15,2026-12-23,8b48958 (r12 routed ECO result; ECO passes 2-4 with per-interface port groups),started (make gds views); not ended in the session,,,,,,,,"runs/r12_eco_passes.rst"

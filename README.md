@@ -47,6 +47,11 @@ committed hand-off views are r12z's, and `rebuilt` passes.
   edits arrive later than the pass assumed, which left hold misses into moved port registers after the
   third pass, the port skew and clock slew of s6 and s7, and register-file nets with hold buffers routed
   round the register file's rows.
+- s7's worst clock slew and port skew sit on one buffer of the third pass that drives six result registers
+  and two detector registers 900 um apart: the pass grouped the strays of both interfaces together. Commit
+  8b48958 groups each interface apart; the passes with the fix (run r15, from r12's routed ECO result)
+  had not ended when these figures were written, so the committed flow of 8b48958 is not the one that made
+  r12z (85b5627).
 - The worst slew miss is the same in every run since r2: bank B's even SRAM `A_DIN[25]` (4.80 ns against
   0.595 ns), whose driver stands south of bank A's odd SRAM while the pin faces north on the next SRAM, so
   its 0.96 pF of wire runs round the SRAM column. No repair on estimated or extracted wires sees the detour;
