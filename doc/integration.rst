@@ -7,10 +7,16 @@ places it beside the detector readout block, feeds it through TopMetal1 straps a
 resets and the test controls. The ports and registers are specified in :doc:`interface`, and the outline, grid
 and clock trees in :doc:`floorplan`.
 
-The figures come from run r2, the routed layout of commit fe37d38, and from its whole sign-off run s2
-(``build/signoff/popa_fdp/report.json``). Each table names its source in its title, so that it can be renewed
-from the closing run. The timing of r2 is not closed (see `Open items`_), so the views of r2 describe a block
-that misses setup by 2.3 ns. They serve for floorplanning and for trial timing of the chip.
+The figures come from run r12z and from its sign-off run s7. Run r12z is r12's routed layout taken through the
+four ECO passes of the committed flow (commits 55f04b2 to 85b5627), and its views are the committed hand-off set
+since 6f98fa2. The sign-off run s7 ran every group on r12z except DRC, whose run had not ended when these notes
+were written. Each table names its run in its title, so that it can be renewed from the closing run, and the
+tables that could not yet be renewed say so and still carry r2's figures.
+
+The block is not closed. s7 ended SIGNOFF PARTIAL with slack, clocks, electrical and record open (see
+`Open items`_), so the views of r12z describe a block that misses setup by 0.18 ns at the slow corner and hold
+by up to 0.19 ns at the fast corner. They serve for floorplanning and for trial timing of the chip, not for its
+sign-off.
 
 Hand-off views
 --------------
@@ -20,7 +26,10 @@ copies the four views that are committed into ``views/`` once ``make check-views
 Each committed file names ``flow/views.tcl`` as its generator on its first line. The sign-off's ``rebuilt`` check
 compares each committed file with a fresh build (``[[rebuilt]]`` in ``signoff/popa_fdp.toml``), so the committed
 set is renewed with ``make handoff`` whenever the final database changes. The views carry no date, run time or
-path. Two builds from the database of r2 gave the same bytes in all four committed files.
+path, so two builds from one database give the same bytes in all four committed files. On r12z, s7's ``rebuilt``
+check found every committed file equal to a fresh build (4 of 4), and ``make check-views`` passes on r12z's
+built set. Between r2 and r12z only the two timing models changed. The LEF and the pin order of r12z are the
+same bytes as those of r2, because the outline, the pins and the straps are frozen.
 
 .. list-table:: Views
    :header-rows: 1
@@ -66,7 +75,7 @@ The macro is placed in R0. Its LEF gives no symmetry, and the pin order is given
 also lay the vertical TopMetal1 straps parallel to the chip's TopMetal2, which runs horizontally in the kit, so
 that the chip's stripes would no longer cross them.
 
-.. list-table:: Outline (r2)
+.. list-table:: Outline (r12z, the same as r2)
    :header-rows: 1
    :widths: 40 60
 
@@ -91,7 +100,7 @@ stream enters. The notch is free on every layer, and no pin lies on its top edge
 SRAM ``u_tbl`` stands. The result stream and the core clock and reset enter on the top edge. The command link,
 its clock and reset and the scan ports enter on the left edge, whose order is in the LEF alone.
 
-.. list-table:: Pins of the handed-over edges (r2, ``views/popa_fdp_pin_order.txt``)
+.. list-table:: Pins of the handed-over edges (r12z, ``views/popa_fdp_pin_order.txt``, the same as r2)
    :header-rows: 1
    :widths: 20 12 40 28
 
@@ -114,7 +123,7 @@ The chip may route over the block on TopMetal2 only. TopMetal1 carries the block
 supply pins, and the LEF keeps the rest of TopMetal1 closed, one spacing (1.64 um) clear of each strap. The
 chip feeds the straps from horizontal TopMetal2 stripes through TopVia2.
 
-.. list-table:: Supply straps on TopMetal1 (r2)
+.. list-table:: Supply straps on TopMetal1 (r12z LEF, the same as r2)
    :header-rows: 1
    :widths: 20 80
 
@@ -131,9 +140,10 @@ Power
 -----
 
 The sign-off limits the static IR drop to 3% on each rail for the block, measured from its TopMetal1 straps.
-The analysis of s2 held every strap at the supply over its whole length and drew the power of the workload run.
+The analysis of s7 on r12z held every strap at the supply over its whole length and drew the power of the
+workload run.
 
-.. list-table:: Static IR drop (s2)
+.. list-table:: Static IR drop (s7)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -142,26 +152,26 @@ The analysis of s2 held every strap at the supply over its whole length and drew
      - share
      - worst instance
    * - VDD
-     - 1.38 mV
-     - 0.12% of 3%
-     - ``clkbuf_8_104_0_clk_regs``
+     - 1.79 mV
+     - 0.149% of 3%
+     - ``clkbuf_leaf_156_clk_regs``
    * - VSS
-     - 1.93 mV
-     - 0.16% of 3%
-     - ``clkbuf_8_105_0_clk_regs``
+     - 1.42 mV
+     - 0.118% of 3%
+     - ``port_clock_0``
 
-.. list-table:: Power on the workload at the typical corner, 1.20 V and 25 C (s2)
+.. list-table:: Power on the workload at the typical corner, 1.20 V and 25 C (s7)
    :header-rows: 1
    :widths: 50 50
 
    * - part
      - power
    * - total
-     - 86.6 mW, an average of 72 mA on each rail
+     - 92.1 mW, an average of 77 mA on each rail
    * - internal, switching, leakage
-     - 62.8 mW, 23.8 mW, 0.02 mW
+     - 66.0 mW, 26.1 mW, 0.02 mW
    * - clock network, registers, logic, SRAMs
-     - 29.1 mW, 42.6 mW, 14.8 mW, 0.05 mW
+     - 30.4 mW, 45.5 mW, 16.2 mW, 0.05 mW
 
 The workload is the bench run ``test=workload`` in functional mode at 7.5 ns and 20 ns, with activity counted
 from 104,433 ns to 683,261 ns and without glitches, since the run has no cell delays. No peak current and no
@@ -177,7 +187,7 @@ Clocks
 Both clocks enter through a root buffer and a tree inside the block. The insertion delay below is the mean
 arrival at the block's registers, from which the port budgets count.
 
-.. list-table:: Insertion delay and spread at the port registers (s2)
+.. list-table:: Insertion delay and spread at the port registers (s7)
    :header-rows: 1
    :widths: 16 14 20 50
 
@@ -187,41 +197,45 @@ arrival at the block's registers, from which the port budgets count.
      - largest distance of a port register from the mean
    * - ``clk``
      - slow
-     - 3.374 ns
-     - 0.767 ns (``u_front/hold_data[29]``, 2 of 156 port registers over 0.5 ns)
+     - 4.004 ns
+     - 0.792 ns (``u_result/res_data[24]``, 8 of 156 port registers over 0.5 ns)
    * - ``clk``
      - typical
-     - 2.157 ns
-     - 0.609 ns
+     - 2.694 ns
+     - 0.576 ns (8 over)
    * - ``clk``
      - fast
-     - 1.482 ns
-     - 0.491 ns
+     - 1.920 ns
+     - 0.442 ns
    * - ``cmd_clk``
      - slow
-     - 2.139 ns
-     - 0.026 ns (102 port registers)
+     - 1.863 ns
+     - 0.030 ns (102 port registers)
    * - ``cmd_clk``
      - typical
-     - 1.486 ns
-     - 0.020 ns
+     - 1.350 ns
+     - 0.025 ns
    * - ``cmd_clk``
      - fast
-     - 1.090 ns
-     - 0.022 ns
+     - 1.035 ns
+     - 0.024 ns
 
-``make port-clocks`` on r2 gives the arrival at the slow corner as ranges: 3.39 to 4.14 ns at the detector
-registers, 3.56 to 3.79 ns at the result registers and 2.07 to 2.12 ns at the command registers. The s2 figures
-use the sign-off's own extraction (maximum RC at the slow corner, minimum at the fast one) and the SDC's
-``sg13g2_buf_4`` as the clock driver.
+``make port-clocks`` on r12z gives the arrival at the slow corner as ranges: 4.140 to 4.985 ns at the 82 detector
+registers, 3.996 to 5.035 ns at the 74 result registers and 1.936 to 1.988 ns at the 102 command registers. The
+worst result register, ``res_data[24]``, sits behind one port-register buffer of the third ECO pass, which
+drives six result and two detector registers 900 um apart because the pass grouped the strays of both
+interfaces together. The s7 figures use the sign-off's own extraction (maximum RC at the slow corner, minimum at
+the fast one) and the SDC's ``sg13g2_buf_4`` as the clock driver.
 
-The clock pins load the chip's driver with 0.57 pF (``clk``) and 0.75 pF (``cmd_clk``) at the slow corner, mostly
-wire from the pin to root buffers that stand away from it. With ``sg13g2_buf_4`` as the driver the mean arrival of
-``clk`` at the slow corner is 3.37 ns, as in s2, against 2.82 ns from an ideal edge at the pin (r2,
-``make views-compare``), so the chip's clock driver should be strong and close to the pins.
+The clock pins load the chip's driver with 0.68 pF (``clk``) and 0.65 pF (``cmd_clk``) at the slow corner
+(r12z models), mostly wire from the pin to root buffers that stand away from it. With ``sg13g2_buf_4`` as the
+driver the mean arrival of ``clk`` at the slow corner is 4.00 ns, in s7 and in ``make views-compare`` on r12z.
+The arrival from an ideal edge at the pin has been measured on r2 only (2.82 ns against 3.37 ns with the driver),
+because it needs the ``ideal`` case of ``make views-compare``, which was not run on r12z. The chip's clock
+driver should be strong and close to the pins.
 
 In shift mode the tester drives both clock pins at 40 ns (25 MHz), and ``scan_mode`` holds every clock gate
-open. The trees are the same as in functional mode, and s2 gives the same insertion delays in both modes. The
+open. The trees are the same as in functional mode, and s7 gives the same insertion delays in both modes. The
 two clocks stay unrelated, and no scan chain crosses between them.
 
 Resets
@@ -264,7 +278,8 @@ Timing at the pins
 
 The block is timed against these budgets at its pins in functional mode, counted from the mean clock arrival at
 its registers (``constraints/popa_fdp.func.sdc``). The neighbours must leave the block the rest of each period.
-On r2 the detector inputs still miss hold by 0.562 ns (see `Open items`_).
+On r12z the block still misses setup from ``res_ready`` by 0.177 ns at the slow corner and hold from
+``det_last`` by 0.033 ns at the fast corner, in s7 and in ``make views-compare`` alike (see `Open items`_).
 Counted from the clock edge at the macro's pin instead, an input budget grows and an output budget shrinks by
 the insertion delay of `Clocks`_.
 
@@ -309,7 +324,7 @@ at the slow corner and 0.88 at the fast one, and the Liberty files that sign-off
 cells and the kit's for the SRAMs. The fast model takes the SRAMs' view at -55 C, the kit's only fast one.
 The models describe functional mode, in which ``scan_en`` and ``scan_mode`` are held at 0 and carry no arc.
 
-.. list-table:: Models by port group (r2 views, ``python3 scripts/check_views.py --summary build/flow/views``)
+.. list-table:: Models by port group (r12z views, ``python3 scripts/check_views.py --summary build/flow/views``)
    :header-rows: 1
    :widths: 24 36 20 20
 
@@ -319,53 +334,54 @@ The models describe functional mode, in which ``scan_en`` and ``scan_mode`` are 
      - fast
    * - ``clk``
      - insertion delay, pin capacitance
-     - 2.18 to 3.77 ns, 0.57 pF
-     - 0.94 to 1.92 ns, 0.46 pF
+     - 2.64 to 4.34 ns, 0.68 pF
+     - 1.39 to 2.30 ns, 0.55 pF
    * - ``cmd_clk``
      - insertion delay, pin capacitance
-     - 1.46 to 1.52 ns, 0.75 pF
-     - 0.86 to 0.92 ns, 0.59 pF
+     - 1.24 to 1.30 ns, 0.65 pF
+     - 0.82 to 0.89 ns, 0.54 pF
    * - detector inputs
      - setup, hold, capacitance
-     - 0.43 ns, 3.17 ns, 78 to 251 fF
-     - -0.12 ns, 1.63 ns, 67 to 199 fF
+     - -0.20 ns, 3.05 ns, 66 to 244 fF
+     - -0.53 ns, 1.55 ns, 52 to 193 fF
    * - ``det_ready``
      - clock to output at 10 fF
-     - 3.25 ns
-     - 1.57 ns
+     - 5.17 to 5.24 ns
+     - 2.47 to 2.49 ns
    * - ``res_ready``
      - setup, hold, capacitance
-     - -0.97 ns, 2.35 ns, 72 fF
-     - -0.66 ns, 1.21 ns, 58 fF
+     - -0.48 ns, 2.20 ns, 113 fF
+     - -0.58 ns, 1.37 ns, 91 fF
    * - result outputs
      - clock to output at 20 fF
-     - 3.42 to 3.73 ns
-     - 1.62 to 1.78 ns
+     - 4.35 to 5.74 ns
+     - 2.11 to 2.81 ns
    * - command inputs
      - setup, hold, capacitance
-     - 2.13 ns, 0.66 ns, 36 to 99 fF
-     - 0.59 ns, 0.51 ns, 34 to 84 fF
+     - 2.35 ns, 0.47 ns, 28 to 291 fF
+     - 0.68 ns, 0.45 ns, 28 to 235 fF
    * - command outputs
      - clock to output at 20 fF, pin capacitance
-     - 2.52 to 2.78 ns, 190 to 279 fF
-     - 1.35 to 1.45 ns, 149 to 219 fF
+     - 2.21 to 2.49 ns, 166 to 225 fF
+     - 1.31 to 1.39 ns, 130 to 177 fF
    * - ``rst_n``, ``cmd_rst_n``
      - setup, capacitance
-     - -0.88 ns, 148 to 240 fF
-     - -0.57 ns, 120 to 194 fF
+     - 0.42 ns, 145 to 333 fF
+     - 0.12 ns, 119 to 266 fF
    * - ``scan_mode``, ``scan_en``
      - capacitance
-     - 1.46 pF, 50 fF
-     - 1.23 pF, 46 fF
+     - 26 fF, 18 fF
+     - 22 fF, 18 fF
 
 Setup and hold are the worst of each group, counted from the clock edge at the macro's pin, and the insertion
-delay counts from an ideal edge there.
+delay counts from an ideal edge there. Against the models of r2, ``det_ready`` and the latest result outputs come
+about 2 ns later at the slow corner, and ``scan_mode`` loads the chip with 26 fF instead of 1.46 pF.
 
 ``make views-compare`` times each port group twice at each corner with the same SDC: on the final database with
 its SPEF, and on the model inside a wrapper whose port delays are moved by the block's mean arrival. The table
 gives the worst slack of each group.
 
-.. list-table:: Worst slack, block and model, at the port budgets (r2, ``make views-compare``)
+.. list-table:: Worst slack, block and model, at the port budgets (r12z, ``make views-compare``)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -376,83 +392,89 @@ gives the worst slack of each group.
      - fast model
      - model - block
    * - detector in, setup
-     - 0.562 ns
-     - 1.188 ns
-     - 3.034 ns
-     - 3.330 ns
-     - +0.626, +0.296
+     - 0.440 ns
+     - 1.285 ns
+     - 2.966 ns
+     - 3.333 ns
+     - +0.845, +0.367
    * - detector in, hold
-     - -0.562 ns
-     - -0.352 ns
-     - -0.444 ns
-     - -0.363 ns
-     - +0.210, +0.080
+     - 0.125 ns
+     - 0.319 ns
+     - -0.033 ns
+     - 0.127 ns
+     - +0.194, +0.160
    * - detector out, setup
-     - 3.733 ns
-     - 3.471 ns
-     - 4.191 ns
-     - 4.033 ns
-     - -0.262, -0.158
+     - 2.423 ns
+     - 2.067 ns
+     - 3.694 ns
+     - 3.528 ns
+     - -0.356, -0.166
    * - detector out, hold
-     - 0.655 ns
-     - 0.570 ns
-     - 0.261 ns
-     - 0.264 ns
-     - -0.085, +0.002
+     - 1.828 ns
+     - 1.768 ns
+     - 0.711 ns
+     - 0.678 ns
+     - -0.059, -0.033
    * - result in, setup
-     - 1.030 ns
-     - 1.570 ns
-     - 2.535 ns
-     - 2.804 ns
-     - +0.540, +0.268
+     - -0.177 ns
+     - 0.519 ns
+     - 2.004 ns
+     - 2.307 ns
+     - +0.696, +0.304
    * - result in, hold
-     - 0.170 ns
-     - 0.385 ns
-     - -0.047 ns
-     - 0.026 ns
-     - +0.215, +0.073
+     - 0.878 ns
+     - 1.091 ns
+     - 0.124 ns
+     - 0.283 ns
+     - +0.214, +0.159
    * - result out, setup
-     - 2.229 ns
-     - 1.969 ns
-     - 2.919 ns
-     - 2.762 ns
-     - -0.260, -0.157
+     - 0.902 ns
+     - 0.546 ns
+     - 2.292 ns
+     - 2.126 ns
+     - -0.356, -0.166
    * - result out, hold
-     - 0.703 ns
-     - 0.617 ns
-     - 0.274 ns
-     - 0.275 ns
-     - -0.085, +0.001
+     - 0.960 ns
+     - 0.901 ns
+     - 0.343 ns
+     - 0.311 ns
+     - -0.059, -0.033
    * - command in, setup
-     - 6.642 ns
-     - 7.212 ns
-     - 9.043 ns
-     - 9.301 ns
-     - +0.569, +0.258
+     - 6.492 ns
+     - 6.997 ns
+     - 8.970 ns
+     - 9.192 ns
+     - +0.506, +0.221
    * - command in, hold
-     - 0.654 ns
-     - 0.629 ns
-     - 0.257 ns
-     - 0.274 ns
-     - -0.025, +0.017
+     - 0.709 ns
+     - 0.728 ns
+     - 0.291 ns
+     - 0.327 ns
+     - +0.019, +0.036
    * - command out, setup
-     - 9.316 ns
-     - 9.027 ns
-     - 10.136 ns
-     - 10.008 ns
-     - -0.289, -0.129
+     - 9.377 ns
+     - 9.167 ns
+     - 10.141 ns
+     - 10.036 ns
+     - -0.211, -0.104
    * - command out, hold
-     - 0.997 ns
-     - 1.054 ns
+     - 0.930 ns
+     - 0.945 ns
+     - 0.409 ns
      - 0.408 ns
-     - 0.420 ns
-     - +0.057, +0.012
+     - +0.014, -0.001
 
-Every difference is larger than the rounding of the kit's views (0.1 ps) and of the models (0.01 ps). Timing
-both sides again with ``COMPARE_CASES="budgets mean ideal nominal"`` removes one cause at each step and splits the
-differences as follows (r2, both corners).
+Every difference is larger than the rounding of the kit's views (0.1 ps) and of the models (0.01 ps), the
+smallest being 1 ps at the command outputs' hold at the fast corner. Note that at the fast corner the model passes
+the detector inputs' hold with 0.127 ns where the block misses it by 0.033 ns at ``det_last``, so that hold check
+must be taken from the block.
 
-.. list-table:: Causes of the differences, model minus block (r2, ``make views-compare``)
+Timing both sides again with ``COMPARE_CASES="budgets mean ideal nominal"`` removes one cause at each step and
+splits the differences by cause. This has been done on r2 only. On r12z only the ``budgets`` case was timed, so
+the table below and the four paragraphs after it still carry r2's figures (both corners). The way the models
+and the comparison are written has not changed since r2, but the size of each cause on r12z has not been measured.
+
+.. list-table:: Causes of the differences, model minus block (still r2, not measured on r12z)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -487,8 +509,8 @@ for setup and early for hold. The model cannot see that register, and the wrappe
 
 The chip's drivers see each pin's capacitance as one lump, and the model adds its internal delays, measured
 from ideal edges, on top. In the block the same driver sees the wire's resistance, and the first cell behind the
-pin a slower edge. At the clock pins (0.57 pF and 0.75 pF at the slow corner, mostly wire) this makes the model's
-internal clock arrive later than the block's, which is the whole of the row at the outputs.
+pin a slower edge. At the clock pins (0.57 pF and 0.75 pF at the slow corner on r2, mostly wire) this makes the
+model's internal clock arrive later than the block's, which is the whole of the row at the outputs.
 
 The models' setup and hold values carry no derate. The chip's derate reaches the clock-to-output arcs, which then
 agree with the block, but not the setup and hold arcs, so the block's own 5% on its internal data and clock paths
@@ -500,12 +522,13 @@ models' load tables, model and block agree within 1 ps at every output. At 374 f
 clock-to-output is 17 to 30 ps shorter at the detector and result outputs and up to 0.23 ns shorter at the
 command outputs (slow corner, ``FLOW_COMPARE_LOAD``). The model behaves as if the chip's load hung on the cell
 that drives the output, while in the block it hangs at the end of the output wire, whose resistance adds to the
-delay. The command outputs have the longest wires inside the block (190 to 279 fF of pin capacitance), so the
-chip should keep their load small or time them with the netlist and SPEF.
+delay. The command outputs have the longest wires inside the block (190 to 279 fF of pin capacitance on r2, 166
+to 225 fF on r12z), so the chip should keep their load small or time them with the netlist and SPEF.
 
-The models are therefore optimistic at the inputs, by up to 0.63 ns for setup and 0.22 ns for hold at the slow
-corner (0.30 ns and 0.08 ns at the fast corner), and pessimistic for output setup. A chip path into the block
-whose slack on the model is smaller than these figures is held to the port budgets above instead.
+The models of r12z are therefore optimistic at the inputs, by up to 0.85 ns for setup and 0.21 ns for hold at
+the slow corner (0.37 ns and 0.16 ns at the fast corner), against 0.63 ns and 0.22 ns on r2, and pessimistic for
+output setup by up to 0.36 ns. A chip path into the block whose slack on the model is smaller than these figures
+is held to the port budgets above instead.
 
 Scan
 ----
@@ -513,25 +536,25 @@ Scan
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, both on the left edge. Chains 0 to 6 hold the ``clk``
 flops in seven horizontal bands, and chain 7 holds the ``cmd_clk`` flops.
 
-.. list-table:: Chains (stitch report of p6, the placement that r2 routed, ``build/flow/reports/scan_chains.txt``)
+.. list-table:: Chains (r12z, stitch report ``build/flow/reports/scan_chains.txt`` and ``make scan-check``)
    :header-rows: 1
    :widths: 20 20 60
 
    * - chain
      - clock
      - flops
-   * - 0, 2, 4
+   * - 0 to 6
      - ``clk``
-     - 1,354 each
-   * - 1, 3, 5, 6
-     - ``clk``
-     - 1,353 each
+     - 1,422 each
    * - 7
      - ``cmd_clk``
      - 147
 
-``make scan-check`` shifted through all eight chains of the final database of r2 (9,621 scan flops). The longest
-chain takes 1,354 shift cycles, 54.2 us at 25 MHz.
+``make scan-check`` shifted through all eight chains of the final database of r12z (10,101 scan flops, none off
+a chain). The longest chain takes 1,422 shift cycles, 56.9 us at 25 MHz. That check shifts in a Verilator run
+without cell delays. In s7's timing of the shift mode no scan port misses, but one chain link inside the
+register file misses hold at every corner (``u_fit/u_regfile/entry[173]`` to the scan input of ``entry[973]``,
+-0.028 ns slow, -0.147 ns typical, -0.194 ns fast), so a shift at the fast corner is not yet assured on r12z.
 
 .. list-table:: Test controls by mode (SDC)
    :header-rows: 1
@@ -557,23 +580,51 @@ shifting. Capture with ``scan_mode`` high and ``scan_en`` low has no SDC of its 
 Open items
 ----------
 
-Each row of ``signoff/pending`` is a check that s2 left open on r2, which had no timing repair after the clock
-tree.
+The rows of ``signoff/pending`` below are the checks that s7 left open on r12z and two points of the interface
+that no bench case covers. s7 did not run DRC, and the DRC run on r12z had not ended when these notes were
+written, so DRC is open as well. The antenna item of s2 is closed, since s7 finds no net over the ratio.
 
-.. list-table:: Open items (s2)
+.. list-table:: Open items (s7 on r12z, ``signoff/pending``)
    :header-rows: 1
    :widths: 16 84
 
    * - check
      - figure
    * - slack
-     - Setup -2.318 ns at the slow corner on 539 endpoints (operand select, bank B pixel path, register-file clock
-       gates). Hold -0.562 ns slow and -0.444 ns fast, at the detector input registers on a late leaf.
+     - Setup -0.177 ns at the slow corner on 28 of 20,863 endpoints, 1.48 ns in all, every one from the input
+       ``res_ready`` to ``u_result/res_data`` and ``skid_data``, whose data inputs got hold buffers in the fourth
+       ECO pass and were timed there without their wires. The typical corner has +1.213 ns. Hold -0.028 ns slow,
+       -0.147 ns typical and -0.194 ns fast at the register-file scan input ``entry[973]`` (from ``entry[173]``),
+       and at the fast corner also -0.033 ns from ``det_last`` into ``u_front/beat_index[8]``, which hangs on the
+       port-register buffer ``port_clock_0``. The shift mode has the same misses and no scan-port miss. The flow's
+       own final report on r12z reads -0.505 ns on the same ``res_ready`` path, because it times both corners in
+       one session while sign-off times one corner a run. ``make views-compare``, which also times one corner a
+       session, reads -0.177 ns on r12z.
    * - clocks
-     - Two detector port registers arrive 0.77 ns after the mean (limit 0.5 ns), and 23 register-file clock pins
-       see up to 619 ps of slew at the typical corner behind the gated branches.
+     - Port skew 0.792 ns at the result registers (``u_result/res_data[24]`` at 4.796 ns against a mean of
+       4.004 ns, limit 0.5 ns, 8 of 156 port registers over, 0.576 ns at the typical corner). Clock slew 943 ps at
+       13 register clock pins at the typical corner (limit 150 ps). Both sit behind one port-register buffer of
+       the third ECO pass that drives six result and two detector registers 900 um apart. Commit 8b48958 groups
+       each interface apart, and no layout with that fix has been judged yet.
    * - electrical
-     - The ``cmd_clk`` tree's first-level buffers drive 16 sinks against the fanout limit of 8, and 259 slew and
-       114 capacitance misses remain at the slow corner.
-   * - antenna
-     - 14 nets over the ratio of 200 (up to 285) after detailed routing, which no repair follows yet.
+     - 40 slew and 16 capacitance misses at the slow corner, no fanout miss. The worst slew is bank B's even
+       SRAM ``A_DIN[25]`` (4.80 ns against 0.595 ns), whose 0.96 pF of wire runs round the SRAM column because of
+       where bank B's write-data drivers are placed, and ``u_fit/u_regfile/_9322_/A1`` has 4.59 ns against
+       2.507 ns. The worst capacitance is ``u_fit/u_seq/read_select[259]`` (966 fF against 600 fF), and
+       register-file nets with hold buffers reach 545 fF against 300 fF. s7's electrical group also finds 19 ports
+       that meet logic with no buffer between, among them ``scan_out[3]`` to ``scan_out[5]``, ``det_data[17]``
+       and ``det_data[18]``.
+   * - record
+     - ``runs/signoff.csv`` still holds s2 on r2. s7 moved setup slack (-0.177 against -2.318 ns), hold slack
+       (-0.194 against -0.562 ns), cell area (1.477e6 against 1.357e6 um²), wire length (6.20e6 against
+       5.77e6 um), power (92.1 against 86.6 mW) and the endpoint counts beyond their tolerances. The record is
+       renewed with ``signoff run --record`` after the closing run only.
+   * - ECC event queue
+     - The ``+test=meetings`` run cannot make the ECC event queue overflow from the ports, because the injection
+       corrupts only the lower codeword and the queue never holds more than a few events. It cannot tell either
+       whether events still queued at a counter clear are counted. Both outcomes that :doc:`interface` describes
+       are without a bench case.
+   * - clock periods
+     - :doc:`interface` gives its reset bounds in nanoseconds for the nominal periods only (7.5 ns and 20 ns),
+       so no bound, such as the 275 ns of `Resets`_, is checked at other periods. ``+test=meetings`` runs two
+       measurements at 12.5 ns and 8 ns without resets.

@@ -170,11 +170,12 @@ check                              s7 (r12z, fourth pass)
 setup, slow / typical              -0.177 ns, 28 endpoints, 1.48 ns in all (``res_ready`` to
                                    ``u_result/skid_data[15]``) / +1.213 ns
 hold slow / typ / fast             -0.028 / -0.147 / -0.194 ns, 1 to 2 endpoints (``u_fit/u_regfile/entry[173]``
-                                   to ``entry[973]`` SCD)
+                                   to ``entry[973]`` SCD; at the fast corner also ``det_last`` to
+                                   ``u_front/beat_index[8]``, -0.033 ns)
 shift hold                         as ``func``; no scan-port miss
 port skew                          0.792 ns slow, 0.576 ns typical (result registers, 8 of 156 over)
 clock slew, typical                943 ps, 13 pins (``u_result/res_data[24]``)
-slew / capacitance / fanout        40 / 16 / 0
+slew / capacitance / fanout        40 / 16 / 0; 19 ports meet logic with no buffer (23 in s4)
 power (typical, workload)          92.14 mW, 30.4 mW in the clock tree
 IR drop                            0.149% (1.79 mV)
 bench, coverage, mutants, rtl      pass

@@ -27,11 +27,15 @@ committed hand-off views are r12z's, and `rebuilt` passes.
 
 - s7 on r12z: setup -0.177 ns at 28 endpoints (1.48 ns in all), all from the input `res_ready` to the result
   registers `res_data` and `skid_data`, whose data inputs got hold buffers in the fourth pass; +1.213 ns at
-  the typical corner. Hold -0.028 / -0.147 / -0.194 ns at the slow, typical and fast corners at one or two
-  register-file scan inputs (`entry[173]` to `entry[973]`); `shift` as `func`, no scan-port miss. Port skew
+  the typical corner. Hold -0.028 / -0.147 / -0.194 ns at the slow, typical and fast corners at a register-file
+  scan input (`entry[173]` to `entry[973]`), and at the fast corner also -0.033 ns from `det_last` to
+  `u_front/beat_index[8]`, whose clock comes through the mixed buffer below; `shift` as `func`, no scan-port
+  miss. Port skew
   0.792 ns at the result registers (8 of 156 over 0.5 ns) and clock slew 943 ps at 13 register clock pins at
-  the typical corner, both behind the port-register buffers that the third pass placed. 40 slew and 16
-  capacitance misses at the slow corner, no fanout miss. Bench 16 of 16, coverage, mutants, rtl,
+  the typical corner, both behind a port-register buffer that the third pass placed. 40 slew and 16
+  capacitance misses at the slow corner, no fanout miss, and 19 ports that meet logic with no buffer between
+  (`port_buffers`: `scan_out[3..5]`, `det_data[17]`, `det_data[18]` and 14 more; 23 in s4, so the flow's port
+  buffers are lost before routing and no pass puts them back). Bench 16 of 16, coverage, mutants, rtl,
   equivalence, gatesim 24 of 24, LVS, routing, antennas, IR drop (0.149%) and power (92.14 mW) pass.
 - The earlier runs of this series: s6 on r12y (third pass): setup -0.427 ns at 23 endpoints, hold -0.675 ns
   slow into the port registers the pass moved, port skew 0.781 ns, 77 slew misses; s5 on r12x (second pass):
@@ -65,8 +69,9 @@ committed hand-off views are r12z's, and `rebuilt` passes.
   commit dc5c90e puts the tree stage back to r12's. With the scripts of dc5c90e the first ECO pass on
   r12's routed database wrote the same placed database as r12's, byte for byte in DEF, so the committed
   flow reaches r12's routed ECO result from its stages' inputs (the stages before it were not rerun).
-- DRC: the DRC group of r12's final layout passed in 4,932 s (s4's DRC run). The DRC runs of r12y (s6) and
-  r12z (s7) had not ended when these figures were written.
+- DRC: the DRC group passed on r12's final layout (s4's DRC run, 4,932 s) and on r12y's (s6's DRC run,
+  6,296 s). The DRC run of r12z (s7) had not ended when these figures were written; r12z differs from r12y
+  by the fourth pass's 90 new or moved cells and 330 rerouted nets.
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 1a15388 with an empty HOME in
   739 s (6 of 6 groups), on 2026-12-23. Later commits change the ECO stage, the views and documents.
 
@@ -82,7 +87,7 @@ layout, the first ECO pass alone (commit 57dd48c), whose DRC run passed. Figures
 |---|---|---|---|---|
 | core clock | 7.5 ns at the slow corner | WNS -0.177 ns, 28 of 20,863 endpoints, 1.48 ns in all (`res_ready` to the result registers); +1.213 ns at the typical corner | -0.713 ns, 41 endpoints, 4.67 ns; +1.651 ns typical | open |
 | command link clock | 20 ns | met (no `cmd_clk` endpoint among the misses) | met | met |
-| hold | 50 ps uncertainty at the fast corner | -0.194 ns fast (2 endpoints), -0.147 ns typical, -0.028 ns slow (1 endpoint), register-file scan input; `shift` as `func`, no scan-port miss | -0.385 ns fast (154 endpoints), -0.422 ns slow; `shift` -0.908 ns from `scan_in[5]` | open |
+| hold | 50 ps uncertainty at the fast corner | -0.194 ns fast (2 endpoints: a register-file scan input, and `det_last` to `u_front/beat_index[8]` at -0.033 ns), -0.147 ns typical, -0.028 ns slow (1 endpoint); `shift` as `func`, no scan-port miss | -0.385 ns fast (154 endpoints), -0.422 ns slow; `shift` -0.908 ns from `scan_in[5]` | open |
 | wind results bit-exact on a 16-gate workload | bit for bit | bench 16 of 16 (192 result beats), gatesim 24 of 24 on the final netlist | gatesim 24 of 24 | met |
 | fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | same RTL | met |
 | size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis, 52,193 logic cells | same | within the bound, above the estimate, see `doc/specification.rst` |
@@ -92,13 +97,13 @@ layout, the first ECO pass alone (commit 57dd48c), whose DRC run passed. Figures
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC | same | met in the RTL, timing open |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | same | met |
-| electrical | kit limits, 0.75 ns transition in the flow | 40 slew and 16 capacitance misses, no fanout miss (worst `u_bank_b` SRAM `A_DIN[25]` 4.80 ns, `read_select[259]` 966 fF) | 37, 15 and 9 | open |
+| electrical | kit limits, 0.75 ns transition in the flow; a buffer at each switching port | 40 slew and 16 capacitance misses, no fanout miss (worst `u_bank_b` SRAM `A_DIN[25]` 4.80 ns, `read_select[259]` 966 fF); 19 ports without a buffer | 37, 15 and 9; 23 ports without a buffer | open |
 | clock skew at port registers | near the mean arrival | result registers 0.792 ns from the mean (limit 0.5 ns in `signoff`), 8 of 156 over | detector 0.642 ns, 82 over | open |
 | clock slew at register pins | 150 ps at the typical corner | 943 ps at 13 pins | 534 ps at one pin | open |
 | power on the workload | (no target) | 92.14 mW at the typical corner, 30.4 mW of it in the clock tree | 91.21 mW | recorded |
 | static IR drop | at most 3% per rail | 0.149% (1.79 mV) | 0.146% | met |
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | pass | met |
-| DRC | clean, no waiver | s7's DRC run had not ended (see Status) | the kit's deck finds nothing in 4,932 s (SRAMs black boxes, density not checked by `signoff`) | met on r12 |
+| DRC | clean, no waiver | s7's DRC run had not ended; on r12y (s6's DRC run) the kit's deck finds nothing in 6,296 s | the kit's deck finds nothing in 4,932 s (SRAMs black boxes, density not checked by `signoff`) | met on r12 |
 | antennas | none | no net over the ratio | no net over the ratio | met |
 | hand-off views | equal to the final layout | committed views are r12z's; `rebuilt` 4 of 4 | (r2's views) | met for r12z |
 | figure record | renewed after the closing run | `runs/signoff.csv` still holds s2 | same | open until the closing run |
