@@ -34,8 +34,9 @@ committed hand-off views are r12z's, and `rebuilt` passes.
   0.792 ns at the result registers (8 of 156 over 0.5 ns) and clock slew 943 ps at 13 register clock pins at
   the typical corner, both behind a port-register buffer that the third pass placed. 40 slew and 16
   capacitance misses at the slow corner, no fanout miss, and 19 ports that meet logic with no buffer between
-  (`port_buffers`: `scan_out[3..5]`, `det_data[17]`, `det_data[18]` and 14 more; 23 in s4, so the flow's port
-  buffers are lost before routing and no pass puts them back). Bench 16 of 16, coverage, mutants, rtl,
+  (`port_buffers`: `scan_out[3..5]`, `det_data[17]`, `det_data[18]` and 14 more; 23 in s4). The flow never
+  runs `buffer_ports`: the floorplan stage removes the synthesis buffers, and repair adds buffers at some
+  ports only, so the placement stage needs port buffers and a whole run. Bench 16 of 16, coverage, mutants, rtl,
   equivalence, gatesim 24 of 24, LVS, routing, antennas, IR drop (0.149%) and power (92.14 mW) pass.
 - The earlier runs of this series: s6 on r12y (third pass): setup -0.427 ns at 23 endpoints, hold -0.675 ns
   slow into the port registers the pass moved, port skew 0.781 ns, 77 slew misses; s5 on r12x (second pass):
