@@ -73,8 +73,8 @@ committed hand-off views are r12z's, and `rebuilt` passes.
 - DRC: the DRC group passed on r12's final layout (s4's DRC run, 4,932 s) and on r12y's (s6's DRC run,
   6,296 s). The DRC run of r12z (s7) had not ended when these figures were written; r12z differs from r12y
   by the fourth pass's 90 new or moved cells and 330 rerouted nets.
-- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 1a15388 with an empty HOME in
-  739 s (6 of 6 groups), on 2026-12-23. Later commits change the ECO stage, the views and documents.
+- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 7205f15 with an empty HOME in
+  1,002 s (6 of 6 groups), on 2026-12-23, while flow and DRC runs shared the machine (739 s at 1a15388).
 
 ## Targets and results
 
