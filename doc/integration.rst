@@ -9,8 +9,8 @@ and clock trees in :doc:`floorplan`.
 
 The figures come from run r12z and from its sign-off run s7. Run r12z is r12's routed layout taken through the
 four ECO passes of the committed flow (commits 55f04b2 to 85b5627), and its views are the committed hand-off set
-since 6f98fa2. The sign-off run s7 ran every group on r12z except DRC, whose run had not ended when these notes
-were written. Each table names its run in its title, so that it can be renewed from the closing run, and the
+since 6f98fa2. The sign-off run s7 ran every group on r12z except DRC, which passed in a run of its own
+(6,022 s). Each table names its run in its title, so that it can be renewed from the closing run, and the
 tables that could not yet be renewed say so and still carry r2's figures.
 
 The block is not closed. s7 ended SIGNOFF PARTIAL with slack, clocks, electrical and record open (see
@@ -581,8 +581,7 @@ Open items
 ----------
 
 The rows of ``signoff/pending`` below are the checks that s7 left open on r12z and two points of the interface
-that no bench case covers. s7 did not run DRC, and the DRC run on r12z had not ended when these notes were
-written, so DRC is open as well. The antenna item of s2 is closed, since s7 finds no net over the ratio.
+that no bench case covers. s7 did not run DRC; the DRC run on r12z beside it passed in 6,022 s. The antenna item of s2 is closed, since s7 finds no net over the ratio.
 
 .. list-table:: Open items (s7 on r12z, ``signoff/pending``)
    :header-rows: 1

@@ -161,7 +161,7 @@ the setup side of each hold buffer without the buffer's wires. ``flow/port_clock
 core, and the views check passes.
 
 signoff s7 on r12z ran every group but DRC in a checkout of 6f98fa2, whose committed views are r12z's (DRC in
-a run of its own, ``signoff_s7drc``). It ends SIGNOFF PARTIAL with 26 groups passed and slack, clocks,
+a run of its own, which passed in 6,022 s). It ends SIGNOFF PARTIAL with 26 groups passed and slack, clocks,
 electrical and record open:
 
 =================================  ======================================

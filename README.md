@@ -21,7 +21,7 @@ layout reports called for, a third having been taken out again (`runs/rtl_freeze
 `signoff` run is s7, on the final layout of run r12z: r12's routed ECO result (commit 57dd48c, RTL f21eaa3,
 which the committed flow's first ECO pass reproduces) taken through the second, third and fourth ECO passes
 of the committed flow (commits 55f04b2 to 85b5627; `runs/r12_eco_passes.rst`). s7 ran every group but DRC,
-which runs on its own (see below), in a checkout of 6f98fa2, and ends **SIGNOFF PARTIAL**: 26 groups pass,
+which ran on its own and passed, in a checkout of 6f98fa2, and ends **SIGNOFF PARTIAL**: 26 groups pass,
 and slack, clocks, electrical and record are open, each a row in `signoff/pending` with its figure. The
 committed hand-off views are r12z's, and `rebuilt` passes.
 
@@ -70,9 +70,8 @@ committed hand-off views are r12z's, and `rebuilt` passes.
   commit dc5c90e puts the tree stage back to r12's. With the scripts of dc5c90e the first ECO pass on
   r12's routed database wrote the same placed database as r12's, byte for byte in DEF, so the committed
   flow reaches r12's routed ECO result from its stages' inputs (the stages before it were not rerun).
-- DRC: the DRC group passed on r12's final layout (s4's DRC run, 4,932 s) and on r12y's (s6's DRC run,
-  6,296 s). The DRC run of r12z (s7) had not ended when these figures were written; r12z differs from r12y
-  by the fourth pass's 90 new or moved cells and 330 rerouted nets.
+- DRC: the DRC group passed on r12z's final layout in a run of its own beside s7 (6,022 s), as on r12's
+  (4,932 s) and r12y's (6,296 s).
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 7205f15 with an empty HOME in
   1,002 s (6 of 6 groups), on 2026-12-23, while flow and DRC runs shared the machine (739 s at 1a15388).
 
@@ -104,7 +103,7 @@ layout, the first ECO pass alone (commit 57dd48c), whose DRC run passed. Figures
 | power on the workload | (no target) | 92.14 mW at the typical corner, 30.4 mW of it in the clock tree | 91.21 mW | recorded |
 | static IR drop | at most 3% per rail | 0.149% (1.79 mV) | 0.146% | met |
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | pass | met |
-| DRC | clean, no waiver | s7's DRC run had not ended; on r12y (s6's DRC run) the kit's deck finds nothing in 6,296 s | the kit's deck finds nothing in 4,932 s (SRAMs black boxes, density not checked by `signoff`) | met on r12 |
+| DRC | clean, no waiver | the kit's deck finds nothing in 6,022 s (DRC run beside s7; SRAMs black boxes, density not checked by `signoff`) | the kit's deck finds nothing in 4,932 s | met |
 | antennas | none | no net over the ratio | no net over the ratio | met |
 | hand-off views | equal to the final layout | committed views are r12z's; `rebuilt` 4 of 4 | (r2's views) | met for r12z |
 | figure record | renewed after the closing run | `runs/signoff.csv` still holds s2 | same | open until the closing run |
