@@ -202,3 +202,30 @@ Run r15 takes r12's routed ECO result (the stage outputs of ``build/flow_r12`` u
 built with the inputs of 8b48958) through ``make gds views`` of 8b48958, that is the second to fourth passes
 with the fix. It was started at the end of the session of 2026-12-23 and had not ended when this record was
 written.
+
+Report excerpts
+---------------
+
+From s7's log (open items' reasons cut, lines shortened) and its DRC run::
+
+    OPEN  electrical   6 of 19 items passed, 376 s
+            fail slew/func/slow_1p08V_125C: 40 pins over; worst u_bank_b/u_sram_even/u_sram/A_DIN[25]
+                 4.802 ns (at most 0.5952), u_fit/u_regfile/_9322_/A1 4.586 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 16 pins over; worst u_fit/u_seq/read_select[259]$_DFF_P_/Q
+                 966.3 fF (at most 600), u_fit/u_regfile/entry[896]$_DFF_P_/Q 545.2 fF (at most 300)
+            fail port_buffers: 19 ports meet logic with no buffer or pad between: scan_out[3], scan_out[4],
+                 scan_out[5], det_data[17], det_data[18] and 14 more
+    OPEN  slack        32 of 39 items passed, 381 s
+            fail setup/func/slow_1p08V_125C: -0.17663 ns (at least 0), res_ready to
+                 u_result/skid_data[15]$_DFFE_PN0P_/D; 28 of 20863 endpoints miss, by 1.476 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.19376 ns (at least 0), u_fit/u_regfile/entry[173]$_DFF_P_/Q to
+                 u_fit/u_regfile/entry[973]$_DFF_P_/SCD; 2 of 20844 endpoints miss, by 0.2268 ns in all
+    OPEN  clocks       12 of 16 items passed, 783 s
+            fail port_skew/func/slow_1p08V_125C/clk: 0.79195 ns (at most 0.5), u_result/res_data[24]$_DFFE_PN0P_/CLK
+                 at 4.796, mean 4.004; 8 of 156 port registers over
+            fail slew/func/typ_1p20V_25C: 943.38 ps (at most 150), u_result/res_data[24]$_DFFE_PN0P_/CLK;
+                 13 of 10101 pins over
+    OPEN  record       10 of 17 items passed, 0 s
+    SIGNOFF PARTIAL popa_fdp (not signed off): 26 passed; open: slack, clocks, electrical, record;
+        not applicable: frozen, levels, faults; not run: drc
+    PASS  drc          3 of 3 items passed, 6022 s
