@@ -4,6 +4,7 @@
 # eco_route.tcl routes each.
 source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/clocks.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 set pass [expr {[info exists ::env(FLOW_ECO_PASS)] ? $::env(FLOW_ECO_PASS) : 1}]
 if {![string is integer -strict $pass] || $pass < 1} { error "FLOW_ECO_PASS must be 1 or more, not $pass" }
 set eco_input [expr {$pass == 1 ? "route" : $pass == 2 ? "eco" : "eco[expr {$pass - 1}]"}]
@@ -16,34 +17,13 @@ set_parasitics_estimates
 set_clock_routing
 set block [ord::get_db_block]
 
-proc report_state {label} {
-    puts "== $label"
-    report_wns -max -digits 3
-    report_tns -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -min -digits 3
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
-}
-
 # Extracted wires before the ECO
 # Extraction drops the router's patches from the database, so the routed database is extracted
 # in a session of its own (flow/extract.tcl) and its SPEF read here.
 read_corner_spefs $build/$eco_input.spef
 report_state "before the ECO (pass $pass)"
 
-# Cells and pins as routed
-# A net keeps its wires through the ECO only if its pins are the same and none of its cells has
-# moved or changed.
-proc cell_state {inst} {
-    list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
-}
-proc net_pins {net} {
-    lsort [lmap pin [$net getITerms] { list [[$pin getInst] getName] [[$pin getMTerm] getName] }]
-}
-array set cells_before {}
-foreach inst [$block getInsts] { set cells_before([$inst getName]) [cell_state $inst] }
-array set nets_before {}
-foreach net [$block getNets] { set nets_before([$net getName]) [net_pins $net] }
+record_layout
 
 remove_fillers
 global_route -start_incremental
@@ -60,20 +40,9 @@ set clock_edits [expr {$pass <= 3}]
 # The first pass is the one that made run r12's routed result; later passes add these two repairs,
 # whose misses signoff s4 found on that result.
 #
-# Scan-port hold
-# The functional constraints time scan_in and scan_out by set_max_delay alone, so hold repair
-# here did not see them, and signoff s4 on r12's final layout read shift-mode hold misses of up
-# to -0.908 ns from scan_in[4..6] and -0.063 ns to scan_out[1]. The shift constraints' minimum
-# delays (constraints/popa_fdp.shift.sdc, 0.0 ns at each domain's mean arrival) are added here
-# for the repair only; sign-off reads the two modes' files unchanged.
+# Scan-port hold: flow/eco_common.tcl
 if {$pass >= 2} {
-    source /opt/signoff/sdc.tcl
-    set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-    set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $core_scan_in
-    set_output_delay {*}[at_mean_arrival clk] -min 0.0 $core_scan_out
-    set_input_delay {*}[at_mean_arrival cmd_clk] -min 0.0 [get_ports {scan_in[7]}]
-    set_output_delay {*}[at_mean_arrival cmd_clk] -min 0.0 [get_ports {scan_out[7]}]
+    add_scan_port_min_delays
 
     # Clock fanout
     # The tree stage's fanout split of r12 added clones to the net above and left nine clock nets of
@@ -164,48 +133,17 @@ repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.03 -verbose
 
-# Legal placement, with only new and changed cells moving
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists cells_before($name)] && $cells_before($name) eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement -max_displacement {600 300}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement
+legalize_changed
 
 # Wires of changed nets
 # The router takes a small ECO in place, but with 1,516 hold buffers legalized among r5's routed
 # wires its first pass ended at 120,447 violations after 61 minutes, where the full route of r5
 # had ended its first pass at 17,340. With more than 200 new or moved cells every signal wire goes,
 # and the router starts again from the global routes.
-set moved_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists cells_before($name)] || $cells_before($name) ne [cell_state $inst]} { incr moved_cells }
-}
+set moved_cells [count_changed_cells]
 # Later passes keep every unchanged wire, whatever the count: their changes are local.
 set full_route [expr {$pass == 1 && $moved_cells > 200}]
-set changed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set dirty [expr {$full_route || ![info exists nets_before($name)] || $nets_before($name) ne [net_pins $net]}]
-    if {!$dirty} {
-        foreach pin [$net getITerms] {
-            set inst [$pin getInst]
-            if {$cells_before([$inst getName]) ne [cell_state $inst]} { set dirty 1; break }
-        }
-    }
-    if {$dirty} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr changed
-    }
-}
+set changed [destroy_changed_wires $full_route]
 puts "ECO: $moved_cells cells new or moved, $changed nets to route again"
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 write_db $build/$eco_output.odb

@@ -17,7 +17,7 @@ FLOW_COMMON := $(FLOW_DIR)/libs.tcl $(FLOW_CONSTRAINTS)
 OPENROAD_STAGE = cd $(FLOW_ROOT) && $(2) openroad -no_init -exit $(FLOW_DIR)/$(1).tcl > $(FLOW_LOGS)/$(1)$(3).log 2>&1 \
 	|| { tail -20 $(FLOW_LOGS)/$(1)$(3).log; exit 1; }
 
-.PHONY: synth floorplan place cts groute route eco eco2 eco3 eco4 final gds picture place-picture ci-flow check-floorplan check-floorplan-final port-clocks FORCE
+.PHONY: synth floorplan place cts groute route eco eco2 eco3 eco4 eco5 final gds picture place-picture ci-flow check-floorplan check-floorplan-final port-clocks FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -29,6 +29,7 @@ eco: $(FLOW_BUILD)/eco.odb
 eco2: $(FLOW_BUILD)/eco2.odb
 eco3: $(FLOW_BUILD)/eco3.odb
 eco4: $(FLOW_BUILD)/eco4.odb
+eco5: $(FLOW_BUILD)/eco5.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 picture: $(FLOW_BUILD)/layout.png
@@ -54,11 +55,12 @@ $(FLOW_STAMPS)/place.md5: $(FLOW_BUILD)/stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_
 $(FLOW_STAMPS)/cts.md5: $(FLOW_BUILD)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/groute.md5: $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/route.md5: $(FLOW_BUILD)/groute.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/eco.md5: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/port_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/eco2.md5: $(FLOW_BUILD)/eco.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/port_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/eco3.md5: $(FLOW_BUILD)/eco2.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/port_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/eco4.md5: $(FLOW_BUILD)/eco3.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/port_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/eco4.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/eco.md5: $(FLOW_BUILD)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/port_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/eco2.md5: $(FLOW_BUILD)/eco.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/port_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/eco3.md5: $(FLOW_BUILD)/eco2.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/port_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/eco4.md5: $(FLOW_BUILD)/eco3.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/port_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/eco5.md5: $(FLOW_BUILD)/eco4.odb $(FLOW_DIR)/eco_finish.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/eco5.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/gds.md5: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.py
 $(FLOW_STAMPS)/picture.md5: $(FLOW_BUILD)/final.gds $(FLOW_DIR)/picture.py
 
@@ -103,6 +105,15 @@ $(FLOW_BUILD)/eco4.odb: $(FLOW_STAMPS)/eco4.md5
 		|| { tail -20 $(FLOW_LOGS)/extract_eco3.log; exit 1; }
 	$(call OPENROAD_STAGE,eco,FLOW_ECO_PASS=4,4)
 	$(call OPENROAD_STAGE,eco_route,FLOW_ECO_PASS=4,4)
+
+# The fifth pass buffers the ports and mends what the fourth left on extracted wires
+# (flow/eco_finish.tcl).
+$(FLOW_BUILD)/eco5.odb: $(FLOW_STAMPS)/eco5.md5
+	cd $(FLOW_ROOT) && FLOW_EXTRACT_DB=$(FLOW_BUILD)/eco4.odb FLOW_EXTRACT_SPEF=$(FLOW_BUILD)/eco4.spef \
+		openroad -no_init -exit $(FLOW_DIR)/extract.tcl > $(FLOW_LOGS)/extract_eco4.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/extract_eco4.log; exit 1; }
+	$(call OPENROAD_STAGE,eco_finish,FLOW_ECO_PASS=5,5)
+	$(call OPENROAD_STAGE,eco_route,FLOW_ECO_PASS=5,5)
 
 # The stream is made from final.def, which the final stage writes beside final.odb.
 $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.md5
