@@ -7,16 +7,19 @@ places it beside the detector readout block, feeds it through TopMetal1 straps a
 resets and the test controls. The ports and registers are specified in :doc:`interface`, and the outline, grid
 and clock trees in :doc:`floorplan`.
 
-The figures come from run r12z and from its sign-off run s7. Run r12z is r12's routed layout taken through the
-four ECO passes of the committed flow (commits 55f04b2 to 85b5627), and its views are the committed hand-off set
-since 6f98fa2. The sign-off run s7 ran every group on r12z except DRC, which passed in a run of its own
-(6,022 s). Each table names its run in its title, so that it can be renewed from the closing run, and the
-tables that could not yet be renewed say so and still carry r2's figures.
+The committed hand-off views are those of run r15 (r12's routed layout through the second to fifth ECO
+passes of the committed flow of 6102a65), checked by sign-off run s8 (``rebuilt`` 4 of 4, every group but DRC;
+``runs/r15_eco_finish.rst``). The figures of the sections below come from run r12z and its sign-off run s7
+unless a line names r15 or s8: they have not yet been renewed from r15. Run r12z is r12's routed layout taken
+through the four ECO passes of commits 55f04b2 to 85b5627; s7 ran every group on it except DRC, which passed
+in a run of its own (6,022 s). Each table names its run in its title, so that it can be renewed from the
+closing run, and the tables that could not yet be renewed say so and still carry r2's figures.
 
-The block is not closed. s7 ended SIGNOFF PARTIAL with slack, clocks, electrical and record open (see
-`Open items`_), so the views of r12z describe a block that misses setup by 0.18 ns at the slow corner and hold
-by up to 0.19 ns at the fast corner. They serve for floorplanning and for trial timing of the chip, not for its
-sign-off.
+The block is not closed. s8 ended SIGNOFF PARTIAL with slack, clocks, electrical and record open (see
+`Open items`_): the views of r15 describe a block that misses setup by 0.12 ns at the slow corner, inside the
+multiplier's first stage, and meets hold at every corner; its port registers lie within 0.19 ns of the
+``clk`` mean arrival at the slow corner (s8). They serve for floorplanning and for trial timing of the chip,
+not for its sign-off.
 
 Hand-off views
 --------------
@@ -580,43 +583,33 @@ shifting. Capture with ``scan_mode`` high and ``scan_en`` low has no SDC of its 
 Open items
 ----------
 
-The rows of ``signoff/pending`` below are the checks that s7 left open on r12z and two points of the interface
-that no bench case covers. s7 did not run DRC; the DRC run on r12z beside it passed in 6,022 s. The antenna item of s2 is closed, since s7 finds no net over the ratio.
+The rows of ``signoff/pending`` below are the checks that s8 left open on r15 and two points of the interface
+that no bench case covers. s8 did not run DRC; a DRC run on r15 was started beside it (the DRC run on r12z
+passed in 6,022 s). No net is over the antenna ratio in s8.
 
-.. list-table:: Open items (s7 on r12z, ``signoff/pending``)
+.. list-table:: Open items (s8 on r15, ``signoff/pending``)
    :header-rows: 1
    :widths: 16 84
 
    * - check
      - figure
    * - slack
-     - Setup -0.177 ns at the slow corner on 28 of 20,863 endpoints, 1.48 ns in all, every one from the input
-       ``res_ready`` to ``u_result/res_data`` and ``skid_data``, whose data inputs got hold buffers in the fourth
-       ECO pass and were timed there without their wires. The typical corner has +1.213 ns. Hold -0.028 ns slow,
-       -0.147 ns typical and -0.194 ns fast at the register-file scan input ``entry[973]`` (from ``entry[173]``),
-       and at the fast corner also -0.033 ns from ``det_last`` into ``u_front/beat_index[8]``, which hangs on the
-       port-register buffer ``port_clock_0``. The shift mode has the same misses and no scan-port miss. The flow's
-       own final report on r12z reads -0.505 ns on the same ``res_ready`` path, because it times both corners in
-       one session while sign-off times one corner a run. ``make views-compare``, which also times one corner a
-       session, reads -0.177 ns on r12z.
+     - Setup -0.121 ns at the slow corner on 22 of 20,863 endpoints, 0.978 ns in all, all in the multiplier's
+       first stage (``u_fit/u_operand/fma_b[26]`` to ``u_fit/u_fma/stage1_sum[14]``); +1.577 ns at the typical
+       corner. Every hold item passes: +0.145 ns slow, +0.088 ns typical, +0.046 ns fast, in both modes.
    * - clocks
-     - Port skew 0.792 ns at the result registers (``u_result/res_data[24]`` at 4.796 ns against a mean of
-       4.004 ns, limit 0.5 ns, 8 of 156 port registers over, 0.576 ns at the typical corner). Clock slew 943 ps at
-       13 register clock pins at the typical corner (limit 150 ps). Both sit behind one port-register buffer of
-       the third ECO pass that drives six result and two detector registers 900 um apart. Commit 8b48958 groups
-       each interface apart, and no layout with that fix has been judged yet.
+     - Clock slew 573 ps at 9 register clock pins at the typical corner (limit 150 ps), worst
+       ``u_fit/u_regfile/entry[416]``. Port skew passes at every corner (0.186 ns at the slow corner, 0 of 156
+       port registers over 0.5 ns).
    * - electrical
-     - 40 slew and 16 capacitance misses at the slow corner, no fanout miss. The worst slew is bank B's even
-       SRAM ``A_DIN[25]`` (4.80 ns against 0.595 ns), whose 0.96 pF of wire runs round the SRAM column because of
-       where bank B's write-data drivers are placed, and ``u_fit/u_regfile/_9322_/A1`` has 4.59 ns against
-       2.507 ns. The worst capacitance is ``u_fit/u_seq/read_select[259]`` (966 fF against 600 fF), and
-       register-file nets with hold buffers reach 545 fF against 300 fF. s7's electrical group also finds 19 ports
-       that meet logic with no buffer between, among them ``scan_out[3]`` to ``scan_out[5]``, ``det_data[17]``
-       and ``det_data[18]``.
+     - 23 slew and 3 capacitance misses at the slow corner, no fanout miss; every switching port has a buffer.
+       The worst are ``u_fit/u_regfile/_9322_/A1`` (4.598 ns against 2.507 ns) and ``u_fit/u_seq/read_select[259]``
+       (959 fF against 600 fF) on one net, which global routing takes round the register file at nearly ten
+       times its half-perimeter.
    * - record
-     - ``runs/signoff.csv`` still holds s2 on r2. s7 moved setup slack (-0.177 against -2.318 ns), hold slack
-       (-0.194 against -0.562 ns), cell area (1.477e6 against 1.357e6 um²), wire length (6.20e6 against
-       5.77e6 um), power (92.1 against 86.6 mW) and the endpoint counts beyond their tolerances. The record is
+     - ``runs/signoff.csv`` still holds s2 on r2. s8 moved setup slack (-0.121 against -2.318 ns), hold slack
+       (+0.046 against -0.562 ns), cell area (1.474e6 against 1.357e6 um²), wire length (6.15e6 against
+       5.77e6 um), power (91.8 against 86.6 mW) and the endpoint counts beyond their tolerances. The record is
        renewed with ``signoff run --record`` after the closing run only.
    * - ECC event queue
      - The ``+test=meetings`` run cannot make the ECC event queue overflow from the ports, because the injection

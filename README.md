@@ -9,109 +9,94 @@ domains (core and command link).
 
 ![Routed layout](doc/layout.png)
 
-The final layout of run r12z (r12's routed result through the committed flow's four ECO passes), judged by
-`signoff` run s7 (`flow/picture.py` on its GDS), Metal2 to Metal5 and the TopMetal1 supply straps: the four
-accumulation SRAMs across the west column, the result SRAM at the top right, the table SRAM east of the
-centre, the notch at the lower right.
+The final layout of run r15 (r12's routed result through the committed flow's ECO passes 2 to 5, commit
+6102a65), judged by `signoff` run s8 (`flow/picture.py` on its GDS), Metal2 to Metal5 and the TopMetal1
+supply straps: the four accumulation SRAMs across the west column, the result SRAM at the top right, the
+table SRAM east of the centre, the notch at the lower right.
 
 ## Status
 
 The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from two changes that
 layout reports called for, a third having been taken out again (`runs/rtl_freeze.rst`). The latest
-`signoff` run is s7, on the final layout of run r12z: r12's routed ECO result (commit 57dd48c, RTL f21eaa3,
-which the committed flow's first ECO pass reproduces) taken through the second, third and fourth ECO passes
-of the committed flow (commits 55f04b2 to 85b5627; `runs/r12_eco_passes.rst`). s7 ran every group but DRC,
-which ran on its own and passed, in a checkout of 6f98fa2, and ends **SIGNOFF PARTIAL**: 26 groups pass,
-and slack, clocks, electrical and record are open, each a row in `signoff/pending` with its figure. The
-committed hand-off views are r12z's, and `rebuilt` passes.
+`signoff` run is s8, on the final layout of run r15: r12's routed ECO result (commit 57dd48c, RTL f21eaa3,
+which the committed flow's first ECO pass reproduces) taken through the second to fifth ECO passes of the
+committed flow of 6102a65 (`runs/r15_eco_finish.rst`). s8 ran every group but DRC in a checkout of 6102a65
+with r15's views, and ends **SIGNOFF PARTIAL**: 26 groups pass, and slack, clocks, electrical and record
+are open, each a row in `signoff/pending` with its figure. DRC runs on its own (see below). The committed
+hand-off views are r15's, and `rebuilt` passes.
 
-- s7 on r12z: setup -0.177 ns at 28 endpoints (1.48 ns in all), all from the input `res_ready` to the result
-  registers `res_data` and `skid_data`, whose data inputs got hold buffers in the fourth pass; +1.213 ns at
-  the typical corner. Hold -0.028 / -0.147 / -0.194 ns at the slow, typical and fast corners at a register-file
-  scan input (`entry[173]` to `entry[973]`), and at the fast corner also -0.033 ns from `det_last` to
-  `u_front/beat_index[8]`, whose clock comes through the mixed buffer below; `shift` as `func`, no scan-port
-  miss. Port skew
-  0.792 ns at the result registers (8 of 156 over 0.5 ns) and clock slew 943 ps at 13 register clock pins at
-  the typical corner, both behind a port-register buffer that the third pass placed. 40 slew and 16
-  capacitance misses at the slow corner, no fanout miss, and 19 ports that meet logic with no buffer between
-  (`port_buffers`: `scan_out[3..5]`, `det_data[17]`, `det_data[18]` and 14 more; 23 in s4). The flow never
-  runs `buffer_ports`: the floorplan stage removes the synthesis buffers, and repair adds buffers at some
-  ports only, so the placement stage needs port buffers and a whole run. Bench 16 of 16, coverage, mutants, rtl,
-  equivalence, gatesim 24 of 24, LVS, routing, antennas, IR drop (0.149%) and power (92.14 mW) pass.
-- The earlier runs of this series: s6 on r12y (third pass): setup -0.427 ns at 23 endpoints, hold -0.675 ns
-  slow into the port registers the pass moved, port skew 0.781 ns, 77 slew misses; s5 on r12x (second pass):
-  -0.562 ns at 47 endpoints, hold -0.296 ns fast at 156, port skew 0.583 ns; s4 on r12's final layout (first
-  pass alone): -0.713 ns at 41 endpoints, hold -0.385 ns fast at 154 and -0.908 ns in `shift`, port skew
-  0.642 ns (82 over), 37 slew, 15 capacitance and 9 fanout misses.
-- What the later passes do: each reads the routed result of the pass before and its extraction, and routes
-  only the nets it touches (917, 707, 330) to 0 router violations. The second and third give the scan ports
-  the shift mode's minimum delays for hold repair (the `shift` misses are gone), split clock drivers of more
-  than eight sinks (the fanout misses are gone) and put early port-register groups behind delay stages; the
-  fourth leaves the tree as routed. A pass times its new nets without wires, since OpenROAD 26Q2 does not
-  estimate nets in a session whose other nets come from a SPEF (EST-0104). On the extracted wires the clock
-  edits arrive later than the pass assumed, which left hold misses into moved port registers after the
-  third pass, the port skew and clock slew of s6 and s7, and register-file nets with hold buffers routed
-  round the register file's rows.
-- s7's worst clock slew and port skew sit on one buffer of the third pass that drives six result registers
-  and two detector registers 900 um apart: the pass grouped the strays of both interfaces together. Commit
-  8b48958 groups each interface apart; the passes with the fix (run r15, from r12's routed ECO result)
-  had not ended when these figures were written, so the committed flow of 8b48958 is not the one that made
-  r12z (85b5627).
-- The worst slew miss is the same in every run since r2: bank B's even SRAM `A_DIN[25]` (4.80 ns against
-  0.595 ns), whose driver stands south of bank A's odd SRAM while the pin faces north on the next SRAM, so
-  its 0.96 pF of wire runs round the SRAM column. No repair on estimated or extracted wires sees the detour;
-  the cause is the placement of bank B's write-data drivers.
-- On r12z the flow's own final report reads -0.505 ns setup, where s7 reads -0.177 ns: the misses are
-  input-port paths, whose budgets count from the mean clock arrival, and the flow times both corners in
-  one session while `signoff` times one corner a run. On the earlier layouts, whose worst paths were inside
-  the block, the two agreed.
-- r14, the committed flow of 0d27452 (the tree stage's fanout split repeated up the tree, 9421a56), read
-  -2.460 ns (TNS -549 ns) after repair on its global routes, against r12's -0.580 ns, and was stopped;
-  commit dc5c90e puts the tree stage back to r12's. With the scripts of dc5c90e the first ECO pass on
-  r12's routed database wrote the same placed database as r12's, byte for byte in DEF, so the committed
-  flow reaches r12's routed ECO result from its stages' inputs (the stages before it were not rerun).
-- DRC: the DRC group passed on r12z's final layout in a run of its own beside s7 (6,022 s), as on r12's
-  (4,932 s) and r12y's (6,296 s).
+- s8 on r15: setup -0.121 ns at 22 endpoints (0.978 ns in all), all in the multiplier's first stage
+  (`u_fit/u_operand/fma_b[26]` to `u_fit/u_fma/stage1_sum[14]`), +1.577 ns at the typical corner. Every hold
+  item passes: +0.145 / +0.088 / +0.046 ns at the slow, typical and fast corners, `shift` as `func`. Port
+  skew passes at every corner (0.186 ns at the slow corner, 0 of 156 port registers over 0.5 ns). Clock slew
+  573 ps at 9 register clock pins at the typical corner (limit 150 ps). 23 slew and 3 capacitance misses at
+  the slow corner, no fanout miss, and `port_buffers` passes. Bench 16 of 16, coverage, mutants, rtl,
+  equivalence, gatesim 24 of 24, LVS, routing, antennas, IR drop (0.146%) and power (91.83 mW) pass.
+- What changed from s7 (r12z): the port-register groups per interface of 8b48958 took the third pass to
+  -0.130 ns and +0.024 ns on the flow's extraction, where the mixed group of r12y had left -0.428 ns and
+  -0.675 ns; s7's port skew (0.792 ns) and its hold misses are gone. The fifth pass (`flow/eco_finish.tcl`)
+  buffers the 19 ports that s7 listed and the SRAM pins over their limits (`A_DIN[25]`, worst slew miss since
+  r2, and `A_DOUT[8]`), routes the violating nets again, and repairs setup and hold with 0.05 ns margins.
+- The remaining electrical misses sit on a few nets that global routing takes round the register file and
+  the accumulation column at five to fourteen times their half-perimeter (`read_select[259]`: 5,029 um
+  routed for 532 um). Routed again alone in the fifth pass they come back the same (trial r12z5), and no
+  repair sees them, since its wire estimate follows the Steiner tree. The setup misses are paths that the
+  fifth pass repaired to +0.028 ns on estimated wires; the resized cells' nets were routed again and came
+  back longer. A pass times its new nets without wires, since OpenROAD 26Q2 does not estimate nets in a
+  session whose other nets come from a SPEF (EST-0104).
+- The earlier runs of this series: s7 on r12z (four passes of 85b5627): -0.177 ns at 28 endpoints, hold
+  -0.194 ns fast, port skew 0.792 ns, clock slew 943 ps, 40 slew / 16 capacitance misses, 19 ports without a
+  buffer; s6 on r12y: -0.427 ns, hold -0.675 ns; s5 on r12x: -0.562 ns; s4 on r12 (first pass alone):
+  -0.713 ns, hold -0.385 ns fast and -0.908 ns in `shift`, port skew 0.642 ns (`runs/r12_eco_passes.rst`).
+- r14, the flow of 0d27452 (the tree stage's fanout split repeated up the tree), read -2.460 ns after repair
+  on its global routes against r12's -0.580 ns and was stopped; dc5c90e puts the tree stage back to r12's.
+  With those scripts the first ECO pass on r12's routed database wrote r12's placed database byte for byte in
+  DEF; the stages before it were not rerun.
+- DRC: a DRC run on r15's final layout was started beside s8 and had not ended when these lines were written. On earlier layouts it passed:
+  r12z (6,022 s), r12y (6,296 s), r12 (4,932 s).
+- Own checks on r15's final layout (scripts of the `make` targets run on its folder): scan shift 9 passed
+  (seven `clk` chains of 1,422 and one `cmd_clk` chain of 147), fit cluster 27.0% of the core, views check
+  passes, port registers within 0.20 ns of the `clk` mean (`make port-clocks`).
 - CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 7205f15 with an empty HOME in
-  1,002 s (6 of 6 groups), on 2026-12-23, while flow and DRC runs shared the machine (739 s at 1a15388).
+  1,002 s (6 of 6 groups), on 2026-12-23, while flow and DRC runs shared the machine.
 
 ## Targets and results
 
-The column "s7" is the latest `signoff` run, on the final layout of r12z (r12 through the committed flow's
-four ECO passes; checkout 6f98fa2); it ran every group but DRC. The column "s4" is the run on r12's final
-layout, the first ECO pass alone (commit 57dd48c), whose DRC run passed. Figures are at the slow corner
+The column "s8" is the latest `signoff` run, on the final layout of r15 (r12 through the committed flow's
+ECO passes 2 to 5; checkout 6102a65 with r15's views); it ran every group but DRC. The column "s7" is the
+run on r12z (r12 through the four passes of 85b5627), whose DRC run passed. Figures are at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise
-(`runs/r12_eco_passes.rst`, `runs/r12_routed.rst`). The state follows s7.
+(`runs/r15_eco_finish.rst`, `runs/r12_eco_passes.rst`). The state follows s8.
 
-| target | specification | s7 (r12z) | s4 (r12, 57dd48c) | state |
+| target | specification | s8 (r15, 6102a65) | s7 (r12z, 85b5627) | state |
 |---|---|---|---|---|
-| core clock | 7.5 ns at the slow corner | WNS -0.177 ns, 28 of 20,863 endpoints, 1.48 ns in all (`res_ready` to the result registers); +1.213 ns at the typical corner | -0.713 ns, 41 endpoints, 4.67 ns; +1.651 ns typical | open |
+| core clock | 7.5 ns at the slow corner | WNS -0.121 ns, 22 of 20,863 endpoints, 0.978 ns in all (`fma_b` to `u_fit/u_fma/stage1_sum`); +1.577 ns at the typical corner | -0.177 ns, 28 endpoints, 1.48 ns (`res_ready` to the result registers); +1.213 ns typical | open |
 | command link clock | 20 ns | met (no `cmd_clk` endpoint among the misses) | met | met |
-| hold | 50 ps uncertainty at the fast corner | -0.194 ns fast (2 endpoints: a register-file scan input, and `det_last` to `u_front/beat_index[8]` at -0.033 ns), -0.147 ns typical, -0.028 ns slow (1 endpoint); `shift` as `func`, no scan-port miss | -0.385 ns fast (154 endpoints), -0.422 ns slow; `shift` -0.908 ns from `scan_in[5]` | open |
-| wind results bit-exact on a 16-gate workload | bit for bit | bench 16 of 16 (192 result beats), gatesim 24 of 24 on the final netlist | gatesim 24 of 24 | met |
+| hold | 50 ps uncertainty at the fast corner | met: +0.046 ns fast, +0.088 ns typical, +0.145 ns slow; `shift` as `func` | -0.194 ns fast (2 endpoints), -0.028 ns slow | met |
+| wind results bit-exact on a 16-gate workload | bit for bit | bench 16 of 16 (192 result beats), gatesim 24 of 24 on the final netlist | same | met |
 | fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | same RTL | met |
 | size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis, 52,193 logic cells | same | within the bound, above the estimate, see `doc/specification.rst` |
 | outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box, notch 932.16 x 619.92 um, frozen | same | met |
 | utilization at first placement | 50% | 51.57% (r12's placement, `make check-floorplan` passes) | same placement | met |
-| fit-cluster bounding box | at most 40% of the core | 24.87% at first placement, 30.9% on the final layout | 25.4% on the final layout | met |
+| fit-cluster bounding box | at most 40% of the core | 24.87% at first placement, 27.0% on the final layout | 30.9% on the final layout | met |
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC | same | met in the RTL, timing open |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | same | met |
-| electrical | kit limits, 0.75 ns transition in the flow; a buffer at each switching port | 40 slew and 16 capacitance misses, no fanout miss (worst `u_bank_b` SRAM `A_DIN[25]` 4.80 ns, `read_select[259]` 966 fF); 19 ports without a buffer | 37, 15 and 9; 23 ports without a buffer | open |
-| clock skew at port registers | near the mean arrival | result registers 0.792 ns from the mean (limit 0.5 ns in `signoff`), 8 of 156 over | detector 0.642 ns, 82 over | open |
-| clock slew at register pins | 150 ps at the typical corner | 943 ps at 13 pins | 534 ps at one pin | open |
-| power on the workload | (no target) | 92.14 mW at the typical corner, 30.4 mW of it in the clock tree | 91.21 mW | recorded |
-| static IR drop | at most 3% per rail | 0.149% (1.79 mV) | 0.146% | met |
+| electrical | kit limits, 0.75 ns transition in the flow; a buffer at each switching port | 23 slew and 3 capacitance misses, no fanout miss (worst `u_fit/u_regfile/_9322_/A1` 4.598 ns on `read_select[259]`, 959 fF); every switching port buffered | 40 and 16 (worst SRAM `A_DIN[25]` 4.80 ns); 19 ports without a buffer | open |
+| clock skew at port registers | near the mean arrival | met: 0.186 ns from the mean at the slow corner (limit 0.5 ns), 0 of 156 over | 0.792 ns, 8 over | met |
+| clock slew at register pins | 150 ps at the typical corner | 573 ps at 9 pins (`u_fit/u_regfile/entry[416]`) | 943 ps at 13 pins | open |
+| power on the workload | (no target) | 91.83 mW at the typical corner, 30.2 mW of it in the clock tree | 92.14 mW | recorded |
+| static IR drop | at most 3% per rail | 0.146% (1.75 mV, VDD), 0.083% (VSS) | 0.149% | met |
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | pass | met |
-| DRC | clean, no waiver | the kit's deck finds nothing in 6,022 s (DRC run beside s7; SRAMs black boxes, density not checked by `signoff`) | the kit's deck finds nothing in 4,932 s | met |
+| DRC | clean, no waiver | DRC run started beside s8, not ended when this table was written | the kit's deck finds nothing in 6,022 s | open until the run ends |
 | antennas | none | no net over the ratio | no net over the ratio | met |
-| hand-off views | equal to the final layout | committed views are r12z's; `rebuilt` 4 of 4 | (r2's views) | met for r12z |
+| hand-off views | equal to the final layout | committed views are r15's; `rebuilt` 4 of 4 | r12z's | met for r15 |
 | figure record | renewed after the closing run | `runs/signoff.csv` still holds s2 | same | open until the closing run |
 
 ## Own checks
 
 `signoff` makes every check of the sign-off. The project's own scripts cover what it does not, and each
-one is seen to fail on a broken input by its self-test. Results on r12z's final layout, the layout of s7,
+one is seen to fail on a broken input by its self-test. Results on r15's final layout, the layout of s8,
 run on its folder by the scripts that the `make` targets call (`make xcheck` reads only the RTL, which is
 that of f21eaa3, and was last run on it):
 
@@ -120,9 +105,9 @@ that of f21eaa3, and was last run on it):
 | four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed, self-test fails as it must (RTL f21eaa3) |
 | scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed: seven `clk` chains of 1,422 and one `cmd_clk` chain of 147 |
 | floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (r12's first placement) |
-| fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 30.9% of the core (limit 40%); its self-test rejects a spread cluster (106%) |
-| clock arrival at the port registers | `make port-clocks` | detector 4.140 to 4.985 ns (mean 4.214), result 3.996 to 5.035 ns (mean 4.362), command 1.936 to 1.988 ns; all `clk` registers 3.413 to 5.200 ns (mean 4.204); register file +0.753 ns and execution units -0.461 ns from the mean |
-| hand-off views against the outline, pins and each other | `make check-views` | pass on r12z's views; its self-test rejects each broken copy |
+| fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 27.0% of the core (limit 40%); its self-test rejects a spread cluster (106%) |
+| clock arrival at the port registers | `make port-clocks` | detector 4.144 to 4.323 ns (mean 4.192), result 4.068 to 4.392 ns (mean 4.173), command 1.924 to 1.976 ns; all `clk` registers 3.413 to 5.126 ns (mean 4.196); register file +0.712 ns and execution units -0.454 ns from the mean |
+| hand-off views against the outline, pins and each other | `make check-views` | pass on r15's views; its self-test rejects each broken copy |
 | `accum_bank` equal to its frozen version at every output and SRAM port, across the first-shot change of b652529 (Yosys equivalence by induction) | `make equiv-accum` | 1,242 equivalences proven, only `sum_word` unmatched; the self-test with a wrong select fails (run on b652529) |
 | `fit_engine` equal to its version before the per-lane read selects of f21eaa3 | `make equiv-select` | proven (17,741 equivalences when first run at f21eaa3), and proven again at 60e0958 with both sides read from their commits; the self-test leaves 40 unproven and fails |
 
