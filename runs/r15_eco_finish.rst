@@ -115,3 +115,13 @@ From s8's log (open items' reasons cut, lines shortened)::
 
 From s8's clocks items: port_skew/func/slow_1p08V_125C/clk 0.18642 ns (at most 0.5), 0 of 156 port
 registers over; typical 0.10417 ns, fast 0.058383 ns.
+
+Where the long nets run
+-----------------------
+
+Read from r15's final database (``odb::dbWireDecoder`` over the net's wire): the routed wire of
+``u_fit/read_select[259]``, whose three pins lie within x = 982 to 1239 um and y = 883 to 1158 um, has points
+from x = 244 to 2003 um and y = 711 to 1541 um, on Metal2 to Metal5: it crosses nearly the whole die. These are
+maze routes round crowded tiles, kept by the detailed router, and not a result of the ECO passes alone, since
+the worst of them (``A_DIN[25]``) has stood since r2. Not yet found: which tiles force them, and whether the
+global routes of the route stage already carry them.

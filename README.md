@@ -57,8 +57,8 @@ hand-off views are r15's, and `rebuilt` passes.
 - Own checks on r15's final layout (scripts of the `make` targets run on its folder): scan shift 9 passed
   (seven `clk` chains of 1,422 and one `cmd_clk` chain of 147), fit cluster 27.0% of the core, views check
   passes, port registers within 0.20 ns of the `clk` mean (`make port-clocks`).
-- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 7205f15 with an empty HOME in
-  1,002 s (6 of 6 groups), on 2026-12-23, while flow and DRC runs shared the machine.
+- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 3a7c81e with an empty HOME in
+  589 s (6 of 6 groups), on 2026-12-23, beside the DRC run of r15.
 
 ## Targets and results
 
