@@ -122,6 +122,19 @@ Where the long nets run
 Read from r15's final database (``odb::dbWireDecoder`` over the net's wire): the routed wire of
 ``u_fit/read_select[259]``, whose three pins lie within x = 982 to 1239 um and y = 883 to 1158 um, has points
 from x = 244 to 2003 um and y = 711 to 1541 um, on Metal2 to Metal5: it crosses nearly the whole die. These are
-maze routes round crowded tiles, kept by the detailed router, and not a result of the ECO passes alone, since
-the worst of them (``A_DIN[25]``) has stood since r2. Not yet found: which tiles force them, and whether the
-global routes of the route stage already carry them.
+maze routes round crowded tiles, kept by the detailed router. They stand already in r12's ``route.odb``, the
+route stage's full detailed route before any ECO pass (same decoder, furthest points):
+
+=============================  =====================  ==========================  ==========================
+net                            pins up to             r12 ``route.odb`` wire to   r15 final wire to
+=============================  =====================  ==========================  ==========================
+``u_fit/read_select[259]``     x 1239, y 1060 (r12)   x 1242, y 1060              x 2003, y 1541
+``u_bank_b/net23105``          x 715, y 1015          x 1873, y 1475              (not read)
+``px_data_b[43]``              x 821, y 951           x 1755, y 1471              (not read)
+``u_fit/u_regfile/entry[975]`` x 1549, y 1314         x 1554, y 1314              (not read)
+=============================  =====================  ==========================  ==========================
+
+So the route stage's global routes make the worst of them (bank B's nets run up to 1,150 um beyond their
+pins), and an ECO route of the same net can make it worse (``read_select[259]``). The fix belongs to global
+routing of the whole block (the 198 overflow markers of r12's global route sit in the register file and the
+accumulation column), with a new run from the route stage; it was not made in this session.
