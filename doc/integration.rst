@@ -584,8 +584,7 @@ Open items
 ----------
 
 The rows of ``signoff/pending`` below are the checks that s8 left open on r15 and two points of the interface
-that no bench case covers. s8 did not run DRC; a DRC run on r15 was started beside it (the DRC run on r12z
-passed in 6,022 s). No net is over the antenna ratio in s8.
+that no bench case covers. s8 did not run DRC; the DRC run on r15 beside it passed in 5,466 s. No net is over the antenna ratio in s8.
 
 .. list-table:: Open items (s8 on r15, ``signoff/pending``)
    :header-rows: 1

@@ -64,7 +64,7 @@ Signoff s8 on r15
 -----------------
 
 s8 ran every group but DRC in a checkout of 6102a65 with r15's views copied into ``views/``; DRC ran in a
-run of its own beside it. It ends **SIGNOFF PARTIAL** (see ``runs/runs.csv``, row r15, for the figures):
+run of its own beside it and passed (5,466 s; SRAMs black boxes, density not checked). It ends **SIGNOFF PARTIAL** (see ``runs/runs.csv``, row r15, for the figures):
 
 - slack: setup -0.121 ns at 22 endpoints (0.978 ns in all), ``u_fit/u_operand/fma_b[26]`` to
   ``u_fit/u_fma/stage1_sum[14]``, the multiplier's first stage; every hold item passes at all three corners
@@ -112,6 +112,7 @@ From s8's log (open items' reasons cut, lines shortened)::
     OPEN  record       10 of 17 items passed, 0 s
     SIGNOFF PARTIAL popa_fdp (not signed off): 26 passed; open: slack, clocks, electrical, record;
         not applicable: frozen, levels, faults; not run: drc
+    PASS  drc          3 of 3 items passed, 5466 s      (DRC run beside s8)
 
 From s8's clocks items: port_skew/func/slow_1p08V_125C/clk 0.18642 ns (at most 0.5), 0 of 156 port
 registers over; typical 0.10417 ns, fast 0.058383 ns.

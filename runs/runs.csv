@@ -41,4 +41,4 @@ r12x,2026-12-23,55f04b2 (r12 routed ECO result; second ECO pass),final (signoff 
 r12y,2026-12-23,1a15388 (r12x routed result; third ECO pass),final (signoff s6),-0.427,-1.62,"-0.675 slow, -0.463 fast",,0 (router; DRC run apart),1475600,,"52 port registers moved, 1 clock driver split, 212 hold buffers, 282 cells new or moved, 707 nets rerouted to 0 violations; s6 SIGNOFF PARTIAL, 26 passed (bench, mutants, coverage, rebuilt among them); port skew 0.781 ns (result registers), clock slew 929 ps, 77 slew / 17 capacitance misses; runs/r12_eco_passes.rst"
 r12z,2026-12-23,85b5627 (r12y routed result; fourth ECO pass; views of 6f98fa2),final (signoff s7),-0.177 (signoff; -0.505 on the flow's own final report),-1.48,"-0.028 slow, -0.194 fast",,0 (router; DRC run apart),1476584,,"clock tree left as routed; 53 hold buffers, 90 cells new or moved, 330 nets rerouted to 0 violations; s7 SIGNOFF PARTIAL, 26 passed; setup misses res_ready to result registers; port skew 0.792 ns, clock slew 943 ps, 40 slew / 16 capacitance misses; runs/r12_eco_passes.rst"
 r12z5,2026-12-23,6102a65 trial (first version of the fifth ECO pass on r12z; no SRAM-pin buffers),eco5 route (flow extraction; not signed off),-0.106,-0.840,+0.050 (flow; both corners),,0 (router),,,"19 port buffers, 21 violating nets routed again and back at the same lengths (read_select[259] 5,029 um for a 532 um half-perimeter); 82 cells, 323 nets; runs/r15_eco_finish.rst"
-r15,2026-12-23,6102a65 (r12 routed ECO result; passes 2-4 of 8b48958 per-interface port groups; fifth pass),final (signoff s8; DRC run apart),-0.121,-0.978,"+0.145 slow, +0.046 fast",,0 (router),1474185,56.8 (final),"passes after: -0.219/-0.005, -0.130/+0.024, -0.147/+0.030, -0.121/+0.051 ns (flow); fifth pass: 19 port buffers, 6 SRAM-pin buffers, 28 hold buffers, 78 cells, 292 nets; s8 SIGNOFF PARTIAL, 26 passed; setup misses u_fit/u_fma stage1_sum; port skew passes; clock slew 573 ps at 9 pins; 23 slew / 3 capacitance misses; power 91.83 mW, IR 0.146%; runs/r15_eco_finish.rst"
+r15,2026-12-23,6102a65 (r12 routed ECO result; passes 2-4 of 8b48958 per-interface port groups; fifth pass),final (signoff s8; DRC run apart),-0.121,-0.978,"+0.145 slow, +0.046 fast",,0 (router; DRC run passed 5466 s),1474185,56.8 (final),"passes after: -0.219/-0.005, -0.130/+0.024, -0.147/+0.030, -0.121/+0.051 ns (flow); fifth pass: 19 port buffers, 6 SRAM-pin buffers, 28 hold buffers, 78 cells, 292 nets; s8 SIGNOFF PARTIAL, 26 passed; setup misses u_fit/u_fma stage1_sum; port skew passes; clock slew 573 ps at 9 pins; 23 slew / 3 capacitance misses; power 91.83 mW, IR 0.146%; runs/r15_eco_finish.rst"

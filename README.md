@@ -22,7 +22,7 @@ layout reports called for, a third having been taken out again (`runs/rtl_freeze
 which the committed flow's first ECO pass reproduces) taken through the second to fifth ECO passes of the
 committed flow of 6102a65 (`runs/r15_eco_finish.rst`). s8 ran every group but DRC in a checkout of 6102a65
 with r15's views, and ends **SIGNOFF PARTIAL**: 26 groups pass, and slack, clocks, electrical and record
-are open, each a row in `signoff/pending` with its figure. DRC runs on its own (see below). The committed
+are open, each a row in `signoff/pending` with its figure. DRC ran on its own and passed. The committed
 hand-off views are r15's, and `rebuilt` passes.
 
 - s8 on r15: setup -0.121 ns at 22 endpoints (0.978 ns in all), all in the multiplier's first stage
@@ -52,8 +52,8 @@ hand-off views are r15's, and `rebuilt` passes.
   on its global routes against r12's -0.580 ns and was stopped; dc5c90e puts the tree stage back to r12's.
   With those scripts the first ECO pass on r12's routed database wrote r12's placed database byte for byte in
   DEF; the stages before it were not rerun.
-- DRC: a DRC run on r15's final layout was started beside s8 and had not ended when these lines were written. On earlier layouts it passed:
-  r12z (6,022 s), r12y (6,296 s), r12 (4,932 s).
+- DRC: the DRC group passed on r15's final layout in a run of its own beside s8 (5,466 s), as on r12z
+  (6,022 s), r12y (6,296 s) and r12 (4,932 s).
 - Own checks on r15's final layout (scripts of the `make` targets run on its folder): scan shift 9 passed
   (seven `clk` chains of 1,422 and one `cmd_clk` chain of 147), fit cluster 27.0% of the core, views check
   passes, port registers within 0.20 ns of the `clk` mean (`make port-clocks`).
@@ -88,7 +88,7 @@ run on r12z (r12 through the four passes of 85b5627), whose DRC run passed. Figu
 | power on the workload | (no target) | 91.83 mW at the typical corner, 30.2 mW of it in the clock tree | 92.14 mW | recorded |
 | static IR drop | at most 3% per rail | 0.146% (1.75 mV, VDD), 0.083% (VSS) | 0.149% | met |
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | pass | met |
-| DRC | clean, no waiver | DRC run started beside s8, not ended when this table was written | the kit's deck finds nothing in 6,022 s | open until the run ends |
+| DRC | clean, no waiver | the kit's deck finds nothing in 5,466 s (DRC run beside s8; SRAMs black boxes, density not checked by `signoff`) | the kit's deck finds nothing in 6,022 s | met |
 | antennas | none | no net over the ratio | no net over the ratio | met |
 | hand-off views | equal to the final layout | committed views are r15's; `rebuilt` 4 of 4 | r12z's | met for r15 |
 | figure record | renewed after the closing run | `runs/signoff.csv` still holds s2 | same | open until the closing run |
