@@ -63,7 +63,8 @@ hand-off views are r15's, and `rebuilt` passes.
 ## Targets and results
 
 The column "s8" is the latest `signoff` run, on the final layout of r15 (r12 through the committed flow's
-ECO passes 2 to 5; checkout 6102a65 with r15's views); it ran every group but DRC. The column "s7" is the
+ECO passes 2 to 5; checkout 6102a65 with r15's views); it ran every group but DRC, which passed in a run of
+its own beside it (5,466 s). The column "s7" is the
 run on r12z (r12 through the four passes of 85b5627), whose DRC run passed. Figures are at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise
 (`runs/r15_eco_finish.rst`, `runs/r12_eco_passes.rst`). The state follows s8.
