@@ -7,19 +7,26 @@ places it beside the detector readout block, feeds it through TopMetal1 straps a
 resets and the test controls. The ports and registers are specified in :doc:`interface`, and the outline, grid
 and clock trees in :doc:`floorplan`.
 
-The committed hand-off views are those of run r15 (r12's routed layout through the second to fifth ECO
-passes of the committed flow of 6102a65), checked by sign-off run s8 (``rebuilt`` 4 of 4, every group but DRC;
-``runs/r15_eco_finish.rst``). The figures of the sections below come from run r12z and its sign-off run s7
-unless a line names r15 or s8: they have not yet been renewed from r15. Run r12z is r12's routed layout taken
-through the four ECO passes of commits 55f04b2 to 85b5627; s7 ran every group on it except DRC, which passed
-in a run of its own (6,022 s). Each table names its run in its title, so that it can be renewed from the
-closing run, and the tables that could not yet be renewed say so and still carry r2's figures.
+The committed hand-off views are those of run r16f (r15's fifth-pass result through the sixth and seventh
+ECO passes of the committed flow, ``flow/eco_detours.tcl``), checked by sign-off run s10 (``rebuilt`` 4 of 4,
+every group but DRC; ``runs/r16_detours.rst``). The figures of the sections below come from run r12z and its
+sign-off run s7 unless a line names r15, s8, r16f or s10: they have not yet been renewed. Run r12z is r12's
+routed layout taken through the four ECO passes of commits 55f04b2 to 85b5627; s7 ran every group on it
+except DRC, which passed in a run of its own (6,022 s). Each table names its run in its title, so that it
+can be renewed from the closing run, and the tables that could not yet be renewed say so and still carry
+r2's figures.
 
-The block is not closed. s8 ended SIGNOFF PARTIAL with slack, clocks, electrical and record open (see
-`Open items`_): the views of r15 describe a block that misses setup by 0.12 ns at the slow corner, inside the
-multiplier's first stage, and meets hold at every corner; its port registers lie within 0.19 ns of the
-``clk`` mean arrival at the slow corner (s8). They serve for floorplanning and for trial timing of the chip,
-not for its sign-off.
+The seventh pass routed the root net ``clk`` inside its pins' box, and every ``clk`` arrival of r16f is about
+1.1 ns earlier than r15's (port registers 2.92 to 3.25 ns against a mean of 3.06 ns on the flow's extraction
+at the slow corner): the clock insertion in both Liberty models changed with it, and the chip's tree must
+be balanced to r16f's models, not to earlier ones.
+
+The block is not closed. s10 ended SIGNOFF PARTIAL with slack, clocks, electrical and record open (see
+`Open items`_): the views of r16f describe a block that meets setup at every corner (+0.014 ns at the slow
+corner) and hold in ``func`` at every corner, and misses output hold at ``scan_out[0]`` in ``shift`` by up to
+0.042 ns; its port registers lie within 0.19 ns of the ``clk`` mean arrival at the slow corner (s10). DRC
+of r16f runs apart and is not yet recorded. The views serve for floorplanning and for trial timing of the
+chip, not for its sign-off.
 
 Hand-off views
 --------------
@@ -583,33 +590,34 @@ shifting. Capture with ``scan_mode`` high and ``scan_en`` low has no SDC of its 
 Open items
 ----------
 
-The rows of ``signoff/pending`` below are the checks that s8 left open on r15 and two points of the interface
-that no bench case covers. s8 did not run DRC; the DRC run on r15 beside it passed in 5,466 s. No net is over the antenna ratio in s8.
+The rows of ``signoff/pending`` below are the checks that s10 left open on r16f and two points of the
+interface that no bench case covers. s10 did not run DRC; DRC of r16f runs apart and is not yet recorded
+here (it passed on r15 in 5,466 s). No net is over the antenna ratio in s10.
 
-.. list-table:: Open items (s8 on r15, ``signoff/pending``)
+.. list-table:: Open items (s10 on r16f, ``signoff/pending``)
    :header-rows: 1
    :widths: 16 84
 
    * - check
      - figure
    * - slack
-     - Setup -0.121 ns at the slow corner on 22 of 20,863 endpoints, 0.978 ns in all, all in the multiplier's
-       first stage (``u_fit/u_operand/fma_b[26]`` to ``u_fit/u_fma/stage1_sum[14]``); +1.577 ns at the typical
-       corner. Every hold item passes: +0.145 ns slow, +0.088 ns typical, +0.046 ns fast, in both modes.
+     - Every setup item passes (+0.014 ns at the slow corner, +1.663 ns typical, +2.258 ns fast) and every
+       ``func`` hold item (+0.144 / +0.087 / +0.051 ns). Output hold in ``shift`` at ``scan_out[0]`` (from
+       ``u_bank_a/gate_error[46]``) misses by 0.020 / 0.040 / 0.042 ns at the slow, typical and fast corners:
+       for the chip, 42 ps more delay on its side of ``scan_out[0]`` in shift mode.
    * - clocks
-     - Clock slew 573 ps at 9 register clock pins at the typical corner (limit 150 ps), worst
-       ``u_fit/u_regfile/entry[416]``. Port skew passes at every corner (0.186 ns at the slow corner, 0 of 156
+     - Clock slew 232 ps at 8 register clock pins at the typical corner (limit 150 ps), worst
+       ``u_fit/u_regfile/entry[647]``. Port skew passes at every corner (0.183 ns at the slow corner, 0 of 156
        port registers over 0.5 ns).
    * - electrical
-     - 23 slew and 3 capacitance misses at the slow corner, no fanout miss; every switching port has a buffer.
-       The worst are ``u_fit/u_regfile/_9322_/A1`` (4.598 ns against 2.507 ns) and ``u_fit/u_seq/read_select[259]``
-       (959 fF against 600 fF) on one net, which global routing takes round the register file at nearly ten
-       times its half-perimeter.
+     - 2 slew misses at the slow corner, ``u_bank_b/_0870_/A2`` and ``_0868_/A2`` (2.542 ns against 2.507 ns),
+       the loads of one net that global routing takes round the bank SRAMs; no capacitance or fanout miss, and
+       every switching port has a buffer.
    * - record
-     - ``runs/signoff.csv`` still holds s2 on r2. s8 moved setup slack (-0.121 against -2.318 ns), hold slack
-       (+0.046 against -0.562 ns), cell area (1.474e6 against 1.357e6 um²), wire length (6.15e6 against
-       5.77e6 um), power (91.8 against 86.6 mW) and the endpoint counts beyond their tolerances. The record is
-       renewed with ``signoff run --record`` after the closing run only.
+     - ``runs/signoff.csv`` still holds s2 on r2. s10 moved setup slack (+0.014 against -2.318 ns), hold slack,
+       cell area (1.474e6 against 1.357e6 um²), wire length (6.08e6 against 5.77e6 um), power (91.8 against
+       86.6 mW) and the endpoint counts beyond their tolerances. The record is renewed with
+       ``signoff run --record`` after the closing run only.
    * - ECC event queue
      - The ``+test=meetings`` run cannot make the ECC event queue overflow from the ports, because the injection
        corrupts only the lower codeword and the queue never holds more than a few events. It cannot tell either

@@ -42,3 +42,9 @@ r12y,2026-12-23,1a15388 (r12x routed result; third ECO pass),final (signoff s6),
 r12z,2026-12-23,85b5627 (r12y routed result; fourth ECO pass; views of 6f98fa2),final (signoff s7),-0.177 (signoff; -0.505 on the flow's own final report),-1.48,"-0.028 slow, -0.194 fast",,0 (router; DRC run apart),1476584,,"clock tree left as routed; 53 hold buffers, 90 cells new or moved, 330 nets rerouted to 0 violations; s7 SIGNOFF PARTIAL, 26 passed; setup misses res_ready to result registers; port skew 0.792 ns, clock slew 943 ps, 40 slew / 16 capacitance misses; runs/r12_eco_passes.rst"
 r12z5,2026-12-23,6102a65 trial (first version of the fifth ECO pass on r12z; no SRAM-pin buffers),eco5 route (flow extraction; not signed off),-0.106,-0.840,+0.050 (flow; both corners),,0 (router),,,"19 port buffers, 21 violating nets routed again and back at the same lengths (read_select[259] 5,029 um for a 532 um half-perimeter); 82 cells, 323 nets; runs/r15_eco_finish.rst"
 r15,2026-12-23,6102a65 (r12 routed ECO result; passes 2-4 of 8b48958 per-interface port groups; fifth pass),final (signoff s8; DRC run apart),-0.121,-0.978,"+0.145 slow, +0.046 fast",,0 (router; DRC run passed 5466 s),1474185,56.8 (final),"passes after: -0.219/-0.005, -0.130/+0.024, -0.147/+0.030, -0.121/+0.051 ns (flow); fifth pass: 19 port buffers, 6 SRAM-pin buffers, 28 hold buffers, 78 cells, 292 nets; s8 SIGNOFF PARTIAL, 26 passed; setup misses u_fit/u_fma stage1_sum; port skew passes; clock slew 573 ps at 9 pins; 23 slew / 3 capacitance misses; power 91.83 mW, IR 0.146%; runs/r15_eco_finish.rst"
+r16a,2026-12-23,7c5ef1e trial (sixth pass: 493 detoured nets over 200 um in their pins' box; r15 eco5),eco6 route (stopped),,,,,"16757 / 6261 / 4866 router violations after iterations 0-2",,,"skew rule read every input's hold and moved 1 register; runs/r16_detours.rst"
+r16b,2026-12-23,7c5ef1e trial (sixth pass: 493 nets over 200 um; 16 skew buffers),eco6 route (stopped three times),,,,,"4313 after 5 iterations; 5033 after 3 with SRAM cells out of Metal2-4; 10211 after 1 with SRAM-crossing nets on global guides",,,"crowding real on the tracks too; runs/r16_detours.rst"
+r16c,2026-12-23,"7c5ef1e (committed sixth pass: 38 nets over 800 um; 25 boxes; 13 kept for the SRAMs; 16 skew buffers)",eco6 (flow extraction),-0.014,-0.031,+0.051 (flow),,0 (router; third version),,,"first two versions stopped at 272 and ended at 257 violations (shorts over the bank SRAMs); clk root routed short, arrivals 1.1 ns earlier; runs/r16_detours.rst"
+r16d,2026-12-23,7c5ef1e trial (sixth pass with the detour limit off; 16 skew buffers),final (signoff s9; DRC not run),-0.042,-0.117,"+0.046 (signoff)",,0 (router),1474400,,"s9 SIGNOFF PARTIAL, 26 passed; electrical and clock slew as s8; runs/r16_detours.rst"
+r16g,2026-12-23,7c5ef1e trial (seventh pass with the detour limit off on r16c),eco7 (flow extraction),met,0,+0.051 (flow),,0 (router),,,"fallback, not signed off; runs/r16_detours.rst"
+r16f,2026-12-23,"flow of the commit that adds runs/r16_detours.rst (r15 eco5 through the sixth and seventh passes)",final (signoff s10; DRC run apart),+0.014,0,"+0.144 slow, +0.051 fast (func); shift output hold -0.042 fast at scan_out[0]",,0 (router),1474398,56.8 (final),"s10 SIGNOFF PARTIAL, 26 passed; open slack (shift output hold), clocks (232 ps at 8 pins), electrical (2 slew pins 2.542 ns), record; power 91.76 mW, IR 0.145%; runs/r16_detours.rst"
