@@ -158,3 +158,15 @@ Checkout 7c5ef1e with the sixth and seventh passes' files (the commit that lands
   ns, both modes); no capacitance or fanout miss; typical and fast corners pass; ``port_buffers`` passes.
 - power 91.76 mW (clock 30.21 mW); IR drop 0.145% VDD, 0.083% VSS; wire length 6.082e6 um; LVS, routing,
   antenna, bench 16 of 16, gatesim 24 of 24, coverage 99.56% lines, mutants 96.7%, rebuilt 4 of 4 pass.
+
+Trial r16h: the same script as an eighth pass on r16f
+-----------------------------------------------------
+
+To take up s10's ``scan_out[0]`` hold miss, r16h ran ``flow/eco_detours.tcl`` once more (``FLOW_ECO_PASS=8``,
+limit 800 um) on r16f's routed and extracted result. 7 nets still reached more than 800 um (all kept by the
+SRAM rule), no skew buffer was needed; the setup repair stopped the session::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_fit/u_operand/fma_b\[26\]$_DFF_P_/Q' and net 'rs_width\[26\]' at grid (1638000, 810000): found route to 1 pins, expected 2
+
+``rs_width[26]`` is not among the nets whose guides any pass replaced. Not yet diagnosed; a further pass of
+this script on r16f does not run as it stands, so the flow stops at the seventh.

@@ -57,8 +57,10 @@ passes.
 - Own checks on r16f's final layout (scripts of the `make` targets run on its folder): scan shift 9 passed
   (seven `clk` chains of 1,422 and one `cmd_clk` chain of 147), fit cluster 27.0% of the core, views check
   passes, port registers within 0.19 ns of the `clk` mean in s10.
-- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 3a7c81e with an empty HOME in
-  589 s (6 of 6 groups), on 2026-12-23; it has not been run on this commit.
+- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 5c0a582 (the sixth and seventh
+  passes) with an empty HOME in 538 s (6 of 6 groups), on 2026-12-23.
+- An eighth run of the pass script on r16f (trial r16h) stopped in setup repair with RSZ-0074 (no tree from
+  the global routes of `rs_width[26]`), not yet diagnosed; the flow stops at the seventh pass.
 
 ## Targets and results
 
