@@ -141,8 +141,9 @@ shorter route moved every ``clk`` arrival about 1.1 ns earlier than r15's.
 Signoff s10 on r16f
 -------------------
 
-Checkout 7c5ef1e with the sixth and seventh passes' files (the commit that lands them) and r16f's views in
-``views/``; every group but DRC, which runs apart::
+Checkout 7c5ef1e with the sixth and seventh passes' files (as committed in 5c0a582) and r16f's views in
+``views/``; every group but DRC, which passed in a run of its own beside it (``PASS drc 3 of 3 items passed,
+4894 s``; SRAMs black boxes, density not checked)::
 
     SIGNOFF PARTIAL popa_fdp (not signed off): 26 passed; open: slack, clocks, electrical, record; not applicable: frozen, levels, faults; not run: drc
 

@@ -47,5 +47,5 @@ r16b,2026-12-23,7c5ef1e trial (sixth pass: 493 nets over 200 um; 16 skew buffers
 r16c,2026-12-23,"7c5ef1e (committed sixth pass: 38 nets over 800 um; 25 boxes; 13 kept for the SRAMs; 16 skew buffers)",eco6 (flow extraction),-0.014,-0.031,+0.051 (flow),,0 (router; third version),,,"first two versions stopped at 272 and ended at 257 violations (shorts over the bank SRAMs); clk root routed short, arrivals 1.1 ns earlier; runs/r16_detours.rst"
 r16d,2026-12-23,7c5ef1e trial (sixth pass with the detour limit off; 16 skew buffers),final (signoff s9; DRC not run),-0.042,-0.117,"+0.046 (signoff)",,0 (router),1474400,,"s9 SIGNOFF PARTIAL, 26 passed; electrical and clock slew as s8; runs/r16_detours.rst"
 r16g,2026-12-23,7c5ef1e trial (seventh pass with the detour limit off on r16c),eco7 (flow extraction),met,0,+0.051 (flow),,0 (router),,,"fallback, not signed off; runs/r16_detours.rst"
-r16f,2026-12-23,"flow of the commit that adds runs/r16_detours.rst (r15 eco5 through the sixth and seventh passes)",final (signoff s10; DRC run apart),+0.014,0,"+0.144 slow, +0.051 fast (func); shift output hold -0.042 fast at scan_out[0]",,0 (router),1474398,56.8 (final),"s10 SIGNOFF PARTIAL, 26 passed; open slack (shift output hold), clocks (232 ps at 8 pins), electrical (2 slew pins 2.542 ns), record; power 91.76 mW, IR 0.145%; runs/r16_detours.rst"
+r16f,2026-12-23,"flow of the commit that adds runs/r16_detours.rst (r15 eco5 through the sixth and seventh passes)",final (signoff s10; DRC run apart),+0.014,0,"+0.144 slow, +0.051 fast (func); shift output hold -0.042 fast at scan_out[0]",,0 (router; DRC run passed 4894 s),1474398,56.8 (final),"s10 SIGNOFF PARTIAL, 26 passed; open slack (shift output hold), clocks (232 ps at 8 pins), electrical (2 slew pins 2.542 ns), record; power 91.76 mW, IR 0.145%; runs/r16_detours.rst"
 r16h,2026-12-23,5c0a582 trial (eighth pass of flow/eco_detours.tcl on r16f),eco8 repair (stopped by RSZ-0074),,,,,,,,"setup repair: failed to build the tree from global routes of rs_width[26]; runs/r16_detours.rst"

@@ -23,9 +23,8 @@ commit 57dd48c, RTL f21eaa3, through the second to fifth ECO passes of 6102a65) 
 seventh ECO passes of the commit that adds `runs/r16_detours.rst` (`flow/eco_detours.tcl`,
 `flow/eco_guides.py`). s10 ran every group but DRC in a checkout with that flow and r16f's views, and ends
 **SIGNOFF PARTIAL**: 26 groups pass, and slack, clocks, electrical and record are open, each a row in
-`signoff/pending` with its figure. DRC runs apart on r16f; until its result is recorded here, DRC is open
-for r16f (it passed on r15, r12z, r12y and r12). The committed hand-off views are r16f's, and `rebuilt`
-passes.
+`signoff/pending` with its figure. DRC ran apart on r16f and passed (4,894 s), as on r15, r12z, r12y and
+r12. The committed hand-off views are r16f's, and `rebuilt` passes.
 
 - s10 on r16f: every setup item passes, +0.014 ns at the slow corner, +1.663 ns typical, +2.258 ns fast;
   every `func` hold item passes (+0.144 / +0.087 / +0.051 ns). Open in `slack`: output hold in `shift` at
@@ -66,7 +65,7 @@ passes.
 
 The column "s10" is the latest `signoff` run, on the final layout of r16f (r15 through the committed flow's
 sixth and seventh ECO passes; checkout with that flow and r16f's views); it ran every group but DRC, which
-runs apart. The column "s8" is the run on r15 (r12 through the ECO passes 2 to 5 of 6102a65), whose DRC run
+passed in a run of its own beside it (4,894 s). The column "s8" is the run on r15 (r12 through the ECO passes 2 to 5 of 6102a65), whose DRC run
 passed (5,466 s). Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty
 unless a cell says otherwise (`runs/r16_detours.rst`, `runs/r15_eco_finish.rst`). The state follows s10.
 
@@ -90,7 +89,7 @@ unless a cell says otherwise (`runs/r16_detours.rst`, `runs/r15_eco_finish.rst`)
 | power on the workload | (no target) | 91.76 mW at the typical corner, 30.2 mW of it in the clock tree | 91.83 mW | recorded |
 | static IR drop | at most 3% per rail | 0.145% (1.74 mV, VDD), 0.083% (VSS) | 0.146% | met |
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | pass | met |
-| DRC | clean, no waiver | run apart on r16f; result not yet recorded | the kit's deck finds nothing in 5,466 s | open for r16f |
+| DRC | clean, no waiver | the kit's deck finds nothing in 4,894 s (DRC run beside s10; SRAMs black boxes, density not checked by `signoff`) | the kit's deck finds nothing in 5,466 s | met |
 | antennas | none | no net over the ratio | no net over the ratio | met |
 | hand-off views | equal to the final layout | committed views are r16f's; `rebuilt` 4 of 4 | r15's | met for r16f |
 | figure record | renewed after the closing run | `runs/signoff.csv` still holds s2 | same | open until the closing run |
