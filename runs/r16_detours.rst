@@ -147,6 +147,16 @@ Checkout 7c5ef1e with the sixth and seventh passes' files (as committed in 5c0a5
 
     SIGNOFF PARTIAL popa_fdp (not signed off): 26 passed; open: slack, clocks, electrical, record; not applicable: frozen, levels, faults; not run: drc
 
+The failing items of s10 (``report.json``; the pending text after each left out)::
+
+    FAIL slack output_hold/shift/slow_1p08V_125C: -0.02031 ns (at least 0), u_bank_a/gate_error[46]$_DFFE_PN0P_/Q to scan_out[0]; 1 of 62 endpoints miss, by 0.02031 ns in all
+    FAIL slack output_hold/shift/typ_1p20V_25C: -0.039803 ns (at least 0), u_bank_a/gate_error[46]$_DFFE_PN0P_/Q to scan_out[0]; 1 of 62 endpoints miss, by 0.0398 ns in all
+    FAIL slack output_hold/shift/fast_1p32V_m40C: -0.041998 ns (at least 0), u_bank_a/gate_error[46]$_DFFE_PN0P_/Q to scan_out[0]; 1 of 62 endpoints miss, by 0.042 ns in all
+    FAIL clocks slew/func/typ_1p20V_25C: 232.25 ps (at most 150), u_fit/u_regfile/entry[647]$_DFF_P_/CLK; 8 of 10101 pins over
+    FAIL clocks slew/shift/typ_1p20V_25C: 232.25 ps (at most 150), u_fit/u_regfile/entry[647]$_DFF_P_/CLK; 8 of 10101 pins over
+    FAIL electrical slew/func/slow_1p08V_125C: 2 pins over; worst u_bank_b/_0870_/A2 2.542 ns (at most 2.507), u_bank_b/_0868_/A2 2.542 ns (at most 2.507)
+    FAIL electrical slew/shift/slow_1p08V_125C: 2 pins over; worst u_bank_b/_0870_/A2 2.542 ns (at most 2.507), u_bank_b/_0868_/A2 2.542 ns (at most 2.507)
+
 - slack: every setup and ``func`` hold item passes: setup +0.014213 ns slow, +1.663 ns typical, +2.258 ns
   fast; hold +0.144 / +0.087 / +0.051 ns. Open: ``output_hold`` in ``shift`` at ``scan_out[0]`` (from
   ``u_bank_a/gate_error[46]``), -0.020 / -0.040 / -0.042 ns at the slow, typical and fast corners. scan_out[0]

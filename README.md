@@ -17,14 +17,14 @@ table SRAM east of the centre, the notch at the lower right.
 ## Status
 
 The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from two changes that
-layout reports called for, a third having been taken out again (`runs/rtl_freeze.rst`). The latest
-`signoff` run is s10, on the final layout of run r16f: r15's fifth-pass result (r12's routed ECO result,
-commit 57dd48c, RTL f21eaa3, through the second to fifth ECO passes of 6102a65) taken through the sixth and
-seventh ECO passes of the commit that adds `runs/r16_detours.rst` (`flow/eco_detours.tcl`,
-`flow/eco_guides.py`). s10 ran every group but DRC in a checkout with that flow and r16f's views, and ends
-**SIGNOFF PARTIAL**: 26 groups pass, and slack, clocks, electrical and record are open, each a row in
-`signoff/pending` with its figure. DRC ran apart on r16f and passed (4,894 s), as on r15, r12z, r12y and
-r12. The committed hand-off views are r16f's, and `rebuilt` passes.
+layout reports called for, a third having been taken out again (`runs/rtl_freeze.rst`). The latest `signoff`
+run is s10, on the final layout of run r16f: r15's fifth-pass result (r12's routed ECO result, commit
+57dd48c, RTL f21eaa3, through the second to fifth ECO passes of 6102a65) taken through the sixth and seventh
+ECO passes of commit 5c0a582 (`flow/eco_detours.tcl`, `flow/eco_guides.py`). s10 ran every group but DRC in
+a checkout with that flow and r16f's views, and ends **SIGNOFF PARTIAL**: 26 groups pass, and slack, clocks,
+electrical and record are open, each a row in `signoff/pending` with its figure. DRC ran apart on r16f and
+passed (4,894 s), as on r15, r12z, r12y and r12. The committed hand-off views are r16f's, and `rebuilt`
+passes.
 
 - s10 on r16f: every setup item passes, +0.014 ns at the slow corner, +1.663 ns typical, +2.258 ns fast;
   every `func` hold item passes (+0.144 / +0.087 / +0.051 ns). Open in `slack`: output hold in `shift` at
@@ -63,13 +63,13 @@ r12. The committed hand-off views are r16f's, and `rebuilt` passes.
 
 ## Targets and results
 
-The column "s10" is the latest `signoff` run, on the final layout of r16f (r15 through the committed flow's
-sixth and seventh ECO passes; checkout with that flow and r16f's views); it ran every group but DRC, which
-passed in a run of its own beside it (4,894 s). The column "s8" is the run on r15 (r12 through the ECO passes 2 to 5 of 6102a65), whose DRC run
-passed (5,466 s). Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty
+The column "s10" is the latest `signoff` run, on the final layout of r16f (r15 through the sixth and seventh
+ECO passes of commit 5c0a582; checkout with that flow and r16f's views); it ran every group but DRC, which
+passed in a run of its own beside it (4,894 s). The column "s8" is the run on r15 (r12 through the ECO
+passes 2 to 5 of 6102a65), whose DRC run passed (5,466 s). Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty
 unless a cell says otherwise (`runs/r16_detours.rst`, `runs/r15_eco_finish.rst`). The state follows s10.
 
-| target | specification | s10 (r16f) | s8 (r15, 6102a65) | state |
+| target | specification | s10 (r16f, 5c0a582) | s8 (r15, 6102a65) | state |
 |---|---|---|---|---|
 | core clock | 7.5 ns at the slow corner | met: +0.014 ns (all 20,863 endpoints); +1.663 ns at the typical corner | WNS -0.121 ns, 22 endpoints, 0.978 ns in all (`fma_b` to `u_fit/u_fma/stage1_sum`) | met |
 | command link clock | 20 ns | met | met | met |
