@@ -66,8 +66,9 @@ passes.
 The column "s10" is the latest `signoff` run, on the final layout of r16f (r15 through the sixth and seventh
 ECO passes of commit 5c0a582; checkout with that flow and r16f's views); it ran every group but DRC, which
 passed in a run of its own beside it (4,894 s). The column "s8" is the run on r15 (r12 through the ECO
-passes 2 to 5 of 6102a65), whose DRC run passed (5,466 s). Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty
-unless a cell says otherwise (`runs/r16_detours.rst`, `runs/r15_eco_finish.rst`). The state follows s10.
+passes 2 to 5 of 6102a65), whose DRC run passed (5,466 s). Figures are at the slow corner (1.08 V, 125 C)
+with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise (`runs/r16_detours.rst`,
+`runs/r15_eco_finish.rst`). The state follows s10.
 
 | target | specification | s10 (r16f, 5c0a582) | s8 (r15, 6102a65) | state |
 |---|---|---|---|---|
