@@ -37,9 +37,11 @@ global_route -start_incremental
 # A net's detour is how far its route guides reach beyond the box of its pins, in microns, summed
 # over the four sides. With FLOW_DETOUR_LIMIT set, signal nets whose guides reach more than that
 # beyond their pins are routed again, with guides that flow/eco_guides.py holds to their pins' box.
-# Clock nets are routed again only where their sinks see more than 0.3 ns of slew at the slow
+# Clock nets are routed again only where their sinks see more than 0.17 ns of slew at the slow
 # corner, since a shorter tree net moves every arrival below it, and the tree is left as routed
-# otherwise (flow/eco.tcl, clock edits).
+# otherwise (flow/eco.tcl, clock edits). Sign-off holds clock pins to 150 ps at the typical corner,
+# about 0.18 ns at the slow one: in s10 a register-file leaf read 232 ps typical and 0.284 ns slow,
+# under the 0.3 ns that this rule first had.
 #
 # The flow sets 800 um in both passes (flow/flow.mk). On r15's result, 493 nets over 200 um (trial
 # r16b) left the detailed router at 4,313 violations after five iterations: the crowding that sent
@@ -88,7 +90,7 @@ foreach net [$block getNets] {
     if {$detour_limit eq "off"} break
     set reach [detour $net]
     if {$reach <= $detour_limit} continue
-    if {$type eq "CLOCK" && [worst_clock_sink_slew $net] <= 0.3} continue
+    if {$type eq "CLOCK" && [worst_clock_sink_slew $net] <= 0.17} continue
     lappend detoured [$net getName]
     set detoured_length [expr {$detoured_length + $reach}]
     if {$reach > 800.0} { puts [format "detour: %s reaches %.0f um beyond its pins" [$net getName] $reach] }

@@ -10,7 +10,7 @@ half-perimeter, and a register-file clock net of three pins and 222 um of half-p
 each net without wires whose guides reach more than LIMIT_UM (default 50) beyond the box of its
 pins gets new guides: that box, widened by MARGIN_GCELLS (default 2) global-routing cells on each
 side and held to the die, on every signal layer, as one strip a cell wide along each layer's
-direction per row or column, with a Metal1 guide at each pin's cell, less the cells inside the
+direction per row or column, with a Metal1 guide in each cell under a pin, less the cells inside the
 die's own obstructions on each layer. The detailed router then finds its own way inside the box,
 against the real tracks.
 
@@ -53,6 +53,19 @@ def cell_index(lines, value):
         if line <= value:
             index = i
     return index
+
+
+def cells_under(box, x_edges, y_edges):
+    """Every global-routing cell that the box overlaps. A pin across a cell edge gets a guide in each
+    cell, since the global router may place it in either, and a net whose guides miss its pin's cell
+    has no tree for the resizer's estimates (RSZ-0074) when a later pass loads the guides."""
+    columns = [c for c in range(len(x_edges) - 1) if x_edges[c] < box.xMax() and x_edges[c + 1] > box.xMin()]
+    rows = [r for r in range(len(y_edges) - 1) if y_edges[r] < box.yMax() and y_edges[r + 1] > box.yMin()]
+    if not columns:
+        columns = [max(c for c in range(len(x_edges) - 1) if x_edges[c] <= box.xMin())]
+    if not rows:
+        rows = [max(r for r in range(len(y_edges) - 1) if y_edges[r] <= box.yMin())]
+    return {(column, row) for column in columns for row in rows}
 
 
 def main():
@@ -126,12 +139,10 @@ def main():
         y0, y1 = y_edges[row0], y_edges[row1 + 1]
         cells = set()
         for pin in net.getITerms():
-            box = pin.getBBox()
-            cells.add((cell_index(xs, (box.xMin() + box.xMax()) // 2), cell_index(ys, (box.yMin() + box.yMax()) // 2)))
+            cells.update(cells_under(pin.getBBox(), x_edges, y_edges))
         pin_cells = set(cells)
         for port in net.getBTerms():
-            box = port.getBBox()
-            cells.add((cell_index(xs, (box.xMin() + box.xMax()) // 2), cell_index(ys, (box.yMin() + box.yMax()) // 2)))
+            cells.update(cells_under(port.getBBox(), x_edges, y_edges))
 
         if sram_mode == "keep" and any(x0 < sram.xMax() and sram.xMin() < x1 and y0 < sram.yMax() and sram.yMin() < y1
                                        for sram in srams):

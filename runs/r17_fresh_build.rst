@@ -1,0 +1,57 @@
+r17: the committed flow from synthesis, and the eighth ECO pass
+===============================================================
+
+Run r17 is ``make signoff`` in a fresh clone of commit 1365160 with an empty ``build/``, on eight threads.
+It is the first build of the committed flow from synthesis: r15 and r16f were taken on from r12's routed
+ECO result by the passes of later commits. Its stages so far repeat r12 figure for figure.
+
+==========================================  ==============================  ==============================
+figure                                      r12 (runs/r12_routed.rst)       r17
+==========================================  ==============================  ==============================
+cells after synthesis                       54,924                          54,924
+after the tree (estimates), setup / hold    -0.016 / +0.046 ns              -0.016 / +0.046 ns
+hold buffers at the tree                    743                             743
+==========================================  ==============================  ==============================
+
+RSZ-0074 in a pass after the guided passes
+------------------------------------------
+
+Trial r16h, a further pass of ``flow/eco_detours.tcl`` on r16f, stopped in setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin u_fit/u_operand/fma_b[26]/Q net rs_width[26]
+
+The pass loads the route guides of the database into the global router, and the resizer estimates each
+net that it changes from them. ``flow/eco_guides.py`` gave each pin a Metal1 guide in the one global-routing
+cell under the centre of its box. To see whether such guides leave the resizer without a tree, we routed
+r17's tree-stage database globally (five congestion rounds, four threads), let ``flow/eco_guides.py`` hold
+every net over 50 um to its pins' box (836 nets, SRAM mode ``around``), and ran ``estimate_parasitics
+-global_routing`` on the result:
+
+==========================================  ==============================
+guides                                      EST-0026 (missing route to pin)
+==========================================  ==============================
+global router's own                         0
+box guides, Metal1 guide at the pin centre  164 warnings on 77 nets
+box guides, Metal1 guide in every cell      0
+under the pin
+==========================================  ==============================
+
+Every one of the 82 pins named sits across a cell edge (82 of 82), and most are the outputs of fanout
+buffers, whose pins are tall. The global router puts such a pin in the cell next to the one that the
+script chose, finds no guide there, and the resizer's estimate of the net fails: a warning in
+``estimate_parasitics``, an error in ``repair_timing``. The script now puts a Metal1 guide in every cell
+that a pin's box overlaps.
+
+The eighth pass
+---------------
+
+In s10 on r16f, two of the three open items lay on nets that the sixth or seventh pass routed again after
+its repair had timed the old wires. ``scan_out[0]``'s net, routed shorter, misses output hold in ``shift``
+by up to 42 ps, and ``u_bank_b/net14972``, which goes back onto new global guides in each pass since the
+bank SRAMs part its pins, reads 2.542 ns of slew against 2.507 ns. The eighth pass (``make eco8``) runs the
+same script with no net routed again of its own accord, so that its repair works on the extracted wires of
+the seventh pass's result. The third item, a register-file clock leaf at 232 ps at the typical corner, read
+0.284 ns at the slow corner, under the 0.3 ns of slew at which the sixth and seventh passes route a clock
+net again if its guides also reach more than 800 um beyond its pins, which was not measured for that leaf.
+The slew rule is now 0.17 ns, since sign-off's 150 ps at the typical corner is about 0.18 ns at the slow
+one. Neither change has been run on a routed database yet.
