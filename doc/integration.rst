@@ -269,8 +269,9 @@ independent, and either can be applied alone.
        command link keeps running and answers every core access CORE_IN_RESET.
      - ``det_ready`` rises on the third rising edge of ``clk`` after ``rst_n`` rises. Beats up to and including
        the first ``det_last`` are taken and discarded, and the first measurement starts with the beat after it.
-       A command access whose last word is transferred more than 275 ns after ``rst_n`` rises is carried
-       out, and an earlier one may be answered CORE_IN_RESET.
+       A command access whose last word is transferred more than 34 ``clk`` periods and one ``cmd_clk`` period
+       after ``rst_n`` rises (275 ns at the nominal periods) is carried out, and an earlier one may be answered
+       CORE_IN_RESET (:doc:`interface`, Core reset alone).
    * - ``cmd_rst_n``
      - ``cmd_rx_ready`` and ``cmd_tx_valid`` are low. The core keeps running with every register unchanged. A
        packet being received is dropped and a response being sent is cut off. An access already handed to the
@@ -590,8 +591,7 @@ shifting. Capture with ``scan_mode`` high and ``scan_en`` low has no SDC of its 
 Open items
 ----------
 
-The rows of ``signoff/pending`` below are the checks that s10 left open on r16f and two points of the
-interface that no bench case covers. s10 did not run DRC; the DRC run on r16f beside it passed in 4,894 s. No net is over the antenna ratio in s10.
+The rows of ``signoff/pending`` below are the checks that s10 left open on r16f. s10 did not run DRC; the DRC run on r16f beside it passed in 4,894 s. No net is over the antenna ratio in s10.
 
 .. list-table:: Open items (s10 on r16f, ``signoff/pending``)
    :header-rows: 1
@@ -617,12 +617,3 @@ interface that no bench case covers. s10 did not run DRC; the DRC run on r16f be
        cell area (1.474e6 against 1.357e6 um²), wire length (6.08e6 against 5.77e6 um), power (91.8 against
        86.6 mW) and the endpoint counts beyond their tolerances. The record is renewed with
        ``signoff run --record`` after the closing run only.
-   * - ECC event queue
-     - The ``+test=meetings`` run cannot make the ECC event queue overflow from the ports, because the injection
-       corrupts only the lower codeword and the queue never holds more than a few events. It cannot tell either
-       whether events still queued at a counter clear are counted. Both outcomes that :doc:`interface` describes
-       are without a bench case.
-   * - clock periods
-     - :doc:`interface` gives its reset bounds in nanoseconds for the nominal periods only (7.5 ns and 20 ns),
-       so no bound, such as the 275 ns of `Resets`_, is checked at other periods. ``+test=meetings`` runs two
-       measurements at 12.5 ns and 8 ns without resets.

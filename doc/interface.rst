@@ -181,8 +181,12 @@ order, ``res_last``, CNT_MEAS_DONE, the accumulation buffers, the registers and 
 affected. If it changes while a reset is being released, the release moves by up to two
 cycles of that clock.
 
-Every figure in nanoseconds in this document, and every bound counted in cycles of the other
-clock, holds for the nominal periods (7.5 ns on ``clk``, 20 ns on ``cmd_clk``).
+The reset bounds are counted in cycles of the clock that sets them, and they hold at any pair of
+periods for which ``cmd_clk`` is at most ten times slower than ``clk``, a little less in test mode
+(see Core reset alone). The
+figures in nanoseconds beside them are examples at the nominal periods (7.5 ns on ``clk``, 20 ns on
+``cmd_clk``). The response times under Command link are counted in ``cmd_clk`` cycles but include
+work on ``clk``, so they are given for the nominal periods only.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -204,11 +208,16 @@ should therefore repeat the write.
 
 A request that was raised before a core reset is never carried out after it. After the
 reset the core keeps its ready level low for 31 ``clk`` cycles and then until it has seen
-the command side's request low. The 31 cycles (232 ns) cover the time the command side
-needs to see the ready level fall and withdraw its request (about 100 ns through both
-synchronizers), so even a request raised while the reset was on its way is answered
-CORE_IN_RESET and is dropped. The request is always low by then, so the ready level rises
-on the 34th rising edge of ``clk`` after ``rst_n`` rises, or on the 32nd in test mode.
+the command side's request low. The command side withdraws its request at the latest on the
+third rising edge of ``cmd_clk`` after ``rst_n`` falls, and the core can raise its ready level
+from the third rising edge of ``clk`` after that, so even a request raised while the reset was
+on its way is answered CORE_IN_RESET and is dropped. The 31 cycles cover this withdrawal as
+long as three ``cmd_clk`` periods are at most 30 ``clk`` periods (28 in test mode), that is with
+``cmd_clk`` up to ten times slower than ``clk``. At the nominal periods the 31 cycles are 232 ns
+and the withdrawal takes at most 83 ns. The request is then always low in time, so the ready
+level rises on the 34th rising edge of ``clk`` after ``rst_n`` rises, or on the 32nd in test
+mode. With a slower ``cmd_clk`` it rises on the third rising edge of ``clk`` after the request
+falls, if that comes later.
 
 While ``cmd_tx_ready`` is high, an access whose last word is transferred while the core is in
 reset or before its ready level has risen has its CORE_IN_RESET header transferred on the
@@ -217,8 +226,9 @@ third rising edge of ``cmd_clk`` after that word (see the example under Command 
 An access whose last packet word (the header of a read, the second data word of a write) is
 transferred on or before the first rising edge of ``cmd_clk`` after that ``clk`` edge is
 answered CORE_IN_RESET and is not carried out. An access whose last word is transferred on a
-later edge is carried out normally. Every access whose last word is transferred more than
-275 ns after ``rst_n`` rises is therefore carried out (260 ns in test mode).
+later edge is carried out normally. Every access whose last word is transferred more than 34
+``clk`` periods and one ``cmd_clk`` period after ``rst_n`` rises is therefore carried out (32 ``clk``
+periods and one ``cmd_clk`` period in test mode), which is 275 ns (260 ns) at the nominal periods.
 
 After a core reset RUN is 0, so detector beats are dropped until RUN is set, and the first
 measurement then starts on a shot boundary (see Detector stream).
@@ -277,7 +287,9 @@ measurement with a discard to follow, and for one in between the order is free.
 
 ``det_ready`` is high while acquisition is stopped and while beats are being discarded, and
 those beats are dropped. It is low while both accumulation buffers are taken and the next
-measurement waits for one, and for single cycles while the beat holding register is full.
+measurement waits for one, and for single cycles while the beat holding register is full. The
+beat taken just before such a single cycle reaches its accumulator word one cycle later than the
+others, which otherwise follow their transfers by a fixed number of cycles.
 
 A shot whose length disagrees with GATES is counted in CNT_SHOT_ERROR. The measurement then
 restarts in its buffer, once the rest of a shot that is too long has been discarded up to
@@ -663,9 +675,16 @@ fills a buffer like any other.
 Counters count up by one for each event and stop at 0xFFFF. Events that meet on one counter
 in one cycle are queued and counted one a cycle. Only the two ECC counters can receive events
 faster than that, up to four a cycle (two codewords in each accumulation buffer). Their queues
-hold 255 events each, and further events are lost while a queue is full. A clear and an event
-in the same cycle leave the counter at 1. A clear does not empty the queue, so events still
-queued are counted after it. A counter that stops at 0xFFFF drains its queue without
+hold 255 events each, and further events are lost while a queue is full. An ECC counter gains
+one in every cycle after an event while its queue is not empty. A burst that fills the queue
+therefore gives one count for each cycle after its first event up to and including its last,
+and then the 255 events left in the full queue. For example, a second shot of 64 gates whose 512
+words all hold a single-bit error in both codewords brings 1,024 events in 512 consecutive
+cycles, of which 511 + 255 = 766 are counted and 258 are lost. A clear and an event in the same
+cycle leave the counter at 1. A clear does not empty the queue, so events still queued are
+counted after it. A counter cleared while its queue drains after such a burst ends at the
+number of events still queued at the clear, and the full queue loses one event a cycle to the
+counter once the events stop. A counter that stops at 0xFFFF drains its queue without
 changing. FIT_CYCLES and FIT_GATES are written together when a measurement's last result is
 written.
 

@@ -2,7 +2,8 @@ Verification
 ============
 
 The block is verified at its ports by one self-checking testbench, ``tb/popa_fdp_tb.sv``. It is written from
-:doc:`interface`, :doc:`front_end` and :doc:`fit_engine` and never looks inside the design. Every result beat is
+:doc:`interface`, :doc:`front_end` and :doc:`fit_engine`. Only the ECC queue run looks inside the design, through a
+probe in ``tb/accum_faults.sv`` that inverts bits of the words stored in the accumulation SRAMs. Every result beat is
 compared bit for bit with the reference model, and the counters and STATUS are compared at the end of each
 scenario. The testbench prints ``BENCH PASS`` as its last line only when every check of the run has passed.
 
@@ -75,6 +76,11 @@ sampled on the rising edge.
    * - watchdog
      - ends the run as failed after 4 ms of simulated time (``+timeout_ns`` changes it), and every wait for a
        beat, a response or BUSY has its own limit
+   * - SRAM fault probe
+     - bound into every 256x64 SRAM model in the ECC queue run. On request it inverts one bit in each codeword
+       of every word of one accumulation buffer, or two bits in each. It finds its bank and SRAM in its
+       instance path, which the flattened design of the mutation runs keeps, and the run fails unless all four
+       accumulation SRAMs answer
 
 A mismatch is reported with the run, the step, the measurement, the gate and the field, for example
 ``measurement 2 gate 3 wind: expected 7fc00000 got 41a2c3d0``. ``+verbose`` also prints every result beat and
@@ -205,10 +211,26 @@ Runs
        (CNT_ECC_SINGLE exactly 8), ABORT during a pending stop (discarded, STATUS[2] kept) and just after
        the last beat (kept), CNT_ECC_SINGLE cleared at six points among events, ``scan_mode`` raised during a
        fit and dropped during the next accumulation, and two measurements at ``clk`` 12.5 ns and ``cmd_clk``
-       8 ns
+       8 ns. Then at ``clk`` 12.5 ns with ``cmd_clk`` 8 ns and at ``clk`` 5 ns with ``cmd_clk`` 40 ns: both
+       resets released with ``scan_mode`` high and low (ready outputs at the first three edges), a header from
+       the first cycle after a link reset (taken on the fourth edge), and 27 core resets, a link reset inside
+       every third and an access cut by every third. The other resets are followed by an access whose last
+       word falls on one of six ``cmd_clk`` edges around the one that follows the 34th ``clk`` edge (32nd in
+       test mode). Each answer is checked against that edge, each CORE_IN_RESET header against the third
+       ``cmd_clk`` edge after the last word, and SHOTS afterwards
      -
-     - overflow of the ECC event queue and events still queued at a counter clear, neither of which can be
-       seen at the ports; reset bounds at other clock periods
+     - reset bounds at other clock periods, with ``cmd_clk`` faster and slower than ``clk``
+   * - ``+test=ecc_queue``
+     - 64 gates (62 of them background) by 2 shots, three measurements. After the first shot the probe inverts
+       one bit in each codeword of every word of the buffer that STATUS[2] names (buffers A and B) or two bits
+       in each (buffer A again), and the second shot reads them back, 1,024 events in about 512 cycles.
+       CNT_ECC_SINGLE and CNT_ECC_DOUBLE must equal one count for each cycle of the reads plus 255, with the
+       cycles taken from the beats and the holding register's waits seen on ``det_ready``. In the second
+       measurement CNT_ECC_SINGLE is cleared while its queue drains and must end at the events still queued.
+       Single errors leave the results as the model gives them, double errors make every result 0x7FC00000 and
+       count the reference gate in CNT_REF_INVALID
+     -
+     - overflow of the ECC event queue, counter clear against an event with events still queued
 
 The stall counts in the back-pressure run follow from the rule that a stall is counted when a hand-over finds
 the other buffer taken. Every measurement there fills in about 32 cycles while a fit takes thousands, so every
@@ -223,7 +245,11 @@ Run times
 ---------
 
 Wall time of each run on the development machine, built with Verilator's default optimization, and the simulated
-time it covers, which every run prints before its verdict. All fourteen runs take about 25 s together. One bench may hold twelve runs in sign-off, so ``+test=control`` and ``+test=meetings`` are listed as extra benches in ``signoff/popa_fdp.toml``. The ``bench`` check then leaves them out, and coverage and mutants repeat them with the other twelve.
+time it covers, which every run prints before its verdict. The meetings and ECC queue rows are the processor times
+of those runs without a mutant in the mutants check of sign-off. All fifteen runs take about 25 s together. One bench
+may hold twelve runs in sign-off, so ``+test=control``, ``+test=meetings`` and ``+test=ecc_queue`` are listed as
+extra benches in ``signoff/popa_fdp.toml``, the last with ``tb/accum_faults.sv`` among its files. The ``bench``
+check then leaves them out, and coverage and mutants repeat them with the other twelve.
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +298,11 @@ time it covers, which every run prints before its verdict. All fourteen runs tak
      - 496
      - 1.8
    * - ``+test=meetings``
-     - 678
-     - 2.2
+     - 733
+     - 2.1
+   * - ``+test=ecc_queue``
+     - 223
+     - 0.7
 
 The workload run prints ``FIGURE gate_cycles 1581`` with two contexts. It also prints ``workload_start_ns`` and
 ``workload_end_ns``, the window from RUN to the last result, which the power analysis can use to leave out the
@@ -292,16 +321,16 @@ adds 1,537 reads during thirty fits, and in the current design five of them wait
 the clock phase that gives the worst response time of 13 ``cmd_clk`` cycles, so the longest seen is 12. With a
 20 ns ``cmd_clk`` the first packet after a link reset comes too late to find an access of the link still in the core,
 so the link run checks the order of the two but cannot make the new access wait. Counter saturation is tested on
-CNT_SHOT_ERROR only. Coverage counts the two fit contexts as one, and an invalid fit at the end decision (a center
+CNT_SHOT_ERROR only. The reset bounds are run at two pairs of periods besides the nominal ones, both with ``cmd_clk``
+at most ten times slower than ``clk``, so the later rise of the core's ready level with a slower ``cmd_clk`` is not
+run. Coverage counts the two fit contexts as one, and an invalid fit at the end decision (a center
 outside the pixels) occurs only in context 0, in the limits run. Of the scan ports only the reset bypass of
 ``scan_mode`` is tested here, and the chains and ``shift`` mode belong to the scan shift simulation.
 
-All runs together reach 99.5 % of the RTL's lines and 99.1 % of its branches. What they leave is either
-unreachable from the ports or a narrow window of timing or data:
+In the coverage check of sign-off all runs together reach 99.6 % of the RTL's lines and 99.3 % of its branches.
+What they leave is either unreachable from the ports or a narrow window of timing or data:
 
 * the default arms of the state machines of ``accum_front`` and ``bg_stage``
-* saturation of the ECC event queue of ``accum_front``, which the ports can fill only a few events deep,
-  because injection corrupts only the lower codeword of a word
 * the wait in the scale drain of ``bg_stage``, since the last scale product leaves the tree two cycles before
   the pass ends
 * the step test on an FMA result, since the step is a multiplier result

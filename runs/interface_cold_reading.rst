@@ -34,10 +34,37 @@ Each case takes its expected outcome from the section of ``doc/interface.rst`` t
 The design agrees with the document in every case. Each check was made to fail once by changing its expected
 value.
 
-Two outcomes stay uncovered. The ECC event queue cannot be filled from the ports, because injection corrupts
-only the lower codeword of a word and the queue never gets more than a few events deep. For the same reason the
-ports cannot show that events still queued at a clear are counted after it. The queue holds events for a few
-cycles only, and a clear lands anywhere between the last packet word and the response header. The clear run
-checks only that the counter ends between the events from beats after the response and the events not yet
-counted before the clear. The nanosecond bounds of the reset windows are stated for the nominal periods alone,
-so they are not run at other periods.
+Two outcomes stayed uncovered by that run. The ECC event queue cannot be filled from the ports, because
+injection corrupts only the lower codeword of a word and the queue never gets more than a few events deep. For
+the same reason the ports cannot show that events still queued at a clear are counted after it. The queue holds
+events for a few cycles only, and a clear lands anywhere between the last packet word and the response header.
+The clear run checks only that the counter ends between the events from beats after the response and the events
+not yet counted before the clear. The nanosecond bounds of the reset windows are stated for the nominal periods
+alone, so they are not run at other periods.
+
+Both are covered now. The run ``+test=ecc_queue`` is a third extra bench, with a probe bound into the SRAM
+models. Between the two shots of a measurement the probe inverts one bit in each codeword of every word in one
+accumulation buffer, or two bits in each, so the second shot brings two events a cycle and fills the queue. The
+interface document now gives its reset bounds in cycles of their own clocks (Popa-FDP interface, Clocks and resets
+and Core reset alone), with the condition that ``cmd_clk`` is at most ten times slower than ``clk``. It also states
+how many events a burst that fills the queue leaves counted (Registers). ``+test=meetings`` now releases both
+resets at ``clk`` 12.5 ns with ``cmd_clk`` 8 ns, and at ``clk`` 5 ns with ``cmd_clk`` 40 ns. From the coverage run
+of sign-off:
+
+::
+
+    single burst: 1024 events from beats over 513 cycles (first beat held 1, last 0), 766 counted, 766 expected
+    clear 206.9 to 406.9 ns after the last beat: CNT_ECC_SINGLE 230 (bounds 199 to 236)
+    double burst: 1024 events from beats over 513 cycles (first beat held 1, last 0), 766 counted, 766 expected
+    release window at clk 12.5 ns, cmd_clk 8.0 ns             : 4 carried out, 8 CORE_IN_RESET
+    release window at clk 5.0 ns, cmd_clk 40.0 ns             : 4 carried out, 8 CORE_IN_RESET
+    release window at clk 5.0 ns, cmd_clk 40.0 ns in test mode: 2 carried out, 4 CORE_IN_RESET
+
+The design agrees with the amended document in every case, and the check of each case was made to fail once by
+changing its expected value. The document needed two amendments before the queue could be checked exactly. It did
+not say that an ECC counter gains one a cycle from the cycle after the first event, which gives the count of a
+burst that fills the queue (255 more than the cycles from the first event to the last). Nor did it say that the
+beat taken before a single cycle of ``det_ready`` low reaches its word one cycle late, which the run needs to take
+the cycles of the reads from the beats. The count after a clear is held to bounds that allow up to 8 cycles from a
+beat to the read of its word, because no port shows that delay. Not run: a ``cmd_clk`` more than ten times slower
+than ``clk``, with which the core's ready level waits for the request to fall.

@@ -69,6 +69,12 @@ top = "popa_fdp_tb"
 files = ["tb/popa_fdp_tb.sv"]
 plusargs = ["+test=meetings"]
 
+# The one run that reaches inside the design: its probe inverts bits of words in the accumulation SRAM models
+[[extra_bench]]
+top = "popa_fdp_tb"
+files = ["tb/popa_fdp_tb.sv", "tb/accum_faults.sv"]
+plusargs = ["+test=ecc_queue"]
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

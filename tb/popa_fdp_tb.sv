@@ -2,6 +2,30 @@
 
 `timescale 1ns/1ps
 
+// Requests to invert bits of the words stored in the accumulation SRAMs. The ECC queue run adds
+// tb/accum_faults.sv, which binds a probe into each SRAM model to carry them out.
+package accum_faults;
+  int probes = 0;
+  int request = 0;
+  int applied = 0;
+  int buffer = 0;
+  int kind = 0;
+
+  // One bit in each codeword of the word for kind 1, two in each for kind 2
+  function automatic logic [63:0] pattern(input int kind, input int odd, input int address);
+    int low;
+    int high;
+    logic [63:0] bits;
+    low = (7 * address + 3 * odd) % 30;
+    high = (11 * address + 5 * odd + 4) % 30;
+    bits = (64'd1 << low) | (64'd1 << (30 + high));
+    if (kind == 2) begin
+      bits |= (64'd1 << ((low + 13) % 30)) | (64'd1 << (30 + (high + 17) % 30));
+    end
+    return bits;
+  endfunction
+endpackage
+
 module popa_fdp_tb;
 
   localparam int CFG_DEPTH = 4096;
@@ -331,6 +355,7 @@ module popa_fdp_tb;
   int longest_hold = 0;
   longint clk_cycles = 0;
   longint accept_cycle = 0;
+  realtime accept_time = 0.0;
 
   always @(posedge clk) begin
     clk_cycles++;
@@ -348,6 +373,7 @@ module popa_fdp_tb;
     if (rst_n && det_valid && det_ready) begin
       det_accepted++;
       accept_cycle = clk_cycles;
+      accept_time = $realtime;
     end
     if (rst_n && det_valid && !det_ready && det_run) begin
       det_stalled++;
@@ -2392,6 +2418,163 @@ module popa_fdp_tb;
     repeat (4) @(posedge cmd_clk);
   endtask
 
+  // Released 1 ns after a falling edge of cmd_clk, with the header presented from the next falling edge.
+  // cmd_rx_ready rises on the third rising edge, so the header is taken on the fourth and answered normally.
+  task automatic header_after_link_reset();
+    logic [1:0] status;
+    logic [31:0] data;
+    realtime released;
+
+    write_register(TBL_OFFSET, 32'h4311_8000);
+    @(negedge cmd_clk);
+    cmd_rst_n = 1'b0;
+    @(negedge cmd_clk);
+    #1.0;
+    cmd_rst_n = 1'b1;
+    released = $realtime;
+    link_access(1'b0, TBL_OFFSET, '0, status, data);
+    if (word_time - released < 3.0 * cmd_period || word_time - released > 4.0 * cmd_period) begin
+      fail($sformatf("header after a link reset taken %0.1f ns after the release, not on the fourth edge",
+                     word_time - released));
+    end
+    if (status != OK || data != 32'h4311_8000) begin
+      fail($sformatf("first read after a link reset answered %s with %08h", status_name(status), data));
+    end
+  endtask
+
+  // Popa-FDP interface, Core reset alone: the ready level of the core rises on the 34th rising clk edge after
+  // rst_n rises (32nd in test mode), and an access whose last word comes after the next cmd_clk edge is carried
+  // out. Every third reset has a link reset inside it, and every third cuts an access in flight. A CORE_IN_RESET
+  // header comes on the third cmd_clk edge after the last word.
+  task automatic release_window(input bit test_mode, input int count);
+    logic [1:0] status;
+    logic [1:0] expected;
+    logic [31:0] data;
+    longint base;
+    int estimate;
+    int target;
+    int variant;
+    int placed;
+    bit write;
+    int carried;
+    int refused;
+
+    carried = 0;
+    refused = 0;
+    placed = 0;
+    estimate = int'($floor((test_mode ? 32.0 : 34.0) * clk_period / cmd_period));
+    scan_mode = test_mode;
+    for (int i = 0; i < count; i++) begin
+      variant = i % 3;
+      write = ((placed + placed / 6) % 2) == 1;
+      target = estimate - 2 + placed % 6;
+      if (variant != 2) begin
+        placed++;
+      end
+      if (target < (write ? 4 : 2)) begin
+        target = write ? 4 : 2;
+      end
+      decision_edge = 0.0;
+
+      // Reset
+      if (variant == 2) begin
+        send_write_packet(SHOTS, 32'h7);
+        link_idle();
+        #((0.3 + 0.45 * (i % 7)) * cmd_period);
+        rst_n = 1'b0;
+        #(0.6 * clk_period);
+      end else begin
+        @(negedge cmd_clk);
+        #(1.0 + 0.13 * cmd_period * (i % 7));
+        rst_n = 1'b0;
+        if (variant == 1) begin
+          cmd_rst_n = 1'b0;
+          #(1.5 * cmd_period);
+          cmd_rst_n = 1'b1;
+          #(4.0 * cmd_period);
+        end else begin
+          #((0.4 + 1.3 * (i % 4)) * clk_period);
+        end
+      end
+      rst_n = 1'b1;
+      release_time = $realtime;
+      base = cmd_edges;
+      fork
+        watch_release(test_mode ? 32 : 34);
+      join_none
+
+      // Access
+      if (variant == 2) begin
+        link_response(1'b1, SHOTS, status, data);
+        if (status != OK && status != CORE_IN_RESET) begin
+          fail($sformatf("write cut by a core reset answered %s", status_name(status)));
+        end
+        link_transfer(1'b0, SHOTS, '0, status, data);
+      end else begin
+        wait (cmd_edges == base + target - (write ? 3 : 1));
+        link_put(1'b1, {write, 3'b000, SHOTS});
+        if (write) begin
+          link_put(1'b0, 16'h0005);
+          link_put(1'b0, 16'h0000);
+        end
+        link_idle();
+        if (cmd_edges != base + target) begin
+          fail($sformatf("last word of the packet sent on cmd_clk edge %0d, meant %0d", cmd_edges - base, target));
+        end
+        link_response(write, SHOTS, status, data);
+      end
+
+      // Outcome
+      wait (decision_edge != 0.0);
+      expected = (word_time > decision_edge) ? OK : CORE_IN_RESET;
+      if (status != expected) begin
+        fail($sformatf("%s with its last word %0.1f ns after rst_n rose (decision edge at %0.1f ns) answered %s",
+                       (write && variant != 2) ? "write" : "read", word_time - release_time,
+                       decision_edge - release_time, status_name(status)));
+      end
+      if (status == CORE_IN_RESET && (header_time - word_time < 2.5 * cmd_period ||
+                                      header_time - word_time > 3.5 * cmd_period)) begin
+        fail($sformatf("CORE_IN_RESET header %0.1f ns after the last word, not on the third cmd_clk edge",
+                       header_time - word_time));
+      end
+      if (variant != 2) begin
+        if (status == OK) begin
+          carried++;
+        end else begin
+          refused++;
+        end
+      end
+      check_register_after_reset(SHOTS, (write && variant != 2 && status == OK) ? 32'h5 : 32'h1);
+    end
+    scan_mode = 1'b0;
+    $display("release window at clk %0.1f ns, cmd_clk %0.1f ns%s: %0d carried out, %0d CORE_IN_RESET", clk_period,
+             cmd_period, test_mode ? " in test mode" : "", carried, refused);
+    if (carried == 0 || refused == 0) begin
+      fail("the accesses never straddled the edge on which the core was first seen ready");
+    end
+  endtask
+
+  // Popa-FDP interface, Clocks and resets: the reset bounds are counted in cycles of the clock that sets them
+  task automatic resets_at_periods(input real core_ns, input real link_ns);
+    step = $sformatf("meetings: resets at clk %0.1f ns, cmd_clk %0.1f ns", core_ns, link_ns);
+    clk_period = core_ns;
+    cmd_period = link_ns;
+    repeat (4) @(posedge cmd_clk);
+    scan_mode = 1'b1;
+    check_core_release(1);
+    check_link_release(1);
+    scan_mode = 1'b0;
+    check_core_release(3);
+    check_link_release(3);
+    wait_core_ready();
+    header_after_link_reset();
+    release_window(1'b0, 18);
+    release_window(1'b1, 9);
+    clk_period = 7.5;
+    cmd_period = 20.0;
+    repeat (4) @(posedge cmd_clk);
+  endtask
+
   task automatic test_meetings();
     need_phases(22);
     table_at_power_up();
@@ -2403,6 +2586,132 @@ module popa_fdp_tb;
     clear_against_ecc_events();
     scan_mode_against_fit();
     other_clock_periods();
+    resets_at_periods(12.5, 8.0);
+    resets_at_periods(5.0, 40.0);
+  endtask
+
+  // ECC event bursts from words inverted in an accumulation SRAM
+  localparam int QUEUE_DEPTH = 255;
+  // Cycles allowed from a beat's transfer to the read of its word, which no port shows
+  localparam int READ_DELAY = 8;
+
+  longint burst_first = 0;
+  longint burst_last = 0;
+  bit first_held = 1'b0;
+  bit last_held = 1'b0;
+  realtime clear_word_time = 0.0;
+  realtime clear_header_time = 0.0;
+
+  task automatic invert_words(input int buffer, input int kind);
+    int target;
+    accum_faults::buffer = buffer;
+    accum_faults::kind = kind;
+    target = accum_faults::applied + accum_faults::probes;
+    accum_faults::request++;
+    while (accum_faults::applied < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // The first shot writes every word of the buffer without reading it. Its words are inverted in the pause, and
+  // the second shot reads each one back, two events a cycle. A det_ready low in the cycle after a beat shows that
+  // the beat waits that cycle in the holding register. With clear set, CNT_ECC_SINGLE is cleared while the queue
+  // drains after the last beat.
+  task automatic ecc_burst(input int phase, input int kind, input bit clear);
+    logic [31:0] status_value;
+    longint base;
+
+    expect_phase(phase + 1);
+    send_phase(phase);
+    repeat (20) @(posedge clk);
+    read_register(STATUS, status_value);
+    if (status_value[2] != phase_param(phase)) begin
+      fail($sformatf("STATUS[2] is %0d while buffer %0d is filled", status_value[2], phase_param(phase)));
+    end
+    invert_words(int'(status_value[2]), kind);
+    base = det_accepted;
+    fork
+      send_phase(phase + 1);
+      begin
+        wait (det_accepted > base);
+        burst_first = accept_cycle;
+        @(negedge clk);
+        first_held = !det_ready;
+        wait (det_accepted == base + det_count(phase + 1));
+        burst_last = accept_cycle;
+        @(negedge clk);
+        last_held = !det_ready;
+        if (clear) begin
+          repeat (20) @(posedge clk);
+          write_register(COUNTER_BASE, 32'h0);
+          clear_word_time = word_time;
+          clear_header_time = header_time;
+        end
+      end
+    join
+  endtask
+
+  // Popa-FDP interface, Registers (counters): the queue is counted one event a cycle and holds 255, so a burst
+  // that fills it ends with one count for each cycle of the burst and 255 more. The rest is lost.
+  task automatic queue_overflow(input int phase, input int kind);
+    logic [31:0] counted;
+    int expected;
+    int events;
+
+    step = $sformatf("ecc_queue: %s error in both codewords of every word", kind == 1 ? "single" : "double");
+    ecc_burst(phase, kind, 1'b0);
+    wait_results(RESULT_LIMIT_NS);
+    read_register(COUNTER_BASE + 12'(kind - 1), counted);
+    events = phase_param(phase + 1);
+    expected = int'(burst_last - burst_first) - int'(first_held) + int'(last_held) + QUEUE_DEPTH;
+    $display("%s burst: %0d events from beats over %0d cycles (first beat held %0d, last %0d), %0d counted, %0d expected",
+             kind == 1 ? "single" : "double", events, burst_last - burst_first + 1, first_held, last_held, counted,
+             expected);
+    if (int'(counted) != expected) begin
+      fail($sformatf("CNT_ECC_%s reads %0d after an overflowing burst, expected %0d", kind == 1 ? "SINGLE" : "DOUBLE",
+                     counted, expected));
+    end
+    check_counters(phase + 1);
+  endtask
+
+  // Popa-FDP interface, Registers (counters): a clear leaves the queue as it is, so the counter ends at the events
+  // still queued at the clear. The queue is full at the last event and loses one a cycle after it.
+  task automatic queue_cleared(input int phase);
+    logic [31:0] counted;
+    int low;
+    int high;
+
+    step = "ecc_queue: CNT_ECC_SINGLE cleared while its queue drains";
+    ecc_burst(phase, 1, 1'b1);
+    wait_results(RESULT_LIMIT_NS);
+    read_register(COUNTER_BASE, counted);
+    low = QUEUE_DEPTH - int'($ceil((clear_header_time - accept_time) / clk_period)) - 1;
+    high = QUEUE_DEPTH - int'($floor((clear_word_time - accept_time) / clk_period)) + READ_DELAY;
+    $display("clear %0.1f to %0.1f ns after the last beat: CNT_ECC_SINGLE %0d (bounds %0d to %0d)",
+             clear_word_time - accept_time, clear_header_time - accept_time, counted, low, high);
+    if (int'(counted) < low || int'(counted) > high) begin
+      fail($sformatf("CNT_ECC_SINGLE reads %0d after a clear while its queue drained, expected %0d to %0d", counted,
+                     low, high));
+    end
+    check_counters(phase + 1);
+  endtask
+
+  task automatic test_ecc_queue();
+    need_phases(7);
+    if (accum_faults::probes != 4) begin
+      abandon($sformatf("%0d accumulation SRAMs answer the fault probe, 4 needed (tb/accum_faults.sv)",
+                        accum_faults::probes));
+    end
+    step = "ecc_queue: setup";
+    configure(0);
+    start_run();
+    send_phase(0);
+    queue_overflow(1, 1);
+    queue_cleared(3);
+    queue_overflow(5, 2);
+    stop_run();
+    wait_idle(IDLE_LIMIT_NS);
+    check_status(32'h8, 32'hB);
   endtask
 
   logic [11:0] bad_addresses [] = '{12'h00C, 12'h00F, 12'h01A, 12'h01F, 12'h020, 12'h03F, 12'h090, 12'h0FF,
@@ -2430,6 +2739,7 @@ module popa_fdp_tb;
       "link": test_link();
       "control": test_control();
       "meetings": test_meetings();
+      "ecc_queue": test_ecc_queue();
       default: abandon({"unknown test ", test});
     endcase
     finish_run();

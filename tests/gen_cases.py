@@ -1116,8 +1116,55 @@ def meetings():
     return case
 
 
+def fault_pattern(kind, odd, address):
+    """Bits that the ecc_queue run inverts in a stored word, as the pattern of the accum_faults package."""
+    low = (7 * address + 3 * odd) % 30
+    high = (11 * address + 5 * odd + 4) % 30
+    bits = 1 << low | 1 << (30 + high)
+    if kind == 2:
+        bits |= 1 << (low + 13) % 30 | 1 << (30 + (high + 17) % 30)
+    return bits
+
+
+def ecc_queue():
+    case = Case("ecc_queue", 115)
+    rng = case.rng
+    setup = base_setup(rng, 64, 2, 0, list(range(2, 64)))
+    case.reset(setup)
+    length = 8 * setup.gate_count()
+    aligned = case.phase()
+    aligned.cfg = setup.register_writes()
+    case.device.start_run()
+    case.stream(aligned, alignment_shot(rng, length))
+
+    # Each measurement: the first shot, every word of its buffer inverted, then the second shot
+    front = case.device.front
+    for kind, buffer in ((1, 0), (1, 1), (2, 0)):
+        head = case.phase()
+        beats = measurement_beats(rng, setup, atmosphere(rng, setup))
+        case.stream(head, beats[:length])
+        require(front.buffer == buffer, f"ecc_queue: measurement in buffer {buffer}")
+        head.param = buffer
+        for odd in range(2):
+            for address in range(256):
+                front.banks[buffer].words[odd][address] ^= fault_pattern(kind, odd, address)
+        tail = case.phase()
+        name = "ecc_single" if kind == 1 else "ecc_double"
+        before = case.device.counters[name]
+        done = case.stream(tail, beats[length:])
+        tail.param = case.device.counters[name] - before
+        require(len(done) == 1 and tail.param == 2 * length, "ecc_queue: two events for every read of the second shot")
+        if kind == 2:
+            require(all(word == pm.QUIET_NAN for _, word, _, _ in done[0].stream()),
+                    "ecc_queue: double errors in every gate make every result NaN")
+        case.check(tail)
+        tail.mask &= ~(1 << pm.COUNTERS.index(name))
+    case.device.stop_run()
+    return case
+
+
 RUNS = [workload, gaps, reference, busy, shots, resets, backpressure, ecc, limits, table, registers, link, control,
-        meetings]
+        meetings, ecc_queue]
 
 
 def main():
