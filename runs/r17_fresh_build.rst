@@ -11,7 +11,18 @@ figure                                      r12 (runs/r12_routed.rst)       r17
 cells after synthesis                       54,924                          54,924
 after the tree (estimates), setup / hold    -0.016 / +0.046 ns              -0.016 / +0.046 ns
 hold buffers at the tree                    743                             743
+global-route overflow markers               198                             198
+global routes before repair                 -1.296 ns, TNS -191.2 ns        -1.296 ns, TNS -191.2 ns
+global routes after repair                  -0.580 ns, TNS -25.9 ns,        -0.580 ns, TNS -25.9 ns,
+                                            hold -0.386 ns                  hold -0.386 ns
+detailed routing                            0 violations, two antenna       0 violations, two antenna
+                                            rounds (120 and 1 diodes)       rounds (120 and 1 diodes)
+extracted, before the first ECO pass        -0.924 ns, TNS -7.0 ns,         -0.924 ns, TNS -6.99 ns,
+                                            hold -0.756 ns                  hold -0.756 ns
 ==========================================  ==============================  ==============================
+
+Synthesis took 2 minutes, floorplan to tree 28, global routing 69 and detailed routing with its antenna
+rounds 87 (21:44 to 00:50 on 2026-12-23 and 24).
 
 RSZ-0074 in a pass after the guided passes
 ------------------------------------------

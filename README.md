@@ -50,16 +50,27 @@ passes.
   otherwise as s8; s8 on r15: -0.121 ns at 22 endpoints, clock slew 573 ps, 23 slew / 3 capacitance misses;
   s7 on r12z: -0.177 ns, hold -0.194 ns fast, port skew 0.792 ns; s4 on r12 (first pass alone): -0.713 ns
   (`runs/r15_eco_finish.rst`, `runs/r12_eco_passes.rst`).
-- The stages before the first ECO pass were not rerun for r15 or r16f; a build from synthesis of this
-  commit has not been run. With the scripts of dc5c90e the first ECO pass on r12's routed database wrote
-  r12's placed database byte for byte in DEF.
+- Run r17 is `make signoff` in a fresh clone of commit 1365160 with an empty `build/`, the first build of
+  the committed flow from synthesis, started on 2026-12-23. Up to the routing stage it repeats r12 figure for
+  figure (54,924 cells after synthesis; -0.016 / +0.046 ns after the tree with 743 hold buffers; 198
+  overflow markers and -0.580 ns after repair at global route), so its ECO passes start from r12's layout
+  (`runs/r17_fresh_build.rst`). R17_STATE
+- Since s10 the flow has an eighth ECO pass (`make eco8`), the sixth pass's script with no net routed again
+  of its own accord, so that its repair times the wires that the sixth and seventh passes laid after their
+  own repair, where `scan_out[0]` and `u_bank_b/net14972` were left. The sixth and seventh passes route a
+  clock net again from 0.17 ns of sink slew at the slow corner (0.3 ns before). The RSZ-0074 stop of trial
+  r16h came from the guides of `flow/eco_guides.py`: a pin across a global-routing cell edge had its Metal1
+  guide in one cell while the router placed it in the other (82 of 82 such pins in a test on 836 nets, 164
+  missing-route warnings against none once every cell under a pin has its guide). None of these changes has
+  run on a routed database yet.
 - Own checks on r16f's final layout (scripts of the `make` targets run on its folder): scan shift 9 passed
   (seven `clk` chains of 1,422 and one `cmd_clk` chain of 147), fit cluster 27.0% of the core, views check
   passes, port registers within 0.19 ns of the `clk` mean in s10.
-- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 5c0a582 (the sixth and seventh
-  passes) with an empty HOME in 538 s (6 of 6 groups), on 2026-12-23.
-- An eighth run of the pass script on r16f (trial r16h) stopped in setup repair with RSZ-0074 (no tree from
-  the global routes of `rs_width[26]`), not yet diagnosed; the flow stops at the seventh pass.
+- The interface points that no bench case covered are covered: `+test=ecc_queue` fills the ECC event queue
+  through faults in the accumulation SRAM models and clears a counter while it drains, and the reset bounds,
+  now given in cycles, are run at two other pairs of periods (`runs/interface_cold_reading.rst`).
+- CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 5b7a362 with an empty HOME in 756 s
+  (6 of 6 groups), on 2026-12-23, beside r17's global routing.
 
 ## Targets and results
 
@@ -119,7 +130,7 @@ that of f21eaa3, and was last run on it):
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `model/` | bit-exact Python reference model (`fp32`, `accum`, `background`, `fit`, `popa_model`) and the cycle model `schedule.py` |
-| `tb/` | self-checking top-level testbench (thirteen runs, one of them an extra bench in `signoff/popa_fdp.toml`) |
+| `tb/` | self-checking top-level testbench (fifteen runs, three of them extra benches in `signoff/popa_fdp.toml`) and the fault probe of the accumulation SRAM models |
 | `tests/` | generated test inputs in `tests/cases/` with their generator, unit benches, the four-state reset run and the scan shift check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, driven by `flow/flow.mk`; hand-off views in `flow/views.tcl` |
