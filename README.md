@@ -54,7 +54,9 @@ passes.
   the committed flow from synthesis, started on 2026-12-23. Up to the routing stage it repeats r12 figure for
   figure (54,924 cells after synthesis; -0.016 / +0.046 ns after the tree with 743 hold buffers; 198
   overflow markers and -0.580 ns after repair at global route), so its ECO passes start from r12's layout
-  (`runs/r17_fresh_build.rst`). R17_STATE
+  (`runs/r17_fresh_build.rst`).
+  At the time of this commit it is in the first ECO pass, whose start again equals r12's (-0.924 ns before
+  repair); the passes that follow take about an hour each, so r17 reaches sign-off in a later session.
 - Since s10 the flow has an eighth ECO pass (`make eco8`), the sixth pass's script with no net routed again
   of its own accord, so that its repair times the wires that the sixth and seventh passes laid after their
   own repair, where `scan_out[0]` and `u_bank_b/net14972` were left. The sixth and seventh passes route a
