@@ -19,10 +19,17 @@ detailed routing                            0 violations, two antenna       0 vi
                                             rounds (120 and 1 diodes)       rounds (120 and 1 diodes)
 extracted, before the first ECO pass        -0.924 ns, TNS -7.0 ns,         -0.924 ns, TNS -6.99 ns,
                                             hold -0.756 ns                  hold -0.756 ns
+first ECO pass: cells new or moved, nets    508, every net                  508, 79,963 nets
+routed again
+after the first pass (extracted)            -0.713 ns, TNS -4.7 ns,         -0.713 ns, TNS -4.68 ns,
+                                            hold -0.296 ns                  hold -0.296 ns
+second pass: cells new or moved, nets       405 (r12x, an earlier           408, 920 nets
+routed again                                version of the pass)
 ==========================================  ==============================  ==============================
 
 Synthesis took 2 minutes, floorplan to tree 28, global routing 69 and detailed routing with its antenna
-rounds 87 (21:44 to 00:50 on 2026-12-23 and 24).
+rounds 87 (21:44 to 00:50 on 2026-12-23 and 24). The first ECO pass, which routes every net again, took 89
+minutes to its routed database.
 
 RSZ-0074 in a pass after the guided passes
 ------------------------------------------
@@ -66,3 +73,13 @@ the seventh pass's result. The third item, a register-file clock leaf at 232 ps 
 net again if its guides also reach more than 800 um beyond its pins, which was not measured for that leaf.
 The slew rule is now 0.17 ns, since sign-off's 150 ps at the typical corner is about 0.18 ns at the slow
 one. Neither change has been run on a routed database yet.
+
+Trial t8 ran the eighth pass's recipe (``flow/flow.mk``, ``eco8``) on six threads beside r17, with r17's
+routed database and its extraction standing in for the seventh pass's. Its repair ran without RSZ-0074 on
+the global router's own guides: 23 skew buffers, 251 cells resized and 55 buffers inserted for slew, setup
+from -0.924 to -0.116 ns and hold to +0.051 ns on estimates for the changed nets, 478 cells new or moved and
+1,394 nets to route again, 293 of them held to their pins' box. Detailed routing reached zero violations
+after 13 iterations (11,173 after the first) in 86 minutes on six threads, and the first antenna round
+found 19 nets. The repair itself took 7 minutes.
+It shows that the recipe runs and routes. It says nothing of its effect on s10's misses, which only r17's own
+seventh pass can show.
