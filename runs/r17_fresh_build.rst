@@ -72,7 +72,7 @@ the seventh pass's result. The third item, a register-file clock leaf at 232 ps 
 0.284 ns at the slow corner, under the 0.3 ns of slew at which the sixth and seventh passes route a clock
 net again if its guides also reach more than 800 um beyond its pins, which was not measured for that leaf.
 The slew rule is now 0.17 ns, since sign-off's 150 ps at the typical corner is about 0.18 ns at the slow
-one. Neither change has been run on a routed database yet.
+one. The new rule has not run on a routed database yet, and the eighth pass only in trial t8 below.
 
 Trial t8 ran the eighth pass's recipe (``flow/flow.mk``, ``eco8``) on six threads beside r17, with r17's
 routed database and its extraction standing in for the seventh pass's. Its repair ran without RSZ-0074 on
@@ -80,6 +80,5 @@ the global router's own guides: 23 skew buffers, 251 cells resized and 55 buffer
 from -0.924 to -0.116 ns and hold to +0.051 ns on estimates for the changed nets, 478 cells new or moved and
 1,394 nets to route again, 293 of them held to their pins' box. Detailed routing reached zero violations
 after 13 iterations (11,173 after the first) in 86 minutes on six threads, and the first antenna round
-found 19 nets. The repair itself took 7 minutes.
-It shows that the recipe runs and routes. It says nothing of its effect on s10's misses, which only r17's own
+found 19 nets. The repair itself took 7 minutes. It shows that the recipe runs and routes. It says nothing of its effect on s10's misses, which only r17's own
 seventh pass can show.

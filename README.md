@@ -55,16 +55,19 @@ passes.
   figure (54,924 cells after synthesis; -0.016 / +0.046 ns after the tree with 743 hold buffers; 198
   overflow markers and -0.580 ns after repair at global route), so its ECO passes start from r12's layout
   (`runs/r17_fresh_build.rst`).
-  At the time of this commit it is in the first ECO pass, whose start again equals r12's (-0.924 ns before
-  repair); the passes that follow take about an hour each, so r17 reaches sign-off in a later session.
+  The first ECO pass gives r12's result again (-0.713 ns, TNS -4.68 ns, hold -0.296 ns, extracted). At the
+  time of this commit r17 is in its second pass; the passes take about an hour and a half each, so r17
+  reaches sign-off in a later session.
 - Since s10 the flow has an eighth ECO pass (`make eco8`), the sixth pass's script with no net routed again
   of its own accord, so that its repair times the wires that the sixth and seventh passes laid after their
   own repair, where `scan_out[0]` and `u_bank_b/net14972` were left. The sixth and seventh passes route a
   clock net again from 0.17 ns of sink slew at the slow corner (0.3 ns before). The RSZ-0074 stop of trial
   r16h came from the guides of `flow/eco_guides.py`: a pin across a global-routing cell edge had its Metal1
   guide in one cell while the router placed it in the other (82 of 82 such pins in a test on 836 nets, 164
-  missing-route warnings against none once every cell under a pin has its guide). None of these changes has
-  run on a routed database yet.
+  missing-route warnings against none once every cell under a pin has its guide). Trial t8 ran the eighth
+  pass's recipe on r17's routed database in place of the seventh pass's result: repair without RSZ-0074 and
+  1,394 nets routed again to zero router violations. Its effect on s10's misses, and the new clock rule, have
+  not run yet.
 - Own checks on r16f's final layout (scripts of the `make` targets run on its folder): scan shift 9 passed
   (seven `clk` chains of 1,422 and one `cmd_clk` chain of 147), fit cluster 27.0% of the core, views check
   passes, port registers within 0.19 ns of the `clk` mean in s10.
