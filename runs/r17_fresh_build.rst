@@ -31,6 +31,15 @@ Synthesis took 2 minutes, floorplan to tree 28, global routing 69 and detailed r
 rounds 87 (21:44 to 00:50 on 2026-12-23 and 24). The first ECO pass, which routes every net again, took 89
 minutes to its routed database.
 
+From r17's logs (``groute.log``, and ``eco2.log`` at the start of the second pass)::
+
+    global route: 198 overflow markers, 8 of them at the column's east end
+    == before the ECO (pass 2)
+    wns max -0.713
+    tns max -4.676
+    worst slack min -0.296
+    ECO: 408 cells new or moved, 920 nets to route again
+
 RSZ-0074 in a pass after the guided passes
 ------------------------------------------
 

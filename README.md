@@ -93,7 +93,7 @@ with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise (`runs/r1
 | hold | 50 ps uncertainty at the fast corner | `func` met: +0.051 ns fast, +0.087 ns typical, +0.144 ns slow; `shift` output hold at `scan_out[0]` -0.042 ns fast, -0.040 typical, -0.020 slow | met: +0.046 ns fast, `shift` as `func` | open |
 | wind results bit-exact on a 16-gate workload | bit for bit | bench 16 of 16 (192 result beats), gatesim 24 of 24 on the final netlist | same | met |
 | fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | same RTL | met |
-| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis, 52,193 logic cells | same | within the bound, above the estimate, see `doc/specification.rst` |
+| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells, 52,193 logic cells (s10's size item); the synthesis log of r12 and r17 reads 54,924 cells | same | within the bound, above the estimate, see `doc/specification.rst` |
 | outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box, notch 932.16 x 619.92 um, frozen | same | met |
 | utilization at first placement | 50% | 51.57% (r12's placement, `make check-floorplan` passes) | same placement | met |
 | fit-cluster bounding box | at most 40% of the core | 24.87% at first placement, 27.0% on the final layout | 27.0% | met |
