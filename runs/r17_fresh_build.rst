@@ -91,3 +91,60 @@ from -0.924 to -0.116 ns and hold to +0.051 ns on estimates for the changed nets
 after 13 iterations (11,173 after the first) in 86 minutes on six threads, and the first antenna round
 found 19 nets. The repair itself took 7 minutes. It shows that the recipe runs and routes. It says nothing of its effect on s10's misses, which only r17's own
 seventh pass can show.
+
+Passes two to eight and sign-off s11
+------------------------------------
+
+r17 went on from its second pass in a later session, in the same folder, and reached sign-off. From the
+second pass on, the figures differ from r15's by up to 29 ps. r15 ran passes two to four of commit
+8b48958 and the fifth of 6102a65 on r12's result, and we have not traced which change since moves them.
+Figures are the flow's own extraction at the slow corner, setup / hold, and the minutes include the
+extraction before each pass:
+
+====  =========================  ==================  ===============  =======
+pass  cells new or moved, nets   after the pass      r15 / r16f       minutes
+====  =========================  ==================  ===============  =======
+2     408, 920                   -0.202 / -0.003 ns  -0.219 / -0.005  43
+3     116, 397                   -0.124 / -0.041 ns  -0.130 / +0.024  47
+4     34, 194                    -0.118 / +0.031 ns  -0.147 / +0.030  44
+5     78, 302                    -0.111 / +0.024 ns  -0.121 / +0.051  41
+6     25, 153, 41 detoured nets  -0.055 / -0.001 ns  -0.014 / +0.051  27
+7     15, 75, 13 detoured nets   -0.074 / -0.057 ns                   27
+8     4, 21                      0.000 / +0.051 ns                    15
+====  =========================  ==================  ===============  =======
+
+The eighth pass did what it was written for: pin swaps took setup from -0.074 to +0.052 ns on the
+extracted wires, and one hold buffer mended ``scan_out[0]`` (-0.057 ns). Sign-off s11 (the
+``signoff run`` of ``make signoff``, 2026-12-24) reads::
+
+    SIGNOFF FAIL popa_fdp (not signed off): 26 passed; failed: slack, rebuilt; open: clocks, electrical, record
+    fail pending/*: nothing fails under the pending row popa_fdp:slack: remove the row
+    fail slew/func/typ_1p20V_25C: 431.19 ps (at most 150), u_fit/u_regfile/entry[998]$_DFF_P_/CLK; 8 of 10101 pins over
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_bank_b/_0870_/A2 2.541 ns (at most 2.507)
+
+Every setup and hold item passes (setup +0.013 ns slow, +1.665 typical, +2.260 fast; hold +0.144, +0.088,
++0.051 ns), in both modes, so the slack row is gone from ``signoff/pending``. ``rebuilt`` failed because
+the committed views were r16f's; r17's are committed with this record. DRC (0), LVS, antennas, IR drop
+(0.145%), power (91.77 mW), gatesim 24 of 24, bench, coverage and mutants pass. The project's own
+checks pass: the four-state run, scan shift through all eight chains (seven of 1,422 and one of 147),
+the floorplan on the final layout (fit cluster 27.0% of the core), port clocks and views.
+
+Two items stay open, both on wires that no pass times before routing them:
+
+- Clock slew. The leaf of ``g_entry[0].u_gate`` (buf_16, four registers, 244 um of half-perimeter) is
+  routed 1,288 um out to x = 1,628 um. Its guides reach 431 um beyond its pins, under the 800 um at
+  which the sixth and seventh passes route a net again, so the new 0.17 ns slew rule never saw it
+  (0.506 ns at the slow corner).
+- ``u_bank_b/net14972``: a buf_8 south of the accumulation SRAMs drives two loads north of them over
+  4,011 um of wire, out to x = 1,702 um, where the way round the column's east end is about 1,000 um.
+  Repair on extracted wires reports the miss but inserts nothing (EST-0027: a routed net has no
+  estimate), so every pass leaves it.
+
+Trial t9 (four threads, on r17's eighth-pass database) split that net by a buf_8 at the corner of the
+SRAMs' 10 um keep-out that gives the shortest way round (``insert_buffer -location``), with a second
+net near the limit (``u_fit/u_samples/_0495_``, 2.335 ns) split at its midpoint. Its routed result has
+no slew miss left on the flow's extraction, but a setup miss of -0.036 ns (TNS -0.073 ns) that has not
+been read yet, so the script is not part of the flow at this commit. A version that also routes again
+the register-file leaves above 0.17 ns whose guides reach more than 200 um beyond their pins (five
+leaves, each with at least 2.1 ns of setup slack before it and 0.23 ns of hold slack after it) was
+running when this record was written.

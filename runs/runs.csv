@@ -49,5 +49,6 @@ r16d,2026-12-23,7c5ef1e trial (sixth pass with the detour limit off; 16 skew buf
 r16g,2026-12-23,7c5ef1e trial (seventh pass with the detour limit off on r16c),eco7 (flow extraction),met,0,+0.051 (flow),,0 (router),,,"fallback, not signed off; runs/r16_detours.rst"
 r16f,2026-12-23,"flow of the commit that adds runs/r16_detours.rst (r15 eco5 through the sixth and seventh passes)",final (signoff s10; DRC run apart),+0.014,0,"+0.144 slow, +0.051 fast (func); shift output hold -0.042 fast at scan_out[0]",,0 (router; DRC run passed 4894 s),1474398,56.8 (final),"s10 SIGNOFF PARTIAL, 26 passed; open slack (shift output hold), clocks (232 ps at 8 pins), electrical (2 slew pins 2.542 ns), record; power 91.76 mW, IR 0.145%; runs/r16_detours.rst"
 r16h,2026-12-23,5c0a582 trial (eighth pass of flow/eco_detours.tcl on r16f),eco8 repair (stopped by RSZ-0074),,,,,,,,"setup repair: failed to build the tree from global routes of rs_width[26]; runs/r16_detours.rst"
-r17,2026-12-23,"1365160 (fresh clone, empty build/, make signoff, eight threads)",second ECO pass (running at the commit that records it),-0.713 (after the first pass; extracted),-4.68,-0.296 (after the first pass),198,0 (router),,51.57,"repeats r12 figure for figure through the first ECO pass: 54,924 cells, -0.580 ns after repair on global routes, 120 and 1 diodes; runs/r17_fresh_build.rst"
+r17,2026-12-23,"766844c (fresh clone, empty build/, make signoff, eight threads; flow of 73856a7)",final (signoff s11),+0.013,0,"+0.144 slow, +0.051 fast",198 (before repair),0 (router; DRC passed),1474470,56.8,"passes after (flow extraction): -0.713/-0.296, -0.202/-0.003, -0.124/-0.041, -0.118/+0.031, -0.111/+0.024, -0.055/-0.001, -0.074/-0.057, 0.000/+0.051 ns; s11 SIGNOFF FAIL, 26 passed; failed slack (stale pending row only) and rebuilt (views not yet committed); open clocks (431 ps), electrical (2 pins at 2.541 ns), record; runs/r17_fresh_build.rst"
 t8,2026-12-24,"73856a7 trial (eighth pass recipe on r17's routed database standing in for eco7; six threads)",eco8 route,-0.116 (after repair; estimates for changed nets),-0.116,+0.051 (after repair),,0 (router),,,"no RSZ-0074; 478 cells new or moved, 1,394 nets routed again in 86 minutes; runs/r17_fresh_build.rst"
+t9,2026-12-24,"766844c trial (ninth pass: slew split round the SRAMs, r17 eco8; four threads; not committed)",eco9 (flow extraction),-0.036,-0.073,+0.051 (flow),,0 (router),,,"u_bank_b/net14972 split at the bank SRAMs' east end: no slew miss left; a new setup miss of -0.036 ns not yet read; runs/r17_fresh_build.rst"

@@ -9,68 +9,43 @@ domains (core and command link).
 
 ![Routed layout](doc/layout.png)
 
-The final layout of run r16f (r15's fifth-pass result through the committed flow's sixth and seventh ECO
-passes), judged by `signoff` run s10 (`flow/picture.py` on its GDS), Metal2 to Metal5 and the TopMetal1
-supply straps: the four accumulation SRAMs across the west column, the result SRAM at the top right, the
-table SRAM east of the centre, the notch at the lower right.
+The final layout of run r17 (`make signoff` in a fresh clone of commit 766844c with an empty `build/`),
+judged by `signoff` run s11 (`flow/picture.py` on its GDS), Metal2 to Metal5 and the TopMetal1 supply
+straps: the four accumulation SRAMs across the west column, the result SRAM at the top right, the table SRAM
+east of the centre, the notch at the lower right.
 
 ## Status
 
 The design is **not signed off**. The outline is frozen, and the RTL is frozen apart from two changes that
 layout reports called for, a third having been taken out again (`runs/rtl_freeze.rst`). The latest `signoff`
-run is s10, on the final layout of run r16f: r15's fifth-pass result (r12's routed ECO result, commit
-57dd48c, RTL f21eaa3, through the second to fifth ECO passes of 6102a65) taken through the sixth and seventh
-ECO passes of commit 5c0a582 (`flow/eco_detours.tcl`, `flow/eco_guides.py`). s10 ran every group but DRC in
-a checkout with that flow and r16f's views, and ends **SIGNOFF PARTIAL**: 26 groups pass, and slack, clocks,
-electrical and record are open, each a row in `signoff/pending` with its figure. DRC ran apart on r16f and
-passed (4,894 s), as on r15, r12z, r12y and r12. The committed hand-off views are r16f's, and `rebuilt`
-passes.
+run is s11, the whole run of `make signoff` in a fresh clone of commit 766844c with an empty `build/` (run
+r17: synthesis, floorplan, tree, global and detailed routing, and all eight ECO passes of the committed
+flow, on eight threads, 2026-12-23 and 24). It ends **SIGNOFF FAIL** with 26 groups passed: `slack` failed
+only because its pending row had nothing left to hold (the row is removed here), `rebuilt` because the
+committed views were r16f's (r17's are committed here), and clocks, electrical and record are open, each a
+row in `signoff/pending` with its figure (`runs/r17_fresh_build.rst`).
 
-- s10 on r16f: every setup item passes, +0.014 ns at the slow corner, +1.663 ns typical, +2.258 ns fast;
-  every `func` hold item passes (+0.144 / +0.087 / +0.051 ns). Open in `slack`: output hold in `shift` at
-  `scan_out[0]`, -0.020 / -0.040 / -0.042 ns at the slow, typical and fast corners. Port skew passes (0.183
-  ns slow, 0 of 156). Clock slew 232 ps at 8 register-file clock pins at the typical corner (limit 150 ps).
-  2 slew misses at the slow corner (`u_bank_b/_0870_/A2` and `_0868_/A2`, 2.542 ns against 2.507 ns), no
-  capacitance or fanout miss, `port_buffers` passes. Bench 16 of 16, coverage, mutants, rtl, equivalence,
-  gatesim 24 of 24, LVS, routing, antennas, IR drop (0.145%) and power (91.76 mW) pass.
-- What changed from s8 (r15): s8's misses sat on nets that the incremental global routes of the ECO passes
-  took far round the register file and the accumulation column (`read_select[259]`: 5,024 um routed for 535
-  um of half-perimeter; 1,427 nets reached more than 50 um beyond their pins, `scripts/route_detours.py`).
-  The sixth pass clocks first-stage multiplier registers that missed setup one buffer later (they were
-  clocked 0.68 ns before their launching registers, with 5 ns to spare after them), routes again the nets
-  whose guides reach more than 800 um beyond their pins, and holds their new guides to their pins' box; the
-  seventh repeats it and takes the nets whose box overlaps an SRAM round it. Routing 493 nets so (limit
-  200 um) did not converge in the detailed router (trials r16a, r16b), nor did boxes across the SRAMs, which
-  no signal layer crosses upright (r16c's first two versions) (`runs/r16_detours.rst`).
-- Left open: `scan_out[0]`, which the sixth pass routed short after its hold repair had timed the old wire;
-  one register-file clock leaf (0.284 ns at the slow corner, under the passes' 0.3 ns rule for routing a
-  clock net again); and `u_bank_b/net14972`, whose pins the bank SRAMs part, so that it keeps its global
-  route. The root net `clk` was routed short too, and every `clk` arrival moved about 1.1 ns earlier.
-- The earlier runs of this series: s9 on r16d (the sixth pass with rerouting off): setup -0.042 ns, misses
-  otherwise as s8; s8 on r15: -0.121 ns at 22 endpoints, clock slew 573 ps, 23 slew / 3 capacitance misses;
-  s7 on r12z: -0.177 ns, hold -0.194 ns fast, port skew 0.792 ns; s4 on r12 (first pass alone): -0.713 ns
-  (`runs/r15_eco_finish.rst`, `runs/r12_eco_passes.rst`).
-- Run r17 is `make signoff` in a fresh clone of commit 1365160 with an empty `build/`, the first build of
-  the committed flow from synthesis, started on 2026-12-23. Up to the routing stage it repeats r12 figure for
-  figure (54,924 cells after synthesis; -0.016 / +0.046 ns after the tree with 743 hold buffers; 198
-  overflow markers and -0.580 ns after repair at global route), so its ECO passes start from r12's layout
-  (`runs/r17_fresh_build.rst`).
-  The first ECO pass gives r12's result again (-0.713 ns, TNS -4.68 ns, hold -0.296 ns, extracted). At the
-  time of this commit r17 is in its second pass; the passes take about an hour and a half each, so r17
-  reaches sign-off in a later session.
-- Since s10 the flow has an eighth ECO pass (`make eco8`), the sixth pass's script with no net routed again
-  of its own accord, so that its repair times the wires that the sixth and seventh passes laid after their
-  own repair, where `scan_out[0]` and `u_bank_b/net14972` were left. The sixth and seventh passes route a
-  clock net again from 0.17 ns of sink slew at the slow corner (0.3 ns before). The RSZ-0074 stop of trial
-  r16h came from the guides of `flow/eco_guides.py`: a pin across a global-routing cell edge had its Metal1
-  guide in one cell while the router placed it in the other (82 of 82 such pins in a test on 836 nets, 164
-  missing-route warnings against none once every cell under a pin has its guide). Trial t8 ran the eighth
-  pass's recipe on r17's routed database in place of the seventh pass's result: repair without RSZ-0074 and
-  1,394 nets routed again to zero router violations. Its effect on s10's misses, and the new clock rule, have
-  not run yet.
-- Own checks on r16f's final layout (scripts of the `make` targets run on its folder): scan shift 9 passed
-  (seven `clk` chains of 1,422 and one `cmd_clk` chain of 147), fit cluster 27.0% of the core, views check
-  passes, port registers within 0.19 ns of the `clk` mean in s10.
+- s11 on r17: every setup and hold item passes in both modes: setup +0.013 ns at the slow corner, +1.665
+  ns typical, +2.260 ns fast; hold +0.144 / +0.088 / +0.051 ns. Port skew passes. DRC finds nothing, and
+  LVS, routing, antennas, IR drop (0.145%), power (91.77 mW), bench 16 of 16, gatesim 24 of 24, coverage,
+  mutants, rtl and equivalence pass. The own checks of `make signoff` pass.
+- Open: clock slew 431 ps at 8 register-file clock pins at the typical corner (limit 150 ps), on a leaf
+  of `g_entry[0].u_gate` routed 1,288 um for 244 um of half-perimeter, whose guides reach 431 um beyond
+  its pins, under the 800 um at which the sixth and seventh passes route a net again; and 2 slew pins at
+  the slow corner (`u_bank_b/_0870_/A2`, `_0868_/A2`, 2.541 ns against 2.507 ns) on `u_bank_b/net14972`, a
+  net whose pins the bank SRAMs part, routed 4,011 um, which repair on extracted wires finds but does not
+  buffer.
+- The eighth pass closed what it was written for: the `shift` output hold at `scan_out[0]` (-0.042 ns in
+  s10) and setup (-0.074 ns before it on the flow's extraction) pass in s11.
+- Next: a ninth pass that splits such nets by a buffer on their way round the SRAMs and routes again the
+  register-file leaves over 0.17 ns whose guides reach more than 200 um beyond their pins. Trial t9 of its
+  first half removed the slew miss on the flow's extraction but left a setup miss of -0.036 ns, not yet
+  read, so it is not part of the flow at this commit.
+- The earlier runs of this series: s10 on r16f (r15's fifth-pass result through the sixth and seventh
+  passes): setup +0.014 ns, `scan_out[0]` shift hold -0.042 ns, clock slew 232 ps, the same 2 slew pins;
+  s9 on r16d: setup -0.042 ns; s8 on r15: -0.121 ns at 22 endpoints, clock slew 573 ps, 23 slew / 3
+  capacitance misses; s7 on r12z: -0.177 ns; s4 on r12: -0.713 ns (`runs/r16_detours.rst`,
+  `runs/r15_eco_finish.rst`, `runs/r12_eco_passes.rst`).
 - The interface points that no bench case covered are covered: `+test=ecc_queue` fills the ECC event queue
   through faults in the accumulation SRAM models and clears a counter while it drains, and the reset bounds,
   now given in cycles, are run at two other pairs of periods (`runs/interface_cold_reading.rst`).
@@ -79,53 +54,51 @@ passes.
 
 ## Targets and results
 
-The column "s10" is the latest `signoff` run, on the final layout of r16f (r15 through the sixth and seventh
-ECO passes of commit 5c0a582; checkout with that flow and r16f's views); it ran every group but DRC, which
-passed in a run of its own beside it (4,894 s). The column "s8" is the run on r15 (r12 through the ECO
-passes 2 to 5 of 6102a65), whose DRC run passed (5,466 s). Figures are at the slow corner (1.08 V, 125 C)
-with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise (`runs/r16_detours.rst`,
-`runs/r15_eco_finish.rst`). The state follows s10.
+The column "s11" is the latest `signoff` run, the whole run of `make signoff` on r17 (a fresh clone of
+commit 766844c, empty `build/`), DRC included. The column "s10" is the run on r16f (r15 through the sixth and
+seventh ECO passes of commit 5c0a582), whose DRC ran apart (4,894 s). Figures are at the slow corner (1.08 V,
+125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise (`runs/r17_fresh_build.rst`,
+`runs/r16_detours.rst`). The state follows s11.
 
-| target | specification | s10 (r16f, 5c0a582) | s8 (r15, 6102a65) | state |
+| target | specification | s11 (r17, 766844c) | s10 (r16f, 5c0a582) | state |
 |---|---|---|---|---|
-| core clock | 7.5 ns at the slow corner | met: +0.014 ns (all 20,863 endpoints); +1.663 ns at the typical corner | WNS -0.121 ns, 22 endpoints, 0.978 ns in all (`fma_b` to `u_fit/u_fma/stage1_sum`) | met |
+| core clock | 7.5 ns at the slow corner | met: +0.013 ns; +1.665 ns at the typical corner | met: +0.014 ns | met |
 | command link clock | 20 ns | met | met | met |
-| hold | 50 ps uncertainty at the fast corner | `func` met: +0.051 ns fast, +0.087 ns typical, +0.144 ns slow; `shift` output hold at `scan_out[0]` -0.042 ns fast, -0.040 typical, -0.020 slow | met: +0.046 ns fast, `shift` as `func` | open |
+| hold | 50 ps uncertainty at the fast corner | met in both modes: +0.051 ns fast, +0.088 ns typical, +0.144 ns slow | `func` met; `shift` output hold at `scan_out[0]` -0.042 ns fast | met |
 | wind results bit-exact on a 16-gate workload | bit for bit | bench 16 of 16 (192 result beats), gatesim 24 of 24 on the final netlist | same | met |
 | fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | same RTL | met |
-| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells, 52,193 logic cells (s10's size item); the synthesis log of r12 and r17 reads 54,924 cells | same | within the bound, above the estimate, see `doc/specification.rst` |
+| size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells, 52,193 logic cells (s11's size item); the synthesis log of r17 reads 54,924 cells | same | within the bound, above the estimate, see `doc/specification.rst` |
 | outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box, notch 932.16 x 619.92 um, frozen | same | met |
 | utilization at first placement | 50% | 51.57% (r12's placement, `make check-floorplan` passes) | same placement | met |
 | fit-cluster bounding box | at most 40% of the core | 24.87% at first placement, 27.0% on the final layout | 27.0% | met |
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC; setup met | same | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | same | met |
-| electrical | kit limits, 0.75 ns transition in the flow; a buffer at each switching port | 2 slew misses at the slow corner (`u_bank_b/_0870_/A2`, `_0868_/A2`, 2.542 ns against 2.507 ns), no capacitance or fanout miss; every switching port buffered | 23 slew and 3 capacitance misses (worst 4.598 ns on `read_select[259]`, 959 fF) | open |
-| clock skew at port registers | near the mean arrival | met: 0.183 ns from the mean at the slow corner (limit 0.5 ns), 0 of 156 over | 0.186 ns | met |
-| clock slew at register pins | 150 ps at the typical corner | 232 ps at 8 pins (`u_fit/u_regfile/entry[647]`) | 573 ps at 9 pins | open |
-| power on the workload | (no target) | 91.76 mW at the typical corner, 30.2 mW of it in the clock tree | 91.83 mW | recorded |
-| static IR drop | at most 3% per rail | 0.145% (1.74 mV, VDD), 0.083% (VSS) | 0.146% | met |
+| electrical | kit limits, 0.75 ns transition in the flow; a buffer at each switching port | 2 slew misses at the slow corner (`u_bank_b/_0870_/A2`, `_0868_/A2`, 2.541 ns against 2.507 ns), no capacitance or fanout miss; every switching port buffered | the same 2 pins at 2.542 ns | open |
+| clock skew at port registers | near the mean arrival | met (port skew item passes) | met: 0.183 ns from the mean, 0 of 156 over | met |
+| clock slew at register pins | 150 ps at the typical corner | 431 ps at 8 pins (`u_fit/u_regfile/entry[998]`) | 232 ps at 8 pins | open |
+| power on the workload | (no target) | 91.77 mW at the typical corner, 30.2 mW of it in the clock tree | 91.76 mW | recorded |
+| static IR drop | at most 3% per rail | 0.145% (1.74 mV) | 0.145% (VDD), 0.083% (VSS) | met |
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | pass | met |
-| DRC | clean, no waiver | the kit's deck finds nothing in 4,894 s (DRC run beside s10; SRAMs black boxes, density not checked by `signoff`) | the kit's deck finds nothing in 5,466 s | met |
+| DRC | clean, no waiver | the kit's deck finds nothing (SRAMs black boxes, density not checked by `signoff`) | nothing in 4,894 s | met |
 | antennas | none | no net over the ratio | no net over the ratio | met |
-| hand-off views | equal to the final layout | committed views are r16f's; `rebuilt` 4 of 4 | r15's | met for r16f |
+| hand-off views | equal to the final layout | r17's views committed with this record (s11 compared r16f's: 2 of 4) | r16f's, 4 of 4 | met for r17 once `rebuilt` runs again |
 | figure record | renewed after the closing run | `runs/signoff.csv` still holds s2 | same | open until the closing run |
 
 ## Own checks
 
 `signoff` makes every check of the sign-off. The project's own scripts cover what it does not, and each
-one is seen to fail on a broken input by its self-test. Results on r16f's final layout, the layout of s10,
-run on its folder by the scripts that the `make` targets call (`make xcheck` reads only the RTL, which is
-that of f21eaa3, and was last run on it):
+one is seen to fail on a broken input by its self-test. Results of `make signoff` on r17 (s11) where it
+runs them, and earlier runs where named:
 
 | check | command | result |
 |---|---|---|
-| four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed, self-test fails as it must (RTL f21eaa3) |
-| scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed: seven `clk` chains of 1,422 and one `cmd_clk` chain of 147 |
+| four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed, self-test fails as it must (r17) |
+| scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed on r17: seven `clk` chains of 1,422 and one `cmd_clk` chain of 147 |
 | floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (r12's first placement) |
-| fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 27.0% of the core (limit 40%); its self-test rejects a spread cluster (106%) |
-| clock arrival at the port registers | `make port-clocks` | detector 3.008 to 3.187 ns (mean 3.056), result 2.924 to 3.250 ns (mean 3.033), command 1.887 to 1.939 ns; all `clk` registers 2.277 to 3.974 ns (mean 3.058); register file +0.538 ns and execution units -0.451 ns from the mean (flow extraction) |
-| hand-off views against the outline, pins and each other | `make check-views` | pass on r16f's views; its self-test rejects each broken copy |
+| fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 27.0% of the core on r17 (limit 40%); its self-test rejects a spread cluster (106%) |
+| clock arrival by group | `make port-clocks` | r17 (flow extraction, slow corner): SRAMs 2.424 to 3.398 ns, register file 3.281 to 3.696 ns (+0.655 ns from the mean), execution units 2.587 to 3.171 ns (-0.455 ns), the rest 2.260 to 3.961 ns; port registers as s11's port skew item |
+| hand-off views against the outline, pins and each other | `make check-views` | pass on r17's views; its self-test rejects each broken copy |
 | `accum_bank` equal to its frozen version at every output and SRAM port, across the first-shot change of b652529 (Yosys equivalence by induction) | `make equiv-accum` | 1,242 equivalences proven, only `sum_word` unmatched; the self-test with a wrong select fails (run on b652529) |
 | `fit_engine` equal to its version before the per-lane read selects of f21eaa3 | `make equiv-select` | proven (17,741 equivalences when first run at f21eaa3), and proven again at 60e0958 with both sides read from their commits; the self-test leaves 40 unproven and fails |
 
