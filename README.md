@@ -82,7 +82,7 @@ seventh ECO passes of commit 5c0a582), whose DRC ran apart (4,894 s). Figures ar
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | pass | met |
 | DRC | clean, no waiver | the kit's deck finds nothing (SRAMs black boxes, density not checked by `signoff`) | nothing in 4,894 s | met |
 | antennas | none | no net over the ratio | no net over the ratio | met |
-| hand-off views | equal to the final layout | r17's views committed with this record (s11 compared r16f's: 2 of 4) | r16f's, 4 of 4 | met for r17 once `rebuilt` runs again |
+| hand-off views | equal to the final layout | r17's views committed; `rebuilt` 4 of 4 in a run of that group alone on r17 at 940d3c5 (s11 itself compared r16f's: 2 of 4) | r16f's, 4 of 4 | met for r17 |
 | figure record | renewed after the closing run | `runs/signoff.csv` still holds s2 | same | open until the closing run |
 
 ## Own checks
