@@ -17,7 +17,7 @@ FLOW_COMMON := $(FLOW_DIR)/libs.tcl $(FLOW_CONSTRAINTS)
 OPENROAD_STAGE = cd $(FLOW_ROOT) && $(2) openroad -no_init -exit $(FLOW_DIR)/$(1).tcl > $(FLOW_LOGS)/$(1)$(3).log 2>&1 \
 	|| { tail -20 $(FLOW_LOGS)/$(1)$(3).log; exit 1; }
 
-.PHONY: synth floorplan place cts groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 final gds picture place-picture ci-flow check-floorplan check-floorplan-final port-clocks FORCE
+.PHONY: synth floorplan place cts groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 final gds picture place-picture ci-flow check-floorplan check-floorplan-final port-clocks FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -33,6 +33,7 @@ eco5: $(FLOW_BUILD)/eco5.odb
 eco6: $(FLOW_BUILD)/eco6.odb
 eco7: $(FLOW_BUILD)/eco7.odb
 eco8: $(FLOW_BUILD)/eco8.odb
+eco9: $(FLOW_BUILD)/eco9.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 picture: $(FLOW_BUILD)/layout.png
@@ -66,7 +67,8 @@ $(FLOW_STAMPS)/eco5.md5: $(FLOW_BUILD)/eco4.odb $(FLOW_DIR)/eco_finish.tcl $(FLO
 $(FLOW_STAMPS)/eco6.md5: $(FLOW_BUILD)/eco5.odb $(FLOW_DIR)/eco_detours.tcl $(FLOW_DIR)/eco_guides.py $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/eco7.md5: $(FLOW_BUILD)/eco6.odb $(FLOW_DIR)/eco_detours.tcl $(FLOW_DIR)/eco_guides.py $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/eco8.md5: $(FLOW_BUILD)/eco7.odb $(FLOW_DIR)/eco_detours.tcl $(FLOW_DIR)/eco_guides.py $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/eco8.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/eco9.md5: $(FLOW_BUILD)/eco8.odb $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_guides.py $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/eco9.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/gds.md5: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.py
 $(FLOW_STAMPS)/picture.md5: $(FLOW_BUILD)/final.gds $(FLOW_DIR)/picture.py
 
@@ -154,6 +156,17 @@ $(FLOW_BUILD)/eco8.odb: $(FLOW_STAMPS)/eco8.md5
 	cd $(FLOW_ROOT) && openroad -python -exit $(FLOW_DIR)/eco_guides.py $(FLOW_BUILD)/eco8_guided.odb $(FLOW_BUILD)/eco8_placed.odb 2 50 keep \
 		> $(FLOW_LOGS)/eco_guides8.log 2>&1 || { tail -20 $(FLOW_LOGS)/eco_guides8.log; exit 1; }
 	$(call OPENROAD_STAGE,eco_route,FLOW_ECO_PASS=8,8)
+
+# The ninth pass splits nets that still miss slew on their extracted wires by a buffer on their way
+# round the SRAMs (flow/eco_slew.tcl).
+$(FLOW_BUILD)/eco9.odb: $(FLOW_STAMPS)/eco9.md5
+	cd $(FLOW_ROOT) && FLOW_EXTRACT_DB=$(FLOW_BUILD)/eco8.odb FLOW_EXTRACT_SPEF=$(FLOW_BUILD)/eco8.spef \
+		openroad -no_init -exit $(FLOW_DIR)/extract.tcl > $(FLOW_LOGS)/extract_eco8.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/extract_eco8.log; exit 1; }
+	$(call OPENROAD_STAGE,eco_slew,,9)
+	cd $(FLOW_ROOT) && openroad -python -exit $(FLOW_DIR)/eco_guides.py $(FLOW_BUILD)/eco9_guided.odb $(FLOW_BUILD)/eco9_placed.odb 2 50 keep \
+		> $(FLOW_LOGS)/eco_guides9.log 2>&1 || { tail -20 $(FLOW_LOGS)/eco_guides9.log; exit 1; }
+	$(call OPENROAD_STAGE,eco_route,FLOW_ECO_PASS=9,9)
 
 # The stream is made from final.def, which the final stage writes beside final.odb.
 $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.md5

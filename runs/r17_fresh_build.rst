@@ -148,3 +148,28 @@ been read yet, so the script is not part of the flow at this commit. A version t
 the register-file leaves above 0.17 ns whose guides reach more than 200 um beyond their pins (five
 leaves, each with at least 2.1 ns of setup slack before it and 0.23 ns of hold slack after it) was
 running when this record was written.
+
+The ninth pass on r17
+---------------------
+
+The slew split alone with the eighth pass's repair after it (trial t9) removed the slew miss but, once
+routed, took ``g_context[0].u_context/following[5]`` from +0.013 to -0.036 ns: the repair, at a 0.05 ns
+margin on extracted wires, swapped pins on three cells of that path and added a hold buffer, and the
+nets it touched came out of the router slower than their estimates. The committed pass therefore runs
+no repair. It also routes again the register-file leaves whose registers see more than 0.17 ns of clock
+slew at the slow corner and whose guides reach more than 200 um beyond their pins, leaves with less than
+0.15 ns of hold slack after them excepted. From ``eco_slew9.log`` and ``eco_guides9.log`` of r17::
+
+    slew: u_bank_b/net14972 (2.541 ns) split by a buffer at (809.8, 915.9) um, 1008 um from driver to loads this way
+    slew: u_fit/u_samples/_0495_ (2.335 ns) split by a buffer at (809.9, 1258.8) um, 60 um from driver to loads this way
+    clock: clknet_1_1__leaf_u_fit\/u_regfile\/g_entry\[0\].u_gate\/u_cell_split_1_net routed again, 0.506 ns of sink slew, guides 431 um beyond its pins, 0.380 ns of hold slack after it
+    ECO: 2 cells new or moved, 9 nets to route again
+    guides: 5 of 9 unrouted nets held to their pins' box, 0 beyond the limit kept for the SRAMs
+
+Five leaves were routed again (0.184 to 0.506 ns of sink slew, 273 to 487 um beyond their pins, 0.231 to
+0.380 ns of hold slack after them). Through the split nets the paths had 4.094 ns of setup slack and
+0.015 ns of hold slack (``u_bank_b/even_enable``) on estimates without the new wires. The pass routed to
+zero violations, and on the final extraction (flow's view, slow corner) setup is met, hold is +0.051 ns,
+no pin misses slew and no register clock pin sees more than 0.17 ns. The sign-off run of this result,
+s12, was running when this was written. Trial t9b, the same edits with the eighth pass's repair after
+them, ended at -0.005 ns on the flow's extraction, again from the repair's changes.

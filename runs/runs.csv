@@ -52,3 +52,5 @@ r16h,2026-12-23,5c0a582 trial (eighth pass of flow/eco_detours.tcl on r16f),eco8
 r17,2026-12-23,"766844c (fresh clone, empty build/, make signoff, eight threads; flow of 73856a7)",final (signoff s11),+0.013,0,"+0.144 slow, +0.051 fast",198 (before repair),0 (router; DRC passed),1474470,56.8,"passes after (flow extraction): -0.713/-0.296, -0.202/-0.003, -0.124/-0.041, -0.118/+0.031, -0.111/+0.024, -0.055/-0.001, -0.074/-0.057, 0.000/+0.051 ns; s11 SIGNOFF FAIL, 26 passed; failed slack (stale pending row only) and rebuilt (views not yet committed); open clocks (431 ps), electrical (2 pins at 2.541 ns), record; runs/r17_fresh_build.rst"
 t8,2026-12-24,"73856a7 trial (eighth pass recipe on r17's routed database standing in for eco7; six threads)",eco8 route,-0.116 (after repair; estimates for changed nets),-0.116,+0.051 (after repair),,0 (router),,,"no RSZ-0074; 478 cells new or moved, 1,394 nets routed again in 86 minutes; runs/r17_fresh_build.rst"
 t9,2026-12-24,"766844c trial (ninth pass: slew split round the SRAMs, r17 eco8; four threads; not committed)",eco9 (flow extraction),-0.036,-0.073,+0.051 (flow),,0 (router),,,"u_bank_b/net14972 split at the bank SRAMs' east end: no slew miss left; a new setup miss of -0.036 ns not yet read; runs/r17_fresh_build.rst"
+r17n,2026-12-24,"r17 continued with the ninth pass (flow/eco_slew.tcl as committed with this row)",final (signoff s12 running at the commit),met (flow extraction),0,+0.051 (flow),,0 (router),,,"2 nets split round the SRAMs, 5 register-file clock leaves routed again, no repair; no slew miss and no register clock pin over 0.17 ns on the flow's extraction; runs/r17_fresh_build.rst"
+t9b,2026-12-24,"trial (ninth pass with the eighth pass's repair after the edits; r17 eco8; six threads)",eco9 (flow extraction),-0.005,-0.005,+0.051 (flow),,0 (router),,,"no clock pin over 0.17 ns; repair's pin swaps cost setup once routed; not kept"

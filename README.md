@@ -37,10 +37,14 @@ row in `signoff/pending` with its figure (`runs/r17_fresh_build.rst`).
   buffer.
 - The eighth pass closed what it was written for: the `shift` output hold at `scan_out[0]` (-0.042 ns in
   s10) and setup (-0.074 ns before it on the flow's extraction) pass in s11.
-- Next: a ninth pass that splits such nets by a buffer on their way round the SRAMs and routes again the
-  register-file leaves over 0.17 ns whose guides reach more than 200 um beyond their pins. Trial t9 of its
-  first half removed the slew miss on the flow's extraction but left a setup miss of -0.036 ns, not yet
-  read, so it is not part of the flow at this commit.
+- The ninth pass (`make eco9`, `flow/eco_slew.tcl`) is part of the flow from this commit. It splits nets
+  that still miss slew on their extracted wires by a buffer at the SRAM keep-out corner of their shortest
+  way round, and routes again the register-file clock leaves over 0.17 ns of slew at the slow corner whose
+  guides reach more than 200 um beyond their pins. It runs no repair, since in trial t9 the repair's pin
+  swaps took a `u_fit/u_seq` path to -0.036 ns once routed. On r17's eighth-pass result it split
+  `u_bank_b/net14972` and one other net, routed 5 clock leaves again and left the flow's extraction with
+  no slew miss, no register clock pin over 0.17 ns at the slow corner, setup met and hold +0.051 ns. Its
+  sign-off run (s12) was running at the time of this commit; s11's figures stand until it lands.
 - The earlier runs of this series: s10 on r16f (r15's fifth-pass result through the sixth and seventh
   passes): setup +0.014 ns, `scan_out[0]` shift hold -0.042 ns, clock slew 232 ps, the same 2 slew pins;
   s9 on r16d: setup -0.042 ns; s8 on r15: -0.121 ns at 22 endpoints, clock slew 573 ps, 23 slew / 3
@@ -135,7 +139,8 @@ Python 3.11, the IHP SG13G2 PDK in `$PDK_ROOT` and the `signoff` command, which 
 | `make eco5` | the last ECO pass (`flow/eco_finish.tcl`) on the fourth pass's extracted wires: a buffer beside each port whose net meets logic, the nets over a slew or capacitance limit routed again, setup and hold repair with 0.05 ns margins, and a delay cell at any hold endpoint that repair leaves |
 | `make eco6`, `make eco7` | the sixth and seventh ECO passes (`flow/eco_detours.tcl`): a register that misses setup, with more than 1 ns to spare after it and 0.3 ns of hold at its data input, clocked one buffer later; nets whose route guides reach more than 800 um beyond their pins routed again with guides held to their pins' box (`flow/eco_guides.py`), in the sixth pass only where that box misses the SRAMs, in the seventh round them; repair as in the fifth |
 | `make eco8` | the eighth ECO pass: the sixth pass's script with no net routed again of its own accord, so that its repair times the wires that the sixth and seventh passes laid after their own repair |
-| `make signoff` | the flow to GDS through the eight ECO passes and the hand-off views, the whole `signoff` run, then the own checks: `make xcheck`, `make scan-check SCAN_DB=build/flow/final.odb`, `make check-floorplan-final`, `make port-clocks`, `make check-views` |
+| `make eco9` | the ninth ECO pass (`flow/eco_slew.tcl`): nets that still miss slew on extracted wires are split by a buffer at the SRAM keep-out corner of their shortest way round, and register-file clock leaves over 0.17 ns whose guides reach more than 200 um beyond their pins are routed again inside their pins' box; no repair follows |
+| `make signoff` | the flow to GDS through the nine ECO passes and the hand-off views, the whole `signoff` run, then the own checks: `make xcheck`, `make scan-check SCAN_DB=build/flow/final.odb`, `make check-floorplan-final`, `make port-clocks`, `make check-views` |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at the slow and fast corners (one session each), netlists, SPEF, SDC of both modes, pin order of the notch and top edges |
 | `make handoff` | copies the LEF, both Liberty models and the pin order into `views/`, the committed hand-off set that the sign-off's `rebuilt` check compares with a fresh build |
 | `make views-compare` | port timing of the Liberty models against the final database at both corners (`build/flow/views_compare/table.txt`); `COMPARE_CASES="budgets mean ideal nominal"` splits the differences by cause |
