@@ -173,3 +173,17 @@ zero violations, and on the final extraction (flow's view, slow corner) setup is
 no pin misses slew and no register clock pin sees more than 0.17 ns. The sign-off run of this result,
 s12, was running when this was written. Trial t9b, the same edits with the eighth pass's repair after
 them, ended at -0.005 ns on the flow's extraction, again from the repair's changes.
+
+Sign-off s12 (at the time of writing, DRC still running)::
+
+    PASS  slack        39 of 39 items passed
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row popa_fdp:electrical: remove the row
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row popa_fdp:clocks: remove the row
+    FAIL  rebuilt      3 of 4 items passed
+            fail views/popa_fdp_slow_1p08V_125C.lib: 2 entries differ
+
+Worst slack from its timing tables: setup +0.013 ns slow (``following[5]``), +1.665 typical, +2.260 fast;
+hold +0.144 slow, +0.088 typical, +0.051 ns fast, the same in ``shift``. Both pending rows are removed and
+the ninth pass's views are committed.

@@ -37,14 +37,14 @@ row in `signoff/pending` with its figure (`runs/r17_fresh_build.rst`).
   buffer.
 - The eighth pass closed what it was written for: the `shift` output hold at `scan_out[0]` (-0.042 ns in
   s10) and setup (-0.074 ns before it on the flow's extraction) pass in s11.
-- The ninth pass (`make eco9`, `flow/eco_slew.tcl`) is part of the flow from this commit. It splits nets
-  that still miss slew on their extracted wires by a buffer at the SRAM keep-out corner of their shortest
-  way round, and routes again the register-file clock leaves over 0.17 ns of slew at the slow corner whose
-  guides reach more than 200 um beyond their pins. It runs no repair, since in trial t9 the repair's pin
-  swaps took a `u_fit/u_seq` path to -0.036 ns once routed. On r17's eighth-pass result it split
-  `u_bank_b/net14972` and one other net, routed 5 clock leaves again and left the flow's extraction with
-  no slew miss, no register clock pin over 0.17 ns at the slow corner, setup met and hold +0.051 ns. Its
-  sign-off run (s12) was running at the time of this commit; s11's figures stand until it lands.
+- s12, the `signoff` run of `make signoff` on r17 continued through the ninth ECO pass (`make eco9`,
+  `flow/eco_slew.tcl`, commit 2e5268e), passed slack, clocks and electrical at every item: setup +0.013 ns
+  at the slow corner, +1.665 typical, +2.260 fast; hold +0.144 / +0.088 / +0.051 ns in both modes; no
+  slew, capacitance or fanout miss; no clock pin over the slew limit. Its only failures at the time of this
+  commit were the pending rows of clocks and electrical, which had nothing left to hold (removed here), and
+  `rebuilt` (2 Liberty entries of the slow model, whose views are committed here). DRC was still running
+  at this commit, and record stays open until `--record` follows a closing run. The ninth pass split 2
+  nets round the SRAMs and routed 5 register-file clock leaves again, with no repair after it.
 - The earlier runs of this series: s10 on r16f (r15's fifth-pass result through the sixth and seventh
   passes): setup +0.014 ns, `scan_out[0]` shift hold -0.042 ns, clock slew 232 ps, the same 2 slew pins;
   s9 on r16d: setup -0.042 ns; s8 on r15: -0.121 ns at 22 endpoints, clock slew 573 ps, 23 slew / 3
