@@ -78,9 +78,9 @@ seventh ECO passes of commit 5c0a582), whose DRC ran apart (4,894 s). Figures ar
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC; setup met | same | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | same | met |
-| electrical | kit limits, 0.75 ns transition in the flow; a buffer at each switching port | 2 slew misses at the slow corner (`u_bank_b/_0870_/A2`, `_0868_/A2`, 2.541 ns against 2.507 ns), no capacitance or fanout miss; every switching port buffered | the same 2 pins at 2.542 ns | open |
+| electrical | kit limits, 0.75 ns transition in the flow; a buffer at each switching port | s11: 2 slew misses at the slow corner (`u_bank_b/_0870_/A2`, `_0868_/A2`, 2.541 ns against 2.507 ns); s12 after the ninth pass: no slew, capacitance or fanout miss; every switching port buffered | the same 2 pins at 2.542 ns | met in s12 |
 | clock skew at port registers | near the mean arrival | met (port skew item passes) | met: 0.183 ns from the mean, 0 of 156 over | met |
-| clock slew at register pins | 150 ps at the typical corner | 431 ps at 8 pins (`u_fit/u_regfile/entry[998]`) | 232 ps at 8 pins | open |
+| clock slew at register pins | 150 ps at the typical corner | s11: 431 ps at 8 pins (`u_fit/u_regfile/entry[998]`); s12 after the ninth pass: no pin over | 232 ps at 8 pins | met in s12 |
 | power on the workload | (no target) | 91.77 mW at the typical corner, 30.2 mW of it in the clock tree | 91.76 mW | recorded |
 | static IR drop | at most 3% per rail | 0.145% (1.74 mV) | 0.145% (VDD), 0.083% (VSS) | met |
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | pass | met |
