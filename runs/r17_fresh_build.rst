@@ -174,7 +174,11 @@ no pin misses slew and no register clock pin sees more than 0.17 ns. The sign-of
 s12, was running when this was written. Trial t9b, the same edits with the eighth pass's repair after
 them, ended at -0.005 ns on the flow's extraction, again from the repair's changes.
 
-Sign-off s12 (at the time of writing, DRC still running)::
+Sign-off s12::
+
+    SIGNOFF FAIL popa_fdp (not signed off): 27 passed; failed: clocks, electrical, rebuilt; open: record
+    PASS  drc          3 of 3 items passed, 4855 s
+
 
     PASS  slack        39 of 39 items passed
     FAIL  electrical   19 of 20 items passed

@@ -42,8 +42,8 @@ row in `signoff/pending` with its figure (`runs/r17_fresh_build.rst`).
   at the slow corner, +1.665 typical, +2.260 fast; hold +0.144 / +0.088 / +0.051 ns in both modes; no
   slew, capacitance or fanout miss; no clock pin over the slew limit. Its only failures at the time of this
   commit were the pending rows of clocks and electrical, which had nothing left to hold (removed here), and
-  `rebuilt` (2 Liberty entries of the slow model, whose views are committed here). DRC was still running
-  at this commit, and record stays open until `--record` follows a closing run. The ninth pass split 2
+  `rebuilt` (2 Liberty entries of the slow model, whose views are committed here). s12 ended SIGNOFF FAIL, 27 passed, failed
+  clocks, electrical and rebuilt on those causes alone, DRC passed (4,855 s), and record stays open until `--record` follows a closing run. The ninth pass split 2
   nets round the SRAMs and routed 5 register-file clock leaves again, with no repair after it.
 - The earlier runs of this series: s10 on r16f (r15's fifth-pass result through the sixth and seventh
   passes): setup +0.014 ns, `scan_out[0]` shift hold -0.042 ns, clock slew 232 ps, the same 2 slew pins;
