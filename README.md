@@ -9,8 +9,8 @@ domains (core and command link).
 
 ![Routed layout](doc/layout.png)
 
-The final layout of run r17 (`make signoff` in a fresh clone of commit 766844c with an empty `build/`),
-judged by `signoff` run s11 (`flow/picture.py` on its GDS), Metal2 to Metal5 and the TopMetal1 supply
+The final layout of run r17 (`make signoff` in a fresh clone of commit 766844c with an empty `build/`,
+continued through the ninth ECO pass of 2e5268e), judged by `signoff` run s12 (`flow/picture.py` on its GDS), Metal2 to Metal5 and the TopMetal1 supply
 straps: the four accumulation SRAMs across the west column, the result SRAM at the top right, the table SRAM
 east of the centre, the notch at the lower right.
 
@@ -62,9 +62,9 @@ The column "s11" is the latest `signoff` run, the whole run of `make signoff` on
 commit 766844c, empty `build/`), DRC included. The column "s10" is the run on r16f (r15 through the sixth and
 seventh ECO passes of commit 5c0a582), whose DRC ran apart (4,894 s). Figures are at the slow corner (1.08 V,
 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise (`runs/r17_fresh_build.rst`,
-`runs/r16_detours.rst`). The state follows s11.
+`runs/r16_detours.rst`). The column "s12" is r17 continued through the ninth ECO pass of commit 2e5268e and signed off again, DRC included (4,855 s); its setup and hold figures equal s11's. The state follows s12.
 
-| target | specification | s11 (r17, 766844c) | s10 (r16f, 5c0a582) | state |
+| target | specification | s12 (r17 through the ninth pass, flow of 2e5268e; s11 where named) | s10 (r16f, 5c0a582) | state |
 |---|---|---|---|---|
 | core clock | 7.5 ns at the slow corner | met: +0.013 ns; +1.665 ns at the typical corner | met: +0.014 ns | met |
 | command link clock | 20 ns | met | met | met |
@@ -86,7 +86,7 @@ seventh ECO passes of commit 5c0a582), whose DRC ran apart (4,894 s). Figures ar
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | pass | met |
 | DRC | clean, no waiver | the kit's deck finds nothing (SRAMs black boxes, density not checked by `signoff`) | nothing in 4,894 s | met |
 | antennas | none | no net over the ratio | no net over the ratio | met |
-| hand-off views | equal to the final layout | r17's views committed; `rebuilt` 4 of 4 in a run of that group alone on r17 at 940d3c5 (s11 itself compared r16f's: 2 of 4) | r16f's, 4 of 4 | met for r17 |
+| hand-off views | equal to the final layout | s12's views committed; `rebuilt` 4 of 4 in a run of that group alone on s12's layout with the views of 8833b5d | r16f's, 4 of 4 | met for r17 |
 | figure record | renewed after the closing run | `runs/signoff.csv` still holds s2 | same | open until the closing run |
 
 ## Own checks
