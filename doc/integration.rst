@@ -7,26 +7,20 @@ places it beside the detector readout block, feeds it through TopMetal1 straps a
 resets and the test controls. The ports and registers are specified in :doc:`interface`, and the outline, grid
 and clock trees in :doc:`floorplan`.
 
-The committed hand-off views are those of run r16f (r15's fifth-pass result through the sixth and seventh
-ECO passes of the committed flow, ``flow/eco_detours.tcl``), checked by sign-off run s10 (``rebuilt`` 4 of 4,
-every group but DRC; ``runs/r16_detours.rst``). The figures of the sections below come from run r12z and its
-sign-off run s7 unless a line names r15, s8, r16f or s10: they have not yet been renewed. Run r12z is r12's
-routed layout taken through the four ECO passes of commits 55f04b2 to 85b5627; s7 ran every group on it
-except DRC, which passed in a run of its own (6,022 s). Each table names its run in its title, so that it
-can be renewed from the closing run, and the tables that could not yet be renewed say so and still carry
-r2's figures.
+Every figure below comes from one layout, r17n, unless a line names another run: ``make signoff`` in a fresh
+clone of commit 766844c with an empty ``build/`` (run r17, eight threads), taken on in the same folder through
+the ninth ECO pass of commit 2e5268e (``runs/r17_fresh_build.rst``). The sign-off runs s13 (with ``--record``,
+at commit 1cf0186) and s14 (with ``--release``, at commit d85f4fd) judged it; ``make views-compare`` and
+``make port-clocks`` ran on it at commit 1cf0186. The committed hand-off views are r17n's (commit 8833b5d),
+and the ``rebuilt`` check of s13 and s14 found each equal to a fresh build (4 of 4).
 
-The seventh pass routed the root net ``clk`` inside its pins' box, and every ``clk`` arrival of r16f is about
-1.1 ns earlier than r15's (port registers 2.92 to 3.25 ns against a mean of 3.06 ns on the flow's extraction
-at the slow corner): the clock insertion in both Liberty models changed with it, and the chip's tree must
-be balanced to r16f's models, not to earlier ones.
-
-The block is not closed. s10 ended SIGNOFF PARTIAL with slack, clocks, electrical and record open (see
-`Open items`_): the views of r16f describe a block that meets setup at every corner (+0.014 ns at the slow
-corner) and hold in ``func`` at every corner, and misses output hold at ``scan_out[0]`` in ``shift`` by up to
-0.042 ns; its port registers lie within 0.19 ns of the ``clk`` mean arrival at the slow corner (s10). DRC
-passed on r16f in a run of its own (4,894 s). The views serve for floorplanning and for trial timing of the
-chip, not for its sign-off.
+The block is signed off on r17n: s14, the whole ``signoff`` run with the release bars
+(``signoff run signoff/popa_fdp.toml --release``), ended **SIGNOFF PASS** with 31 groups passed, DRC included,
+and no row in ``signoff/pending`` (the file is removed). Setup is met at every corner (+0.013 ns at the slow corner) and hold in both
+modes at every corner (+0.051 ns at the fast corner), the port registers lie within 0.19 ns of their clock's
+mean arrival at the slow corner, and no clock pin sees more than 110 ps of slew at the typical corner. Release
+1.0 is to be built from one commit by run r18 (``make signoff`` in a fresh clone with an empty ``build/``),
+which was still running when these notes were written; these notes are renewed from it if any figure moves.
 
 Hand-off views
 --------------
@@ -36,47 +30,56 @@ copies the four views that are committed into ``views/`` once ``make check-views
 Each committed file names ``flow/views.tcl`` as its generator on its first line. The sign-off's ``rebuilt`` check
 compares each committed file with a fresh build (``[[rebuilt]]`` in ``signoff/popa_fdp.toml``), so the committed
 set is renewed with ``make handoff`` whenever the final database changes. The views carry no date, run time or
-path, so two builds from one database give the same bytes in all four committed files. On r12z, s7's ``rebuilt``
-check found every committed file equal to a fresh build (4 of 4), and ``make check-views`` passes on r12z's
-built set. Between r2 and r12z only the two timing models changed. The LEF and the pin order of r12z are the
-same bytes as those of r2, because the outline, the pins and the straps are frozen.
+path, so two builds from one database give the same bytes in all four committed files. The LEF and the pin order
+are the same bytes as those of the first routed layout, because the outline, the pins and the straps are frozen;
+only the two timing models follow the layout.
 
-.. list-table:: Views
+.. list-table:: Views (sizes of the r17n build)
    :header-rows: 1
-   :widths: 38 47 15
+   :widths: 38 40 12 10
 
    * - file
      - contents
+     - size
      - kept
    * - ``views/popa_fdp.lef``
      - abstract: outline, pins, obstructions
+     - 27.0 kB
      - committed
    * - ``views/popa_fdp_slow_1p08V_125C.lib``
      - timing model at 1.08 V, 125 C
+     - 102.9 kB
      - committed
    * - ``views/popa_fdp_fast_1p32V_m40C.lib``
      - timing model at 1.32 V, -40 C
+     - 102.9 kB
      - committed
    * - ``views/popa_fdp_pin_order.txt``
      - pins of the notch edge and the top edge, in order, with layer and position
+     - 3.8 kB
      - committed
    * - ``build/flow/views/popa_fdp.gds``
      - layout
+     - 111.9 MB
      - built
    * - ``build/flow/views/popa_fdp.v``, ``popa_fdp_pwr.v``
      - netlist without and with supply pins
+     - 16.4 MB, 24.4 MB
      - built
    * - ``build/flow/views/popa_fdp.spef``
      - parasitics, a copy of the final stage's nominal ``final.spef``
+     - 99.0 MB
      - built
    * - ``build/flow/views/popa_fdp.func.sdc``, ``popa_fdp.shift.sdc``
      - constraints of each mode as read by the flow
+     - 49.6 kB, 54.0 kB
      - built
 
-``make check-views`` holds the built set to the outline, to the pins and to each other. It also requires of each
-model a setup and a hold arc at every input (a setup arc alone at the two resets), a clock-to-output arc at every
-output, an insertion delay at both clock pins and a capacitance at every pin. The built SDC files name
-registers inside the block as reference pins, so they serve only for timing the netlist with its SPEF.
+``make check-views`` holds the built set to the outline, to the pins and to each other, and passes on r17n's set.
+It also requires of each model a setup and a hold arc at every input (a setup arc alone at the two resets), a
+clock-to-output arc at every output, an insertion delay at both clock pins and a capacitance at every pin. The
+built SDC files name registers inside the block as reference pins, so they serve only for timing the netlist with
+its SPEF.
 
 Placement
 ---------
@@ -85,7 +88,7 @@ The macro is placed in R0. Its LEF gives no symmetry, and the pin order is given
 also lay the vertical TopMetal1 straps parallel to the chip's TopMetal2, which runs horizontally in the kit, so
 that the chip's stripes would no longer cross them.
 
-.. list-table:: Outline (r12z, the same as r2)
+.. list-table:: Outline (r17n, the same since the first routed layout)
    :header-rows: 1
    :widths: 40 60
 
@@ -110,7 +113,7 @@ stream enters. The notch is free on every layer, and no pin lies on its top edge
 SRAM ``u_tbl`` stands. The result stream and the core clock and reset enter on the top edge. The command link,
 its clock and reset and the scan ports enter on the left edge, whose order is in the LEF alone.
 
-.. list-table:: Pins of the handed-over edges (r12z, ``views/popa_fdp_pin_order.txt``, the same as r2)
+.. list-table:: Pins of the handed-over edges (r17n, ``views/popa_fdp_pin_order.txt``, the same since the first routed layout)
    :header-rows: 1
    :widths: 20 12 40 28
 
@@ -133,7 +136,7 @@ The chip may route over the block on TopMetal2 only. TopMetal1 carries the block
 supply pins, and the LEF keeps the rest of TopMetal1 closed, one spacing (1.64 um) clear of each strap. The
 chip feeds the straps from horizontal TopMetal2 stripes through TopVia2.
 
-.. list-table:: Supply straps on TopMetal1 (r12z LEF, the same as r2)
+.. list-table:: Supply straps on TopMetal1 (r17n LEF, the same since the first routed layout)
    :header-rows: 1
    :widths: 20 80
 
@@ -150,10 +153,10 @@ Power
 -----
 
 The sign-off limits the static IR drop to 3% on each rail for the block, measured from its TopMetal1 straps.
-The analysis of s7 on r12z held every strap at the supply over its whole length and drew the power of the
+The analysis of s14 on r17n held every strap at the supply over its whole length and drew the power of the
 workload run.
 
-.. list-table:: Static IR drop (s7)
+.. list-table:: Static IR drop (s14 on r17n)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -162,26 +165,26 @@ workload run.
      - share
      - worst instance
    * - VDD
-     - 1.79 mV
-     - 0.149% of 3%
+     - 1.75 mV
+     - 0.146% of 3%
      - ``clkbuf_leaf_156_clk_regs``
    * - VSS
-     - 1.42 mV
-     - 0.118% of 3%
-     - ``port_clock_0``
+     - 1.00 mV
+     - 0.083% of 3%
+     - ``clkbuf_8_99_0_clk_regs``
 
-.. list-table:: Power on the workload at the typical corner, 1.20 V and 25 C (s7)
+.. list-table:: Power on the workload at the typical corner, 1.20 V and 25 C (s14 on r17n)
    :header-rows: 1
    :widths: 50 50
 
    * - part
      - power
    * - total
-     - 92.1 mW, an average of 77 mA on each rail
+     - 91.76 mW, an average of 76 mA on each rail
    * - internal, switching, leakage
-     - 66.0 mW, 26.1 mW, 0.02 mW
+     - 66.02 mW, 25.72 mW, 0.02 mW
    * - clock network, registers, logic, SRAMs
-     - 30.4 mW, 45.5 mW, 16.2 mW, 0.05 mW
+     - 30.22 mW, 45.48 mW, 16.01 mW, 0.05 mW
 
 The workload is the bench run ``test=workload`` in functional mode at 7.5 ns and 20 ns, with activity counted
 from 104,433 ns to 683,261 ns and without glitches, since the run has no cell delays. No peak current and no
@@ -197,7 +200,7 @@ Clocks
 Both clocks enter through a root buffer and a tree inside the block. The insertion delay below is the mean
 arrival at the block's registers, from which the port budgets count.
 
-.. list-table:: Insertion delay and spread at the port registers (s7)
+.. list-table:: Insertion delay and spread at the port registers (s14 on r17n, sign-off extraction, ``sg13g2_buf_4`` driving the pin)
    :header-rows: 1
    :widths: 16 14 20 50
 
@@ -207,45 +210,122 @@ arrival at the block's registers, from which the port budgets count.
      - largest distance of a port register from the mean
    * - ``clk``
      - slow
-     - 4.004 ns
-     - 0.792 ns (``u_result/res_data[24]``, 8 of 156 port registers over 0.5 ns)
+     - 2.896 ns
+     - 0.184 ns (``u_result/res_data[26]``, 0 of 156 port registers over 0.5 ns)
    * - ``clk``
      - typical
-     - 2.694 ns
-     - 0.576 ns (8 over)
+     - 1.848 ns
+     - 0.102 ns
    * - ``clk``
      - fast
-     - 1.920 ns
-     - 0.442 ns
+     - 1.252 ns
+     - 0.059 ns
    * - ``cmd_clk``
      - slow
-     - 1.863 ns
-     - 0.030 ns (102 port registers)
+     - 1.818 ns
+     - 0.030 ns (``u_link/cmd_tx_data[13]``, 102 port registers, none over 0.6 ns)
    * - ``cmd_clk``
      - typical
-     - 1.350 ns
+     - 1.315 ns
      - 0.025 ns
    * - ``cmd_clk``
      - fast
-     - 1.035 ns
+     - 1.007 ns
      - 0.024 ns
 
-``make port-clocks`` on r12z gives the arrival at the slow corner as ranges: 4.140 to 4.985 ns at the 82 detector
-registers, 3.996 to 5.035 ns at the 74 result registers and 1.936 to 1.988 ns at the 102 command registers. The
-worst result register, ``res_data[24]``, sits behind one port-register buffer of the third ECO pass, which
-drives six result and two detector registers 900 um apart because the pass grouped the strays of both
-interfaces together. The s7 figures use the sign-off's own extraction (maximum RC at the slow corner, minimum at
-the fast one) and the SDC's ``sg13g2_buf_4`` as the clock driver.
+``make port-clocks`` on r17n (the flow's extraction, slow corner, the SDC's driver) gives the arrivals by
+group:
 
-The clock pins load the chip's driver with 0.68 pF (``clk``) and 0.65 pF (``cmd_clk``) at the slow corner
-(r12z models), mostly wire from the pin to root buffers that stand away from it. With ``sg13g2_buf_4`` as the
-driver the mean arrival of ``clk`` at the slow corner is 4.00 ns, in s7 and in ``make views-compare`` on r12z.
-The arrival from an ideal edge at the pin has been measured on r2 only (2.82 ns against 3.37 ns with the driver),
-because it needs the ``ideal`` case of ``make views-compare``, which was not run on r12z. The chip's clock
-driver should be strong and close to the pins.
+.. list-table:: Clock arrival by group (r17n, ``make port-clocks``, slow corner)
+   :header-rows: 1
+   :widths: 26 12 12 14 12 12 12
+
+   * - group
+     - clock
+     - pins
+     - min
+     - mean
+     - max
+     - spread
+   * - detector port registers
+     - ``clk``
+     - 82
+     - 2.991 ns
+     - 3.037 ns
+     - 3.169 ns
+     - 0.178 ns
+   * - result port registers
+     - ``clk``
+     - 74
+     - 2.904 ns
+     - 3.016 ns
+     - 3.234 ns
+     - 0.330 ns
+   * - command port registers
+     - ``cmd_clk``
+     - 102
+     - 1.888 ns
+     - 1.898 ns
+     - 1.940 ns
+     - 0.052 ns
+   * - SRAM clock pins
+     - ``clk``
+     - 6
+     - 2.424 ns
+     - 2.918 ns
+     - 3.398 ns
+     - 0.974 ns
+   * - register file
+     - ``clk``
+     - 1,024
+     - 3.281 ns
+     - 3.399 ns
+     - 3.531 ns
+     - 0.250 ns
+   * - execution units
+     - ``clk``
+     - 1,129
+     - 2.587 ns
+     - 2.855 ns
+     - 3.171 ns
+     - 0.584 ns
+   * - the rest
+     - ``clk``
+     - 7,801
+     - 2.260 ns
+     - 3.021 ns
+     - 3.961 ns
+     - 1.701 ns
+   * - every register
+     - ``clk``
+     - 9,960
+     - 2.260 ns
+     - 3.041 ns
+     - 3.961 ns
+     - 1.701 ns
+   * - every register
+     - ``cmd_clk``
+     - 147
+     - 1.888 ns
+     - 1.908 ns
+     - 1.954 ns
+     - 0.066 ns
+
+The spread inside the block is timed by sign-off with the layout's own wires, and setup and hold are met at every
+corner with it. For the chip only the port registers count: they lie within 0.2 ns of their clock's mean
+arrival on the flow's extraction.
+
+The clock pins load the chip's driver with 0.261 pF (``clk``) and 0.634 pF (``cmd_clk``) at the slow corner,
+0.217 pF and 0.521 pF at the fast one (r17n models). The models give the insertion delay from an ideal edge at the
+pin as a range over the registers: ``clk`` 1.817 to 3.437 ns slow and 0.819 to 1.680 ns fast, ``cmd_clk`` 1.203
+to 1.268 ns slow and 0.795 to 0.861 ns fast. The ``ideal`` case of ``make views-compare`` times the block from
+such an edge; the chip's clock driver adds its own delay into the pin's load and should be strong and close to the
+pins.
 
 In shift mode the tester drives both clock pins at 40 ns (25 MHz), and ``scan_mode`` holds every clock gate
-open. The trees are the same as in functional mode, and s7 gives the same insertion delays in both modes. The
+open. The trees are the same as in functional mode. In s14 the shift mode counts 168 ``clk`` port registers, the
+scan ports' included, which lie within 0.74 ns of the mean arrival at the slow corner (limit 1.2 ns), and 104
+``cmd_clk`` port registers within 0.04 ns. The
 two clocks stay unrelated, and no scan chain crosses between them.
 
 Resets
@@ -289,10 +369,9 @@ Timing at the pins
 
 The block is timed against these budgets at its pins in functional mode, counted from the mean clock arrival at
 its registers (``constraints/popa_fdp.func.sdc``). The neighbours must leave the block the rest of each period.
-On r12z the block still misses setup from ``res_ready`` by 0.177 ns at the slow corner and hold from
-``det_last`` by 0.033 ns at the fast corner, in s7 and in ``make views-compare`` alike (see `Open items`_).
-Counted from the clock edge at the macro's pin instead, an input budget grows and an output budget shrinks by
-the insertion delay of `Clocks`_.
+On r17n every port group meets them at the slow, typical and fast corners (s14, and ``make views-compare`` at
+the slow and fast corners below). Counted from the clock edge at the macro's pin instead, an input budget grows
+and an output budget shrinks by the insertion delay of `Clocks`_.
 
 .. list-table:: Port budgets (SDC)
    :header-rows: 1
@@ -335,7 +414,11 @@ at the slow corner and 0.88 at the fast one, and the Liberty files that sign-off
 cells and the kit's for the SRAMs. The fast model takes the SRAMs' view at -55 C, the kit's only fast one.
 The models describe functional mode, in which ``scan_en`` and ``scan_mode`` are held at 0 and carry no arc.
 
-.. list-table:: Models by port group (r12z views, ``python3 scripts/check_views.py --summary build/flow/views``)
+The scan ports carry the arcs of the chain ends in this mode too: a setup and hold check at each ``scan_in``
+(the first scan flop's scan input) and a clock-to-output arc at each ``scan_out``. They are the
+figures for ``shift`` only in so far as the chip times that mode with the same models.
+
+.. list-table:: Models by port group (r17n views, ``python3 scripts/check_views.py --summary build/flow/views``)
    :header-rows: 1
    :widths: 24 36 20 20
 
@@ -345,54 +428,65 @@ The models describe functional mode, in which ``scan_en`` and ``scan_mode`` are 
      - fast
    * - ``clk``
      - insertion delay, pin capacitance
-     - 2.64 to 4.34 ns, 0.68 pF
-     - 1.39 to 2.30 ns, 0.55 pF
+     - 1.82 to 3.44 ns, 0.26 pF
+     - 0.82 to 1.68 ns, 0.22 pF
    * - ``cmd_clk``
      - insertion delay, pin capacitance
-     - 1.24 to 1.30 ns, 0.65 pF
-     - 0.82 to 0.89 ns, 0.54 pF
+     - 1.20 to 1.27 ns, 0.63 pF
+     - 0.80 to 0.86 ns, 0.52 pF
    * - detector inputs
      - setup, hold, capacitance
-     - -0.20 ns, 3.05 ns, 66 to 244 fF
-     - -0.53 ns, 1.55 ns, 52 to 193 fF
+     - 0.72 ns, 2.01 ns, 5 to 157 fF
+     - 0.17 ns, 0.87 ns, 5 to 129 fF
    * - ``det_ready``
-     - clock to output at 10 fF
-     - 5.17 to 5.24 ns
-     - 2.47 to 2.49 ns
+     - clock to output at 10 fF, pin capacitance
+     - 4.31 to 4.37 ns, 41 fF
+     - 1.89 to 1.90 ns, 32 fF
    * - ``res_ready``
      - setup, hold, capacitance
-     - -0.48 ns, 2.20 ns, 113 fF
-     - -0.58 ns, 1.37 ns, 91 fF
+     - -0.13 ns, 1.75 ns, 6 fF
+     - -0.14 ns, 0.82 ns, 6 fF
    * - result outputs
-     - clock to output at 20 fF
-     - 4.35 to 5.74 ns
-     - 2.11 to 2.81 ns
+     - clock to output at 20 fF, pin capacitance
+     - 3.58 to 3.95 ns, 5 to 121 fF
+     - 1.58 to 1.71 ns, 4 to 96 fF
    * - command inputs
      - setup, hold, capacitance
-     - 2.35 ns, 0.47 ns, 28 to 291 fF
-     - 0.68 ns, 0.45 ns, 28 to 235 fF
+     - 2.38 ns, 0.44 ns, 28 to 290 fF
+     - 0.70 ns, 0.43 ns, 28 to 234 fF
    * - command outputs
      - clock to output at 20 fF, pin capacitance
-     - 2.21 to 2.49 ns, 166 to 225 fF
-     - 1.31 to 1.39 ns, 130 to 177 fF
+     - 2.19 to 2.45 ns, 163 to 223 fF
+     - 1.28 to 1.37 ns, 128 to 175 fF
    * - ``rst_n``, ``cmd_rst_n``
      - setup, capacitance
-     - 0.42 ns, 145 to 333 fF
-     - 0.12 ns, 119 to 266 fF
+     - 0.34 ns, 6 to 144 fF
+     - 0.06 ns, 6 to 119 fF
+   * - ``scan_in``
+     - setup, hold, capacitance
+     - -0.58 ns, 1.97 ns, 3 to 302 fF
+     - -0.19 ns, 0.89 ns, 3 to 239 fF
+   * - ``scan_out``
+     - clock to output, pin capacitance
+     - 2.42 to 4.06 ns, 2 to 184 fF
+     - 1.35 to 1.78 ns, 2 to 146 fF
    * - ``scan_mode``, ``scan_en``
      - capacitance
      - 26 fF, 18 fF
-     - 22 fF, 18 fF
+     - 22 fF, 17 fF
 
 Setup and hold are the worst of each group, counted from the clock edge at the macro's pin, and the insertion
-delay counts from an ideal edge there. Against the models of r2, ``det_ready`` and the latest result outputs come
-about 2 ns later at the slow corner, and ``scan_mode`` loads the chip with 26 fF instead of 1.46 pF.
+delay counts from an ideal edge there. Against the models of r12z (before the fifth to ninth ECO passes) the
+``clk`` pin loads the chip with 0.26 pF instead of 0.68 pF, the largest detector input with 157 fF instead of
+244 fF and ``res_ready`` with 6 fF instead of 113 fF, and the latest result output comes 1.8 ns earlier at the
+slow corner. The fifth pass put a buffer beside each port whose net meets logic, and the seventh routed the
+root net ``clk`` inside its pins' box; the share of each pass in these changes was not measured.
 
 ``make views-compare`` times each port group twice at each corner with the same SDC: on the final database with
 its SPEF, and on the model inside a wrapper whose port delays are moved by the block's mean arrival. The table
-gives the worst slack of each group.
+gives the worst slack of each group (r17n, ``build/flow/views_compare/table.txt``, case ``budgets``).
 
-.. list-table:: Worst slack, block and model, at the port budgets (r12z, ``make views-compare``)
+.. list-table:: Worst slack, block and model, at the port budgets (r17n, ``make views-compare``)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -403,89 +497,88 @@ gives the worst slack of each group.
      - fast model
      - model - block
    * - detector in, setup
-     - 0.440 ns
-     - 1.285 ns
-     - 2.966 ns
-     - 3.333 ns
-     - +0.845, +0.367
+     - 0.805 ns
+     - 1.213 ns
+     - 3.031 ns
+     - 3.226 ns
+     - +0.408, +0.195
    * - detector in, hold
-     - 0.125 ns
-     - 0.319 ns
-     - -0.033 ns
-     - 0.127 ns
-     - +0.194, +0.160
+     - 0.247 ns
+     - 0.570 ns
+     - 0.109 ns
+     - 0.223 ns
+     - +0.324, +0.114
    * - detector out, setup
-     - 2.423 ns
-     - 2.067 ns
-     - 3.694 ns
-     - 3.528 ns
-     - -0.356, -0.166
+     - 2.459 ns
+     - 2.351 ns
+     - 3.703 ns
+     - 3.629 ns
+     - -0.109, -0.074
    * - detector out, hold
-     - 1.828 ns
-     - 1.768 ns
-     - 0.711 ns
-     - 0.678 ns
-     - -0.059, -0.033
+     - 1.795 ns
+     - 1.617 ns
+     - 0.702 ns
+     - 0.650 ns
+     - -0.178, -0.052
    * - result in, setup
-     - -0.177 ns
-     - 0.519 ns
-     - 2.004 ns
-     - 2.307 ns
-     - +0.696, +0.304
+     - 0.621 ns
+     - 0.968 ns
+     - 2.260 ns
+     - 2.436 ns
+     - +0.346, +0.175
    * - result in, hold
-     - 0.878 ns
-     - 1.091 ns
-     - 0.124 ns
-     - 0.283 ns
-     - +0.214, +0.159
+     - 0.475 ns
+     - 0.787 ns
+     - 0.168 ns
+     - 0.279 ns
+     - +0.312, +0.110
    * - result out, setup
-     - 0.902 ns
-     - 0.546 ns
-     - 2.292 ns
-     - 2.126 ns
-     - -0.356, -0.166
+     - 1.809 ns
+     - 1.701 ns
+     - 2.813 ns
+     - 2.740 ns
+     - -0.107, -0.073
    * - result out, hold
-     - 0.960 ns
-     - 0.901 ns
-     - 0.343 ns
-     - 0.311 ns
-     - -0.059, -0.033
+     - 0.945 ns
+     - 0.768 ns
+     - 0.357 ns
+     - 0.306 ns
+     - -0.177, -0.052
    * - command in, setup
      - 6.492 ns
-     - 6.997 ns
-     - 8.970 ns
-     - 9.192 ns
-     - +0.506, +0.221
+     - 6.985 ns
+     - 8.972 ns
+     - 9.187 ns
+     - +0.493, +0.216
    * - command in, hold
-     - 0.709 ns
-     - 0.728 ns
-     - 0.291 ns
-     - 0.327 ns
-     - +0.019, +0.036
+     - 0.714 ns
+     - 0.739 ns
+     - 0.294 ns
+     - 0.331 ns
+     - +0.025, +0.037
    * - command out, setup
-     - 9.377 ns
-     - 9.167 ns
-     - 10.141 ns
-     - 10.036 ns
-     - -0.211, -0.104
+     - 9.386 ns
+     - 9.187 ns
+     - 10.145 ns
+     - 10.045 ns
+     - -0.200, -0.100
    * - command out, hold
-     - 0.930 ns
-     - 0.945 ns
-     - 0.409 ns
+     - 0.936 ns
+     - 0.944 ns
      - 0.408 ns
-     - +0.014, -0.001
+     - 0.405 ns
+     - +0.009, -0.003
 
-Every difference is larger than the rounding of the kit's views (0.1 ps) and of the models (0.01 ps), the
-smallest being 1 ps at the command outputs' hold at the fast corner. Note that at the fast corner the model passes
-the detector inputs' hold with 0.127 ns where the block misses it by 0.033 ns at ``det_last``, so that hold check
-must be taken from the block.
+Every difference at the port budgets is larger than the rounding of the kit's views (0.1 ps) and of the
+models (0.01 ps), the smallest being 3 ps at the command outputs' hold at the fast corner. The model is
+optimistic wherever the difference is positive: at every input, for setup and hold, at both corners.
 
 Timing both sides again with ``COMPARE_CASES="budgets mean ideal nominal"`` removes one cause at each step and
-splits the differences by cause. This has been done on r2 only. On r12z only the ``budgets`` case was timed, so
-the table below and the four paragraphs after it still carry r2's figures (both corners). The way the models
-and the comparison are written has not changed since r2, but the size of each cause on r12z has not been measured.
+splits the differences by cause. The table gives, for each cause, the change in the difference from one case to
+the next, over the three port groups (r17n, both corners, from the same ``table.txt``; the worst port of a group
+may change between cases).
 
-.. list-table:: Causes of the differences, model minus block (still r2, not measured on r12z)
+.. list-table:: Causes of the differences, model minus block (r17n, slow corner; fast corner in brackets)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -494,51 +587,50 @@ and the comparison are written has not changed since r2, but the size of each ca
      - input hold
      - output setup
      - output hold
-   * - reference register
-     - +0.06 to +0.17 ns
-     - +0.05 to +0.17 ns
-     - -0.06 to -0.17 ns
-     - -0.05 to -0.17 ns
-   * - driving cells
-     - +0.06 to +0.22 ns
-     - -0.06 to -0.24 ns
-     - -0.06 to -0.19 ns
-     - +0.05 to +0.18 ns
-   * - derates
-     - +0.11 to +0.29 ns
-     - +0.06 to +0.19 ns
+   * - reference register (``budgets`` to ``mean``)
+     - +0.09 to +0.15 ns (+0.05 to +0.06)
+     - +0.09 to +0.15 ns (+0.05 to +0.06)
+     - -0.09 to -0.15 ns (-0.05 to -0.06)
+     - -0.09 to -0.15 ns (-0.05 to -0.06)
+   * - driving cells (``mean`` to ``ideal``)
+     - -0.01 to +0.18 ns (+0.02 to +0.06)
+     - -0.16 to +0.03 ns (-0.07 to -0.02)
+     - -0.12 to +0.04 ns (-0.06 to -0.01)
+     - -0.03 to +0.11 ns (+0.01 to +0.06)
+   * - derates (``ideal`` to ``nominal``)
+     - +0.21 to +0.27 ns (+0.09 to +0.11)
+     - +0.09 to +0.15 ns (+0.06 to +0.07)
      - 1 ps or less
      - 1 ps or less
-   * - what remains
-     - 4 ps or less
+   * - what remains (``nominal``)
      - under 1 ps
-     - +1 to +13 ps
-     - -1 to -14 ps
+     - under 1 ps
+     - +1 to +9 ps (+1 to +11)
+     - -1 to -8 ps (-1 to -8)
 
 The block's budgets count from one register near the mean arrival, whose clock path carries the 5% derate, late
 for setup and early for hold. The model cannot see that register, and the wrapper counts from the mean itself.
 
 The chip's drivers see each pin's capacitance as one lump, and the model adds its internal delays, measured
 from ideal edges, on top. In the block the same driver sees the wire's resistance, and the first cell behind the
-pin a slower edge. At the clock pins (0.57 pF and 0.75 pF at the slow corner on r2, mostly wire) this makes the
-model's internal clock arrive later than the block's, which is the whole of the row at the outputs.
+pin a slower edge. The command group, whose inputs and clock pin carry the most wire (up to 290 fF and 0.63 pF
+at the slow corner), shows the largest share, at the slow corner with the opposite sign to the stream ports.
 
 The models' setup and hold values carry no derate. The chip's derate reaches the clock-to-output arcs, which then
 agree with the block, but not the setup and hold arcs, so the block's own 5% on its internal data and clock paths
 is missing at the inputs.
 
-What remains after these three is 4 ps or less, except at the command outputs, whose clock-to-output is 11 to
-14 ps shorter in the model, early and late. Timed again with every output load at 1 fF, the first point of the
-models' load tables, model and block agree within 1 ps at every output. At 374 fF, the second point, the model's
-clock-to-output is 17 to 30 ps shorter at the detector and result outputs and up to 0.23 ns shorter at the
-command outputs (slow corner, ``FLOW_COMPARE_LOAD``). The model behaves as if the chip's load hung on the cell
-that drives the output, while in the block it hangs at the end of the output wire, whose resistance adds to the
-delay. The command outputs have the longest wires inside the block (190 to 279 fF of pin capacitance on r2, 166
-to 225 fF on r12z), so the chip should keep their load small or time them with the netlist and SPEF.
+What remains after these three is under 1 ps at the inputs and 1 to 2 ps at the stream outputs. At the command
+outputs the model's clock-to-output is 8 to 11 ps shorter, early and late. This was split further on the first
+routed layout only: there, timed again with every output load at 1 fF, the first point of the models' load
+tables, model and block agreed within 1 ps at every output, so the model behaves as if the chip's load hung on
+the cell that drives the output, while in the block it hangs at the end of the output wire, whose resistance adds
+to the delay. The command outputs have the longest wires inside the block (163 to 223 fF of pin capacitance on
+r17n), so the chip should keep their load small or time them with the netlist and SPEF.
 
-The models of r12z are therefore optimistic at the inputs, by up to 0.85 ns for setup and 0.21 ns for hold at
-the slow corner (0.37 ns and 0.16 ns at the fast corner), against 0.63 ns and 0.22 ns on r2, and pessimistic for
-output setup by up to 0.36 ns. A chip path into the block whose slack on the model is smaller than these figures
+The models of r17n are therefore optimistic at the inputs, by up to 0.49 ns for setup and 0.32 ns for hold at the
+slow corner (0.22 ns and 0.11 ns at the fast corner), and pessimistic for output setup by up to 0.20 ns and for
+output hold by up to 0.18 ns. A chip path into the block whose slack on the model is smaller than these figures
 is held to the port budgets above instead.
 
 Scan
@@ -547,7 +639,7 @@ Scan
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, both on the left edge. Chains 0 to 6 hold the ``clk``
 flops in seven horizontal bands, and chain 7 holds the ``cmd_clk`` flops.
 
-.. list-table:: Chains (r12z, stitch report ``build/flow/reports/scan_chains.txt`` and ``make scan-check``)
+.. list-table:: Chains (r17n, stitch report ``build/flow/reports/scan_chains.txt`` and ``make scan-check``)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -561,11 +653,10 @@ flops in seven horizontal bands, and chain 7 holds the ``cmd_clk`` flops.
      - ``cmd_clk``
      - 147
 
-``make scan-check`` shifted through all eight chains of the final database of r12z (10,101 scan flops, none off
-a chain). The longest chain takes 1,422 shift cycles, 56.9 us at 25 MHz. That check shifts in a Verilator run
-without cell delays. In s7's timing of the shift mode no scan port misses, but one chain link inside the
-register file misses hold at every corner (``u_fit/u_regfile/entry[173]`` to the scan input of ``entry[973]``,
--0.028 ns slow, -0.147 ns typical, -0.194 ns fast), so a shift at the fast corner is not yet assured on r12z.
+``make scan-check`` shifted through all eight chains of r17n's final database (10,101 scan flops, none off a
+chain), in ``make signoff`` at the end of s12. The longest chain takes 1,422 shift cycles, 56.9 us at 25 MHz.
+That check shifts in a Verilator run without cell delays. s14 times the ``shift`` mode at the slow, typical and
+fast corners, and every setup and hold item of it passes, the chain links and the scan ports included.
 
 .. list-table:: Test controls by mode (SDC)
    :header-rows: 1
@@ -591,29 +682,12 @@ shifting. Capture with ``scan_mode`` high and ``scan_en`` low has no SDC of its 
 Open items
 ----------
 
-The rows of ``signoff/pending`` below are the checks that s10 left open on r16f. s10 did not run DRC; the DRC run on r16f beside it passed in 4,894 s. No net is over the antenna ratio in s10.
+``signoff/pending`` has no row (the file is removed): s14 on r17n passed every check with the release bars. What the sign-off does not
+cover, and what these notes leave to the chip:
 
-.. list-table:: Open items (s10 on r16f, ``signoff/pending``)
-   :header-rows: 1
-   :widths: 16 84
-
-   * - check
-     - figure
-   * - slack
-     - Every setup item passes (+0.014 ns at the slow corner, +1.663 ns typical, +2.258 ns fast) and every
-       ``func`` hold item (+0.144 / +0.087 / +0.051 ns). Output hold in ``shift`` at ``scan_out[0]`` (from
-       ``u_bank_a/gate_error[46]``) misses by 0.020 / 0.040 / 0.042 ns at the slow, typical and fast corners:
-       for the chip, 42 ps more delay on its side of ``scan_out[0]`` in shift mode.
-   * - clocks
-     - Clock slew 232 ps at 8 register clock pins at the typical corner (limit 150 ps), worst
-       ``u_fit/u_regfile/entry[647]``. Port skew passes at every corner (0.183 ns at the slow corner, 0 of 156
-       port registers over 0.5 ns).
-   * - electrical
-     - 2 slew misses at the slow corner, ``u_bank_b/_0870_/A2`` and ``_0868_/A2`` (2.542 ns against 2.507 ns),
-       the loads of one net that global routing takes round the bank SRAMs; no capacitance or fanout miss, and
-       every switching port has a buffer.
-   * - record
-     - ``runs/signoff.csv`` still holds s2 on r2. s10 moved setup slack (+0.014 against -2.318 ns), hold slack,
-       cell area (1.474e6 against 1.357e6 um²), wire length (6.08e6 against 5.77e6 um), power (91.8 against
-       86.6 mW) and the endpoint counts beyond their tolerances. The record is renewed with
-       ``signoff run --record`` after the closing run only.
+- Capture mode (``scan_mode`` high, ``scan_en`` low) has no SDC and has not been timed.
+- The chip's rules across the outline, such as well spacing to its own cells, have not been checked.
+- No peak current and no power at the slow or fast corner were computed.
+- The models are optimistic at the inputs by the margins of `Timing at the pins`_; chip paths with less slack
+  than those are held to the port budgets.
+- Release 1.0 waits for run r18, the rebuild of the committed flow from one commit.

@@ -191,3 +191,54 @@ Sign-off s12::
 Worst slack from its timing tables: setup +0.013 ns slow (``following[5]``), +1.665 typical, +2.260 fast;
 hold +0.144 slow, +0.088 typical, +0.051 ns fast, the same in ``shift``. Both pending rows are removed and
 the ninth pass's views are committed.
+
+Sign-off s13 and s14 on r17n
+----------------------------
+
+r17n is r17's folder after the ninth pass: everything in it was made by the committed flow from an empty
+``build/``, the first eight passes at 766844c and the ninth at 2e5268e. s13 is ``signoff run
+signoff/popa_fdp.toml --record -j 6`` at commit 1cf0186, started at 11:20 on 2026-12-24::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 822 s
+    PASS  clocks       16 of 16 items passed, 1529 s
+    PASS  electrical   19 of 19 items passed, 816 s
+    PASS  drc          3 of 3 items passed, 4935 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row popa_fdp:record: remove the row
+    SIGNOFF FAIL popa_fdp (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+It wrote ``runs/signoff.csv`` from its figures (setup +0.012908 ns, hold +0.050861 ns, cell area 1.4745e6 um²,
+wire length 6.0818e6 um, power 91.757 mW, 46,333 timed endpoints). The record row was removed, which left
+``signoff/pending`` empty, and the file was deleted.
+
+s14 is ``signoff run signoff/popa_fdp.toml --release -j 6`` at commit d85f4fd on the same folder, started at
+14:12 and ended at 14:57 (DRC 2,278 s into the run, mutants last at 2,460 s)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 719 s
+    PASS  clocks       16 of 16 items passed, 1110 s
+    PASS  electrical   19 of 19 items passed, 706 s
+    PASS  ir           2 of 2 items passed, 2124 s
+    PASS  drc          3 of 3 items passed, 2278 s
+    PASS  mutants      2 of 2 items passed, 2460 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS popa_fdp: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal s13's: setup +0.013 ns slow (``g_context[0].u_context/following[5]``), +1.665 typical, +2.260
+fast; hold +0.144 / +0.088 / +0.051 ns in ``func`` and ``shift``; scan output hold +0.159 ns at the fast corner
+(``scan_out[1]``); port skew 0.184 ns for ``clk`` and 0.030 ns for ``cmd_clk`` at the slow corner, 0 port
+registers over; clock slew 109 ps at worst (typical corner, limit 150 ps); worst data slew 0.561 ns against
+0.595 ns at ``u_tbl`` ``A_DIN[8]`` (slow); IR drop 0.146% on VDD and 0.083% on VSS; power 91.76 mW
+(clock tree 30.22 mW); 0 antenna nets, 0 router violations, 0 opens and shorts, LVS 175,118 instances and
+80,775 nets matched.
+
+The own checks on r17n: ``make xcheck`` (8 passed) and ``make scan-check`` (9 passed, 10,101 scan flops) ran
+in ``make signoff`` after s12; ``make check-floorplan-final`` (27.0%, 22,812 cells), ``make check-views``
+(pass) and ``make port-clocks`` ran on their own at 1cf0186, since s12's ``make signoff`` stopped before
+them with the session. ``make views-compare COMPARE_CASES="budgets mean ideal nominal"`` ran at 1cf0186 too;
+its table is in the integration notes.
+
+r18, ``make signoff`` in a fresh clone of 1cf0186 with an empty ``build/`` on eight threads, started at 11:13
+and is to rebuild r17n from one commit for release 1.0; it was in its first ECO pass at 15:05.

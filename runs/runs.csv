@@ -54,3 +54,5 @@ t8,2026-12-24,"73856a7 trial (eighth pass recipe on r17's routed database standi
 t9,2026-12-24,"766844c trial (ninth pass: slew split round the SRAMs, r17 eco8; four threads; not committed)",eco9 (flow extraction),-0.036,-0.073,+0.051 (flow),,0 (router),,,"u_bank_b/net14972 split at the bank SRAMs' east end: no slew miss left; a new setup miss of -0.036 ns not yet read; runs/r17_fresh_build.rst"
 r17n,2026-12-24,"r17 continued with the ninth pass (flow/eco_slew.tcl as committed with this row)",final (signoff s12 running at the commit),met (flow extraction),0,+0.051 (flow),,0 (router),,,"2 nets split round the SRAMs, 5 register-file clock leaves routed again, no repair; no slew miss and no register clock pin over 0.17 ns on the flow's extraction; runs/r17_fresh_build.rst"
 t9b,2026-12-24,"trial (ninth pass with the eighth pass's repair after the edits; r17 eco8; six threads)",eco9 (flow extraction),-0.005,-0.005,+0.051 (flow),,0 (router),,,"no clock pin over 0.17 ns; repair's pin swaps cost setup once routed; not kept"
+s13,2026-12-24,"1cf0186 (signoff --record -j 6 on r17n, the r17 folder through the ninth pass)",signoff,+0.013,0,"+0.144 slow, +0.051 fast",,0,1474520,,"SIGNOFF FAIL, 30 passed; failed record only, on its stale pending row; runs/signoff.csv renewed; DRC 4,935 s; runs/r17_fresh_build.rst"
+s14,2026-12-24,"d85f4fd (signoff --release -j 6 on r17n)",signoff,+0.013,0,"+0.144 slow, +0.051 fast",,0,1474520,,"SIGNOFF PASS, 31 passed, signoff/pending empty; IR 0.146% VDD, 0.083% VSS; 91.76 mW; runs/r17_fresh_build.rst"
