@@ -241,4 +241,7 @@ them with the session. ``make views-compare COMPARE_CASES="budgets mean ideal no
 its table is in the integration notes.
 
 r18, ``make signoff`` in a fresh clone of 1cf0186 with an empty ``build/`` on eight threads, started at 11:13
-and is to rebuild r17n from one commit for release 1.0; it was in its first ECO pass at 15:05.
+and is to rebuild r17n from one commit for release 1.0. Its routed database ``route.odb`` (before the ECO
+passes) has the same MD5 as r17's (b3208121ebc0d62057862d19a8bec508), and its logs through the first pass's
+repair give r17's figures line for line, so the flow repeats exactly at eight threads in another folder.
+It was in its first ECO pass at 15:05.
