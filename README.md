@@ -44,7 +44,7 @@ Open:
 - r17n's build spans two flow commits (766844c to the eighth pass, 2e5268e for the ninth); r18 is the first
   build of the whole committed flow from one commit.
 
-CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty HOME in 877 s on 2026-12-24.
+CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 81da085 with an empty HOME in 775 s (6 of 6 groups) on 2026-12-24.
 
 ## Targets and results
 
