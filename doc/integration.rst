@@ -621,9 +621,10 @@ agree with the block, but not the setup and hold arcs, so the block's own 5% on 
 is missing at the inputs.
 
 What remains after these three is under 1 ps at the inputs and 1 to 2 ps at the stream outputs. At the command
-outputs the model's clock-to-output is 8 to 11 ps shorter, early and late. This was split further on the first
-routed layout only: there, timed again with every output load at 1 fF, the first point of the models' load
-tables, model and block agreed within 1 ps at every output, so the model behaves as if the chip's load hung on
+outputs the model's clock-to-output is 8 to 11 ps shorter, early and late. Timed again in the ``nominal`` case with every
+output load at 1 fF, the first point of the models' load tables (``FLOW_COMPARE_LOAD=0.001``, both sides run
+with ``flow/views_compare.tcl`` at commit 1cf0186), model and block agree within 1 ps at every output at both
+corners, so the model behaves as if the chip's load hung on
 the cell that drives the output, while in the block it hangs at the end of the output wire, whose resistance adds
 to the delay. The command outputs have the longest wires inside the block (163 to 223 fF of pin capacitance on
 r17n), so the chip should keep their load small or time them with the netlist and SPEF.
