@@ -244,4 +244,5 @@ r18, ``make signoff`` in a fresh clone of 1cf0186 with an empty ``build/`` on ei
 and is to rebuild r17n from one commit for release 1.0. Its routed database ``route.odb`` (before the ECO
 passes) has the same MD5 as r17's (b3208121ebc0d62057862d19a8bec508), and its logs through the first pass's
 repair give r17's figures line for line, so the flow repeats exactly at eight threads in another folder.
-The first ECO pass's result ``eco.odb`` has r17's MD5 too (431a06b28789191d170637c503a14674, at 15:52).
+The first ECO pass's result ``eco.odb`` has r17's MD5 too (431a06b28789191d170637c503a14674, at 15:52), and
+so has the second pass's ``eco2.odb`` (b6b9016d222cab4532a4cedb2b41b289, at 16:44).

@@ -38,8 +38,8 @@ Open:
 - Release 1.0 is not yet made. Its run, r18, is `make signoff` in a fresh clone of commit 1cf0186 with an empty
   `build/` on eight threads, brought up to the later commits (none of which touches a flow input) before its
   sign-off step, started 2026-12-24 at 11:13 and still
-  in its ECO passes at this commit. Its routed database before the ECO passes and the result of its first ECO
-  pass are bit for bit r17's (same MD5), so it is expected to repeat r17n exactly. Release 1.0 follows if it ends SIGNOFF PASS with the figures below; the
+  in its ECO passes at this commit. Its routed database before the ECO passes and the results of its first two
+  ECO passes are bit for bit r17's (same MD5), so it is expected to repeat r17n exactly. Release 1.0 follows if it ends SIGNOFF PASS with the figures below; the
   release run is then run with `--release`, recorded in `runs/`, and tagged `v1.0`.
 - r17n's build spans two flow commits (766844c to the eighth pass, 2e5268e for the ninth); r18 is the first
   build of the whole committed flow from one commit.
