@@ -10,8 +10,8 @@ domains (core and command link).
 ![Routed layout](doc/layout.png)
 
 The final layout r17n (`make signoff` in a fresh clone of commit 766844c with an empty `build/`, continued
-through the ninth ECO pass of commit 2e5268e), as signed off by `signoff` run s14 (`flow/picture.py` on its
-GDS): Metal2 to Metal5 and the TopMetal1 supply straps, the four accumulation SRAMs across the west column, the
+through the ninth ECO pass of commit 2e5268e), drawn by `flow/picture.py` from its final GDS at run s12; s13 and
+s14 judged the same GDS file, unchanged since it was written: Metal2 to Metal5 and the TopMetal1 supply straps, the four accumulation SRAMs across the west column, the
 result SRAM at the top right, the table SRAM east of the centre, the notch at the lower right.
 
 ## Status
@@ -94,7 +94,7 @@ were run on their own at commit 1cf0186 (the same database; s12's `make signoff`
 |---|---|---|
 | four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed, self-test fails as it must (r17n) |
 | scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed on r17n: seven `clk` chains of 1,422 and one `cmd_clk` chain of 147, 10,101 scan flops, none off a chain |
-| floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (r12's and r17's first placement) |
+| floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (r12's first placement, and r17's at commit 929b959: utilization 51.57%, cluster box 24.87%) |
 | fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 27.0% of the core on r17n (limit 40%), 22,812 cells; its self-test rejects a spread cluster (106%) |
 | clock arrival by group | `make port-clocks` | r17n, see Targets and results |
 | hand-off views against the outline, pins and each other | `make check-views` | pass on r17n's views; its self-test rejects each of nine broken copies |
