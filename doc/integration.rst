@@ -7,20 +7,27 @@ places it beside the detector readout block, feeds it through TopMetal1 straps a
 resets and the test controls. The ports and registers are specified in :doc:`interface`, and the outline, grid
 and clock trees in :doc:`floorplan`.
 
-Every figure below comes from one layout, r17n, unless a line names another run: ``make signoff`` in a fresh
-clone of commit 766844c with an empty ``build/`` (run r17, eight threads), taken on in the same folder through
-the ninth ECO pass of commit 2e5268e (``runs/r17_fresh_build.rst``). The sign-off runs s13 (with ``--record``,
-at commit 1cf0186) and s14 (with ``--release``, at commit d85f4fd) judged it; ``make views-compare`` and
-``make port-clocks`` ran on it at commit 1cf0186. The committed hand-off views are r17n's (commit 8833b5d),
-and the ``rebuilt`` check of s13 and s14 found each equal to a fresh build (4 of 4).
+These notes describe release 1.0, whose run is r18: ``make signoff`` in a fresh clone of commit 1cf0186 with an
+empty ``build/`` on eight threads, the whole committed flow from one commit (``runs/r18_release.rst``). Its
+final database has the same MD5 as that of r17n, the layout on which the project's analyses were first made
+(``make signoff`` in a fresh clone of commit 766844c, run r17, taken on in the same folder through the ninth
+ECO pass of commit 2e5268e, whose flow inputs are those of 1cf0186; ``runs/r17_fresh_build.rst``), and so has
+every database between them, from the routed one through each ECO pass. The two GDS files differ only in the
+dates of their records. A figure below that names r17n is therefore r18's too.
 
-The block is signed off on r17n: s14, the whole ``signoff`` run with the release bars
-(``signoff run signoff/popa_fdp.toml --release``), ended **SIGNOFF PASS** with 31 groups passed, DRC included,
-and no row in ``signoff/pending`` (the file is removed). Setup is met at every corner (+0.013 ns at the slow corner) and hold in both
-modes at every corner (+0.051 ns at the fast corner), the port registers lie within 0.19 ns of their clock's
-mean arrival at the slow corner, and no clock pin sees more than 110 ps of slew at the typical corner. Release
-1.0 is to be built from one commit by run r18 (``make signoff`` in a fresh clone with an empty ``build/``),
-which was still running when these notes were written; these notes are renewed from it if any figure moves.
+Sign-off runs: s13 (with ``--record``, commit 1cf0186) and s14 (with ``--release``, commit d85f4fd) on r17n;
+s15 (the run inside ``make signoff``) and s16 (with ``--release``) on r18 at commit ef97ecf. s16's figures
+equal s14's in every entry of its report but the RTL simulation's wall-clock time. ``make views-compare`` and
+``make port-clocks`` ran on r17n at commit 1cf0186, and ``make port-clocks`` again on r18 inside
+``make signoff``. The committed hand-off views are r17n's (commit 8833b5d), and the ``rebuilt`` check of s13,
+s14, s15 and s16 found each equal to a fresh build (4 of 4).
+
+The block is signed off for release 1.0: s16, the whole ``signoff`` run with the release bars
+(``signoff run signoff/popa_fdp.toml --release``) on r18, ended **SIGNOFF PASS** with 31 groups passed, DRC
+included, and no row in ``signoff/pending`` (the file is removed). Setup is met at every corner (+0.013 ns at
+the slow corner) and hold in both modes at every corner (+0.051 ns at the fast corner), the port registers lie
+within 0.19 ns of their clock's mean arrival at the slow corner, and no clock pin sees more than 110 ps of slew
+at the typical corner.
 
 Hand-off views
 --------------
@@ -683,12 +690,11 @@ shifting. Capture with ``scan_mode`` high and ``scan_en`` low has no SDC of its 
 Open items
 ----------
 
-``signoff/pending`` has no row (the file is removed): s14 on r17n passed every check with the release bars. What the sign-off does not
-cover, and what these notes leave to the chip:
+``signoff/pending`` has no row (the file is removed): s14 on r17n and s16 on r18 passed every check with the
+release bars. What the sign-off does not cover, and what these notes leave to the chip:
 
 - Capture mode (``scan_mode`` high, ``scan_en`` low) has no SDC and has not been timed.
 - The chip's rules across the outline, such as well spacing to its own cells, have not been checked.
 - No peak current and no power at the slow or fast corner were computed.
 - The models are optimistic at the inputs by the margins of `Timing at the pins`_; chip paths with less slack
   than those are held to the port budgets.
-- Release 1.0 waits for run r18, the rebuild of the committed flow from one commit.

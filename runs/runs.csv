@@ -56,3 +56,6 @@ r17n,2026-12-24,"r17 continued with the ninth pass (flow/eco_slew.tcl as committ
 t9b,2026-12-24,"trial (ninth pass with the eighth pass's repair after the edits; r17 eco8; six threads)",eco9 (flow extraction),-0.005,-0.005,+0.051 (flow),,0 (router),,,"no clock pin over 0.17 ns; repair's pin swaps cost setup once routed; not kept"
 s13,2026-12-24,"1cf0186 (signoff --record -j 6 on r17n, the r17 folder through the ninth pass)",signoff,+0.013,0,"+0.144 slow, +0.051 fast",,0,1474520,,"SIGNOFF FAIL, 30 passed; failed record only, on its stale pending row; runs/signoff.csv renewed; DRC 4,935 s; runs/r17_fresh_build.rst"
 s14,2026-12-24,"d85f4fd (signoff --release -j 6 on r17n)",signoff,+0.013,0,"+0.144 slow, +0.051 fast",,0,1474520,,"SIGNOFF PASS, 31 passed, signoff/pending empty; IR 0.146% VDD, 0.083% VSS; 91.76 mW; runs/r17_fresh_build.rst"
+r18,2026-12-24,"1cf0186 (make signoff in a fresh clone, empty build/, eight threads; brought up to ef97ecf, no flow input changed)",final (views and own checks),+0.013,0,"+0.144 slow, +0.051 fast",198 (before repair),0,1474518,,"release 1.0 run; every database from route.odb to final.odb has r17n's MD5; GDS differs only in record dates; flow about 9 h 30 min in two spans; runs/r18_release.rst"
+s15,2026-12-24,"ef97ecf (the signoff -j 8 run inside r18's make signoff)",signoff,+0.013,0,"+0.144 slow, +0.051 fast",,0,1474518,,"SIGNOFF PASS, 31 passed; rebuilt 4 of 4; record 18 of 18; DRC 4,915 s beside s16; own checks pass; runs/r18_release.rst"
+s16,2026-12-24,"ef97ecf (signoff --release -j 6 on r18, beside s15)",signoff,+0.013,0,"+0.144 slow, +0.051 fast",,0,1474518,,"SIGNOFF PASS, 31 passed, signoff/pending empty; figures equal s14's (92 of 93; the other is RTL simulation time); 37 min; runs/r18_release.rst"

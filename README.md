@@ -9,50 +9,54 @@ domains (core and command link).
 
 ![Routed layout](doc/layout.png)
 
-The final layout r17n (`make signoff` in a fresh clone of commit 766844c with an empty `build/`, continued
-through the ninth ECO pass of commit 2e5268e), drawn by `flow/picture.py` from its final GDS at run s12; s13 and
-s14 judged the same GDS file, unchanged since it was written: Metal2 to Metal5 and the TopMetal1 supply straps, the four accumulation SRAMs across the west column, the
-result SRAM at the top right, the table SRAM east of the centre, the notch at the lower right.
+The final layout r17n, drawn by `flow/picture.py` from its final GDS at run s12: Metal2 to Metal5 and the
+TopMetal1 supply straps, the four accumulation SRAMs across the west column, the result SRAM at the top right,
+the table SRAM east of the centre, the notch at the lower right. The release run r18 rebuilt the same layout
+from one commit: its final database has r17n's MD5, and its GDS differs only in the dates of its records.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, the one that added this section. Its run, r18, is `make signoff` in a fresh clone of commit
+1cf0186 with an empty `build/` on eight threads, brought up to commit ef97ecf (no flow input changed) before
+its sign-off step: synthesis, floorplan, tree, global and detailed routing, the nine ECO passes, the final
+database, GDS and hand-off views, the whole `signoff` run, and the own checks (`runs/r18_release.rst`). Every
+database it wrote, from the routed one through each ECO pass to `final.odb`, has the MD5 of r17n's. It was
+judged twice at commit ef97ecf:
+
+- s15, the `signoff` run inside `make signoff` (eight threads): **SIGNOFF PASS**, 31 groups passed. Its
+  figures equal s14's but for branch coverage, 99.26% with every bench against 99.07% by the design's own bench
+  alone, which is what a release run counts (s15 gives that figure in a note), and the RTL simulation's time.
+- s16, `signoff run signoff/popa_fdp.toml --release` (six threads, beside s15): **SIGNOFF PASS**, 31 groups
+  passed, none open or failed; frozen, levels and faults not applicable. Its figures equal s14's, the README's,
+  in 92 of 93 entries of its report; the other is the RTL simulation's wall-clock time.
+
+The flow took about 9 h 30 min on eight threads (2026-12-24, in two spans, since the machine's session ended
+in the third ECO pass and `make signoff` resumed from its stamps); s16 took 37 minutes.
 
 ## Status
 
-The design is **signed off** on layout r17n: `signoff` run s14 with the release bars ended **SIGNOFF PASS**
-(31 groups passed, DRC included, with no pending row: `signoff/pending` is removed), and the project's own checks pass on it. Release
-1.0 is not yet made: it waits for run r18, the same flow rebuilt from one commit (see Open below).
+The design is **signed off**: the release run r18 ended SIGNOFF PASS with the release bars (s16), with no
+pending row (`signoff/pending` is removed), and the project's own checks pass on it. The same layout, built
+as r17n from two flow commits, passed s13 (`--record`, commit 1cf0186) and s14 (`--release`, commit d85f4fd)
+before it; the figures below come from those runs, and s16 gave the same.
 
-The layout is r17n: `make signoff` in a fresh clone of commit 766844c with an empty `build/` (run r17:
-synthesis, floorplan, tree, global and detailed routing and eight ECO passes of the committed flow, on eight
-threads, 2026-12-23 and 24), taken on in the same folder through the ninth ECO pass of commit 2e5268e
-(`runs/r17_fresh_build.rst`). Its sign-off runs:
+Closed: every target of the specification's sign-off, as the table below gives it.
 
-- s13 (`signoff run signoff/popa_fdp.toml --record`, commit 1cf0186, 6 threads): every group passed, DRC
-  included (4,935 s), except `record`, which failed only because its pending row had nothing left to hold.
-  It renewed `runs/signoff.csv`; the row is removed and `signoff/pending` is gone.
-- s14 (`signoff run signoff/popa_fdp.toml --release`, commit d85f4fd, 6 threads): **SIGNOFF PASS**, 31 groups passed, none open, none failed; frozen, levels and faults not applicable
-  (`runs/r17_fresh_build.rst`, verdict lines there).
+Open: nothing in `signoff/pending`. What the sign-off does not cover is listed in `doc/integration.rst`, Open
+items: the capture mode is not timed, the chip's rules across the outline are not checked, there is no peak
+current or slow- and fast-corner power, and the timing models are optimistic at the inputs (up to 0.49 ns for
+setup at the slow corner), so a chip path with less slack than that
+is held to the port budgets.
 
-Closed: every target of the specification's sign-off, as the table below gives it from s13 and s14.
-
-Open:
-
-- Release 1.0 is not yet made. Its run, r18, is `make signoff` in a fresh clone of commit 1cf0186 with an empty
-  `build/` on eight threads, brought up to the later commits (none of which touches a flow input) before its
-  sign-off step, started 2026-12-24 at 11:13 and still
-  in its ECO passes at this commit. Its routed database before the ECO passes and the results of its first two
-  ECO passes are bit for bit r17's (same MD5), so it is expected to repeat r17n exactly. Release 1.0 follows if it ends SIGNOFF PASS with the figures below; the
-  release run is then run with `--release`, recorded in `runs/`, and tagged `v1.0`.
-- r17n's build spans two flow commits (766844c to the eighth pass, 2e5268e for the ninth); r18 is the first
-  build of the whole committed flow from one commit.
-
-CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 81da085 with an empty HOME in 775 s (6 of 6 groups) on 2026-12-24.
+CI (`.ci/run`, which calls `make ci`) CI_LINE
 
 ## Targets and results
 
 Figures are from s13 and s14 on r17n (flow of commit 2e5268e; s14's figures equal s13's where both give
-one), at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says
+one), and the release run's s16 on r18 gave the same (`runs/r18_release.rst`), at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says
 otherwise. `runs/signoff.csv` holds s13's main figures.
 
-| target | specification | result (s13/s14 on r17n) | state |
+| target | specification | result (s13/s14 on r17n, equal in s16 on r18) | state |
 |---|---|---|---|
 | core clock | 7.5 ns at the slow corner | setup +0.013 ns slow (TNS 0), +1.665 ns typical, +2.260 ns fast | met |
 | command link clock | 20 ns | met at every corner | met |
@@ -74,10 +78,10 @@ otherwise. `runs/signoff.csv` holds s13's main figures.
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | met |
 | DRC | clean, no waiver | the kit's deck finds nothing (SRAMs black boxes; density is not checked by `signoff`) | met |
 | antennas | none | no net over the ratio | met |
-| hand-off views | equal to the final layout | `rebuilt` 4 of 4 in s13 and s14 | met |
-| figure record | renewed after the closing run | renewed by s13 (`runs/signoff.csv`); s14's `record` item passes against it | met for r17n; renewed again if r18 moves a figure |
+| hand-off views | equal to the final layout | `rebuilt` 4 of 4 in s13, s14, s15 and s16 | met |
+| figure record | renewed after the closing run | renewed by s13 (`runs/signoff.csv`); the `record` item of s14 and s16 passes against it, and r18 moved no figure | met |
 
-Clock arrivals by group at the slow corner on the flow's extraction (`make port-clocks` on r17n): SRAM clock pins
+Clock arrivals by group at the slow corner on the flow's extraction (`make port-clocks` on r17n and r18): SRAM clock pins
 2.424 to 3.398 ns, register file 3.281 to 3.531 ns, execution units 2.587 to 3.171 ns, the rest 2.260 to 3.961
 ns; detector port registers 2.991 to 3.169 ns, result 2.904 to 3.234 ns, command 1.888 to 1.940 ns
 (`doc/integration.rst`, Clocks). Global routing left 198 overflow markers before repair, which detailed routing
@@ -87,17 +91,17 @@ cleared; the router ended with no violation.
 
 `signoff` makes every check of the sign-off. The project's own scripts cover what it does not, and each
 one is seen to fail on a broken input by its self-test. `make signoff` runs the first five after the
-`signoff` run; on r17n, `make xcheck` and `make scan-check` ran in that way after s12, and the other three
-were run on their own at commit 1cf0186 (the same database; s12's `make signoff` stopped before them with the session).
+`signoff` run. On r18 they ran at commit ef97ecf in its folder, once by hand while s15's DRC was still running
+and again inside `make signoff`; r17n gave the same results at commit 1cf0186.
 
 | check | command | result |
 |---|---|---|
-| four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed, self-test fails as it must (r17n) |
-| scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed on r17n: seven `clk` chains of 1,422 and one `cmd_clk` chain of 147, 10,101 scan flops, none off a chain |
+| four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed, self-test fails as it must (r18) |
+| scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed on r18: seven `clk` chains of 1,422 and one `cmd_clk` chain of 147, 10,101 scan flops, none off a chain |
 | floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (r12's first placement, and r17's at commit 929b959: utilization 51.57%, cluster box 24.87%) |
-| fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 27.0% of the core on r17n (limit 40%), 22,812 cells; its self-test rejects a spread cluster (106%) |
-| clock arrival by group | `make port-clocks` | r17n, see Targets and results |
-| hand-off views against the outline, pins and each other | `make check-views` | pass on r17n's views; its self-test rejects each of nine broken copies |
+| fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 27.0% of the core on r18 (limit 40%), 22,812 cells; its self-test rejects a spread cluster (106%) |
+| clock arrival by group | `make port-clocks` | r18, the same table as r17n's, see Targets and results |
+| hand-off views against the outline, pins and each other | `make check-views` | pass on r18's views; its self-test rejects each of nine broken copies |
 | `accum_bank` equal to its frozen version at every output and SRAM port, across the first-shot change of b652529 (Yosys equivalence by induction) | `make equiv-accum` | 1,242 equivalences proven, only `sum_word` unmatched; the self-test with a wrong select fails (run on b652529) |
 | `fit_engine` equal to its version before the per-lane read selects of f21eaa3 | `make equiv-select` | proven (17,741 equivalences when first run at f21eaa3), and proven again at 60e0958 with both sides read from their commits; the self-test leaves 40 unproven and fails |
 
