@@ -771,3 +771,12 @@ Where requests meet
      - The read returns the value before or after the change, the order is free. Both data
        words come from one sample. FIT_CYCLES and FIT_GATES are read by two accesses, so a
        pair read while a measurement ends can come from two measurements.
+
+Release
+-------
+
+Release 1.0 was verified against this document: its release run r18 (``make signoff`` from a fresh clone)
+ended SIGNOFF PASS with the release bars (sign-off run s16), in which the bench group passed 16 of 16 items
+on the RTL and the gate-level group 24 of 24 on r18's final netlist. The bench runs, with the cases of this
+document that each one runs, are listed in :doc:`verification`, Runs; the cold reading of this document and
+the amendments that followed it are recorded in ``runs/interface_cold_reading.rst``.

@@ -246,3 +246,6 @@ passes) has the same MD5 as r17's (b3208121ebc0d62057862d19a8bec508), and its lo
 repair give r17's figures line for line, so the flow repeats exactly at eight threads in another folder.
 The first ECO pass's result ``eco.odb`` has r17's MD5 too (431a06b28789191d170637c503a14674, at 15:52), and
 so has the second pass's ``eco2.odb`` (b6b9016d222cab4532a4cedb2b41b289, at 16:44).
+
+r18 went on to the final database in the next session, every database with r17n's MD5, and ended SIGNOFF PASS
+with and without the release bars: ``runs/r18_release.rst``.
