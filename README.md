@@ -16,7 +16,7 @@ from one commit: its final database has r17n's MD5, and its GDS differs only in 
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, the one that added this section. Its run, r18, is `make signoff` in a fresh clone of commit
+Release 1.0 is the commit tagged `v1.0`; it changes no flow input or RTL since ef97ecf, the commit its runs were judged at. Its run, r18, is `make signoff` in a fresh clone of commit
 1cf0186 with an empty `build/` on eight threads, brought up to commit ef97ecf (no flow input changed) before
 its sign-off step: synthesis, floorplan, tree, global and detailed routing, the nine ECO passes, the final
 database, GDS and hand-off views, the whole `signoff` run, and the own checks (`runs/r18_release.rst`). Every
