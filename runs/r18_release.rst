@@ -137,3 +137,10 @@ On r18 at commit ef97ecf, first by hand in its folder from 22:20 while s15's DRC
   port registers 2.991 to 3.169 ns, result 2.904 to 3.234, command 1.888 to 1.940; SRAM clock pins 2.424 to
   3.398, register file 3.281 to 3.531, execution units 2.587 to 3.171, the rest 2.260 to 3.961.
 - ``make check-views``: pass, and its self-test passes.
+
+CI on the release
+-----------------
+
+``.ci/run`` in a fresh clone of tag ``v1.0`` (commit c3c6ab5), with an empty HOME: 6 passed, 0 failed, in
+669 s (model 17 s, units 237 s, flow through global placement 297 s, floorplan check 9 s, ``signoff --early``
+67 s, sign-off source groups 668 s, side by side).

@@ -59,3 +59,4 @@ s14,2026-12-24,"d85f4fd (signoff --release -j 6 on r17n)",signoff,+0.013,0,"+0.1
 r18,2026-12-24,"1cf0186 (make signoff in a fresh clone, empty build/, eight threads; brought up to ef97ecf, no flow input changed)",final (views and own checks),+0.013,0,"+0.144 slow, +0.051 fast",198 (before repair),0,1474518,,"release 1.0 run; every database from route.odb to final.odb has r17n's MD5; GDS differs only in record dates; flow about 9 h 30 min in two spans; runs/r18_release.rst"
 s15,2026-12-24,"ef97ecf (the signoff -j 8 run inside r18's make signoff)",signoff,+0.013,0,"+0.144 slow, +0.051 fast",,0,1474518,,"SIGNOFF PASS, 31 passed; rebuilt 4 of 4; record 18 of 18; DRC 4,915 s beside s16; own checks pass; runs/r18_release.rst"
 s16,2026-12-24,"ef97ecf (signoff --release -j 6 on r18, beside s15)",signoff,+0.013,0,"+0.144 slow, +0.051 fast",,0,1474518,,"SIGNOFF PASS, 31 passed, signoff/pending empty; figures equal s14's (92 of 93; the other is RTL simulation time); 37 min; runs/r18_release.rst"
+ci-v1.0,2026-12-24,"c3c6ab5 (tag v1.0; .ci/run in a fresh clone, empty HOME)",ci (through global placement),,,,,,,,"6 passed, 0 failed, 669 s; runs/r18_release.rst"

@@ -48,8 +48,8 @@ current or slow- and fast-corner power, and the timing models are optimistic at 
 setup at the slow corner), so a chip path with less slack than that
 is held to the port budgets.
 
-CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 81da085 with an empty HOME in 775 s (6 of 6
-groups) on 2026-12-24; no file that CI reads has changed since.
+CI (`.ci/run`, which calls `make ci`) passed on release 1.0, a fresh clone of tag `v1.0` (commit c3c6ab5) with an
+empty HOME, in 669 s (6 of 6 groups) on 2026-12-24.
 
 ## Targets and results
 
