@@ -144,3 +144,21 @@ CI on the release
 ``.ci/run`` in a fresh clone of tag ``v1.0`` (commit c3c6ab5), with an empty HOME: 6 passed, 0 failed, in
 669 s (model 17 s, units 237 s, flow through global placement 297 s, floorplan check 9 s, ``signoff --early``
 67 s, sign-off source groups 668 s, side by side).
+
+Report excerpts
+---------------
+
+From s16's ``report.json`` (items, as the tool wrote them)::
+
+    port_skew/func/slow_1p08V_125C/clk      pass  0.18423 ns (at most 0.5), u_result/res_data[26]$_DFFE_PN0P_/CLK at 3.08, mean 2.896; 0 of 156 port registers over
+    port_skew/func/slow_1p08V_125C/cmd_clk  pass  0.030166 ns (at most 0.6), u_link/cmd_tx_data[13]$_SDFFE_PP0P_/CLK at 1.848, mean 1.818; 0 of 102 port registers over
+    slew/func/typ_1p20V_25C                 pass  109.15 ps (at most 150), u_fit/u_regfile/entry[775]$_DFF_P_/CLK; 0 of 10101 pins over
+    slew/func/slow_1p08V_125C               pass  0 pins over; worst u_fit/u_wind/u_tbl/u_sram/A_DIN[8] 0.561 ns (at most 0.5952)
+    drop/VSS                                pass  0.083 % (at most 3), 0.996 mV at clkbuf_8_99_0_clk_regs (750.677, 929.577)
+
+Its figures line::
+
+    figures: bench_workload_start_ns=1.0443e+05 bench_workload_end_ns=6.8326e+05 bench_gate_cycles=1581 synth_cells=54918 die_area_um2=3.6205e+06 core_area_um2=3.5032e+06 cell_area_um2=1.4745e+06 wire_length_um=6.0818e+06 power_mw=91.757 period_ns=7.5 setup_slack_ns=0.012908 hold_slack_ns=0.050861 timed_endpoints=46333 exceptions=18 excepted_endpoints=4858 max_delays_ns=7.5
+
+``make check-floorplan`` on r18's first placement (at commit 8a9d11d) passed with 0 failures; its placement
+record ``first_placement.json`` is the same file as r17's (``cmp``).

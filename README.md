@@ -53,11 +53,13 @@ empty HOME, in 669 s (6 of 6 groups) on 2026-12-24.
 
 ## Targets and results
 
-Figures are from s13 and s14 on r17n (flow of commit 2e5268e; s14's figures equal s13's where both give
-one), and the release run's s16 on r18 gave the same (`runs/r18_release.rst`), at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says
-otherwise. `runs/signoff.csv` holds s13's main figures.
+Figures are from s16, the sign-off run with the release bars on the release run r18 (`signoff run
+signoff/popa_fdp.toml --release` at commit ef97ecf; flow of commit 1cf0186; `runs/r18_release.rst`), at the
+slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise. They equal
+those of s13 and s14 on r17n, the same layout. `runs/signoff.csv` holds s13's main figures, which s16's
+`record` item matched.
 
-| target | specification | result (s13/s14 on r17n, equal in s16 on r18) | state |
+| target | specification | result (s16 on r18, commit ef97ecf) | state |
 |---|---|---|---|
 | core clock | 7.5 ns at the slow corner | setup +0.013 ns slow (TNS 0), +1.665 ns typical, +2.260 ns fast | met |
 | command link clock | 20 ns | met at every corner | met |
@@ -66,14 +68,14 @@ otherwise. `runs/signoff.csv` holds s13's main figures.
 | fit-engine cycles per gate | at most 1,800 | 1,581 (`FIGURE gate_cycles`) | met |
 | size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis, 52,193 without buffers and ties (size item) | within the bound, above the estimate, see `doc/specification.rst` |
 | outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box (3,620,463 um²), notch 932.16 x 619.92 um, frozen | met |
-| utilization at first placement | 50% | 51.57% (`make check-floorplan` on r12's and r17's first placement) | met |
-| fit-cluster bounding box | at most 40% of the core | 24.87% at first placement, 27.0% on the final layout (`make check-floorplan-final`) | met |
+| utilization at first placement | 50% | 51.57% (`make check-floorplan` on r18's first placement, whose record is the same file as r17's) | met |
+| fit-cluster bounding box | at most 40% of the core | 24.87% at first placement, 27.0% on r18's final layout (`make check-floorplan-final`) | met |
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC; setup met | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | met |
 | electrical | kit limits, 0.75 ns transition in the flow; a buffer at each switching port | no slew, capacitance or fanout miss at any corner; every switching port buffered | met |
-| clock skew at port registers | near the mean arrival | port skew item passes; port registers within 0.2 ns of the mean arrival (`make port-clocks`, flow extraction) | met |
-| clock slew at register pins | 150 ps at the typical corner | no pin over | met |
+| clock skew at port registers | near the mean arrival | port skew item passes: `clk` 0.184 ns, `cmd_clk` 0.030 ns from the mean arrival (limits 0.5 and 0.6 ns), 0 port registers over | met |
+| clock slew at register pins | 150 ps at the typical corner | 109 ps at worst, 0 of 10,101 pins over | met |
 | power on the workload | (no target) | 91.76 mW at the typical corner, 30.22 mW of it in the clock tree | recorded |
 | static IR drop | at most 3% per rail | 0.146% on VDD (1.75 mV), 0.083% on VSS (1.00 mV) | met |
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | met |
@@ -99,7 +101,7 @@ and again inside `make signoff`; r17n gave the same results at commit 1cf0186.
 |---|---|---|
 | four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed, self-test fails as it must (r18) |
 | scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed on r18: seven `clk` chains of 1,422 and one `cmd_clk` chain of 147, 10,101 scan flops, none off a chain |
-| floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (r12's first placement, and r17's at commit 929b959: utilization 51.57%, cluster box 24.87%) |
+| floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (r18's first placement at commit 8a9d11d, the same record as r17's: utilization 51.57%, cluster box 24.87%) |
 | fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 27.0% of the core on r18 (limit 40%), 22,812 cells; its self-test rejects a spread cluster (106%) |
 | clock arrival by group | `make port-clocks` | r18, the same table as r17n's, see Targets and results |
 | hand-off views against the outline, pins and each other | `make check-views` | pass on r18's views; its self-test rejects each of nine broken copies |
