@@ -60,3 +60,5 @@ r18,2026-12-24,"1cf0186 (make signoff in a fresh clone, empty build/, eight thre
 s15,2026-12-24,"ef97ecf (the signoff -j 8 run inside r18's make signoff)",signoff,+0.013,0,"+0.144 slow, +0.051 fast",,0,1474518,,"SIGNOFF PASS, 31 passed; rebuilt 4 of 4; record 18 of 18; DRC 4,915 s beside s16; own checks pass; runs/r18_release.rst"
 s16,2026-12-24,"ef97ecf (signoff --release -j 6 on r18, beside s15)",signoff,+0.013,0,"+0.144 slow, +0.051 fast",,0,1474518,,"SIGNOFF PASS, 31 passed, signoff/pending empty; figures equal s14's (92 of 93; the other is RTL simulation time); 37 min; runs/r18_release.rst"
 ci-v1.0,2026-12-24,"c3c6ab5 (tag v1.0; .ci/run in a fresh clone, empty HOME)",ci (through global placement),,,,,,,,"6 passed, 0 failed, 669 s; runs/r18_release.rst"
+w1,2026-12-25,"befe92b (sign-off testbench, NUM_CONTEXTS 1 to 3 in copies)",bench (workload),,,,,,,,"FIT_CYCLES 40,799 / 25,307 / 24,539 on the committed workload; 40,799 / 25,308 / 24,676 for the third measurement of the cycle model's workload; runs/w1_p6_document_figures.rst"
+p6,2026-12-25,befe92b (make check-floorplan; empty build folder; eight threads),global place and stitch,,,,,,1179102,51.57,"fit cluster 51.99% dense, box 24.87% of the core; channels 51.3% and 52.2%; densest 100 um square 66.9%; check PASS; runs/w1_p6_document_figures.rst"
