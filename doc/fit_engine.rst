@@ -254,8 +254,9 @@ End and wind
 
 At the end ``w = recip(k)`` and ``c = fma(p, 1, o)``, which must lie in 0..15 (-0 counts as 0). When the reference
 gate ends valid it forms the table base of its measurement, ``base = fma(-c, TBL_SCALE, mul(TBL_OFFSET, 1))``. Every
-valid gate with a valid reference then maps its center as below, the reference gate included (its position is
-TBL_OFFSET).
+valid gate with a valid reference then maps its center as below, the reference gate included. The reference maps
+through the same operations, so its position is TBL_OFFSET up to the rounding of base. With TBL_OFFSET 0 it is
+the rounding error of c x TBL_SCALE, which can lie below 0 and is then clamped like any other position.
 
 .. list-table::
    :header-rows: 1
@@ -333,27 +334,35 @@ parity. Steps whose pixel is outside 0..15 are skipped without a cycle. The regi
 
 The cycle model runs four measurements of 16 gates back to back, every fit at six iterations, with a gate loaded in
 40 cycles into the lowest free context. The figure is the span of the third measurement, from its first ``ld_start``
-to its last result write, divided by its 16 gates. The testbench measures the same workload on the RTL.
+to its last result write, divided by its 16 gates. The fit engine's unit testbench measures the same span on the
+fit engine alone, fed the same way. The block column is what the whole block gives at its ports on this workload
+(GATES 16, REF_GATE 0, no background gate, SHOTS 1, FIT_THRESHOLD 0, ``res_ready`` held high), FIT_CYCLES of the
+third measurement over its 16 gates, with ``NUM_CONTEXTS`` set to each value (run w1). In the block the gates
+come from the background stage instead of one every 40 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 12 16 20 26 26
 
    * - contexts
      - model (cycles per gate)
-     - RTL (cycles per gate)
+     - fit engine alone (cycles per gate)
+     - block (FIT_CYCLES, cycles per gate)
      - FMA busy (model, whole run)
    * - 1
      - 2,544
      - 2,544
+     - 40,799, 2,549.9
      - 52 %
    * - 2
      - 1,580
      - 1,580
+     - 25,308, 1,581.75
      - 85 %
    * - 3
      - 1,547
      - 1,546
+     - 24,676, 1,542.25
      - 95 %
 
 A gate needs 1,331 FMA and 650 multiplier operations, so two contexts keep the FMA about 90 % busy between gate

@@ -276,12 +276,13 @@ Shots, buffers and stalls
 -------------------------
 
 After a core reset ``accum_front`` is idle and takes beats with ``det_ready`` high, dropping them. When RUN rises
-it drops beats up to and including the first ``det_last`` and then starts a measurement at the next beat. The
-beat counter must reach GATES x 8 - 1 exactly on a beat with ``det_last``. A ``det_last`` before that (a short
-shot) or no ``det_last`` on that beat (a long shot) is a shot error. It is counted, the measurement restarts at
-shot 0 in the same buffer, and a long shot's remaining beats are dropped up to its ``det_last``. The beats of a
-wrong shot that had a place in the buffer have already been added, which is harmless because the next good shot
-is a first shot and writes every word again.
+it drops beats up to and including the first ``det_last`` and then starts a measurement at the next beat. The beat
+counter must reach GATES x 8 - 1 exactly on a beat with ``det_last``. A ``det_last`` before that (a short shot) or
+no ``det_last`` on that beat (a long shot) is a shot error. It is counted, and the measurement restarts at once at
+shot 0 in the same buffer with no beat, while a long shot's remaining beats are dropped up to its ``det_last``.
+Clearing RUN during that drop stops the measurement at once. It sends no result, its buffer is freed and the wrong
+shot stays counted once. The beats of a wrong shot that had a place in the buffer have already been added, which is
+harmless because the next good shot is a first shot and writes every word again.
 
 A measurement takes a buffer when it starts, the other buffer than the last one if that is free. When it has
 all its shots the buffer goes to ``bg_stage`` and the next measurement needs the other buffer. If that one is

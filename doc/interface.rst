@@ -292,12 +292,14 @@ beat taken just before such a single cycle reaches its accumulator word one cycl
 others, which otherwise follow their transfers by a fixed number of cycles.
 
 A shot whose length disagrees with GATES is counted in CNT_SHOT_ERROR. The measurement then
-restarts in its buffer, once the rest of a shot that is too long has been discarded up to
-its ``det_last``. After RUN has been cleared the wrong shot ends the measurement instead,
-which is dropped without results. That shot is still counted in CNT_SHOT_ERROR, the dropped
-measurement is not counted in CNT_MEAS_DONE, and its buffer is freed at once. The rest of a
-shot that is too long is then dropped as beats of a stopped acquisition. Only the shots of a
-measurement that is taking beats are checked, so discarded beats are never counted.
+restarts at once in its buffer with no beat, and the rest of a shot that is too long is
+discarded up to its ``det_last``. Clearing RUN during that discard stops the measurement at
+once. It sends no result, its buffer is freed and the wrong shot stays counted once. After
+RUN has been cleared the wrong shot ends the measurement instead, which is dropped without
+results. That shot is still counted in CNT_SHOT_ERROR, the dropped measurement is not
+counted in CNT_MEAS_DONE, and its buffer is freed at once. The rest of a shot that is too
+long is then dropped as beats of a stopped acquisition. Only the shots of a measurement that
+is taking beats are checked, so discarded beats are never counted.
 
 Result stream
 -------------
@@ -336,13 +338,15 @@ from the background correction defined under Background stage in ``doc/front_end
 the wind from the table mapping under End and wind in ``doc/fit_engine.rst``, which also gives
 the clamp bounds (index 0 to 254). Every clamped gate counts once in CNT_TBL_CLAMP.
 
-When REF_GATE is a fitted gate it is fitted first. Its own wind is the table at position
-TBL_OFFSET. An invalid reference fit is counted both in CNT_FIT_INVALID and in
-CNT_REF_INVALID. When REF_GATE is a background gate or not below GATES, the measurement has no
-reference: it is counted once in CNT_REF_INVALID and every gate gives 0x7FC00000 as wind,
-unless the measurement has no fitted gate at all. A gate whose accumulator words held an
-uncorrectable error, or any gate of a measurement in which a background gate did, gives 0x7FC00000 in all four beats and is not counted in
-CNT_FIT_INVALID. For the reference gate this also counts in CNT_REF_INVALID.
+When REF_GATE is a fitted gate it is fitted first. Its own center maps through the same
+operations as every other, so its table position is TBL_OFFSET up to the rounding of base.
+An invalid reference fit is counted both in CNT_FIT_INVALID and in CNT_REF_INVALID. When
+REF_GATE is a background gate or not below GATES, the measurement has no reference: it is
+counted once in CNT_REF_INVALID and every gate gives 0x7FC00000 as wind, unless the
+measurement has no fitted gate at all. A gate whose accumulator words held an uncorrectable
+error, or any gate of a measurement in which a background gate did, gives 0x7FC00000 in all
+four beats and is not counted in CNT_FIT_INVALID. For the reference gate this also counts in
+CNT_REF_INVALID.
 
 The result buffer holds two measurements of up to 64 gates, 256 words each, and each
 measurement writes into the half that the measurement two before it used. A measurement is
@@ -664,9 +668,11 @@ ECC_INJECT or ECC_INJECT_EN applies to every beat transferred after the response
 its write. For earlier beats the order is free.
 
 STATUS.RUN is CTRL.RUN, and the other bits follow the units one cycle late. BUSY is set
-while any unit holds work: a measurement being accumulated, a buffer being corrected or
-fitted, or results not yet sent. Bit 2 names the buffer that the measurement in progress
-fills, or else the one that was filled last. A reset leaves it at 1 (buffer B), so the first
+while any unit holds work: a measurement being accumulated (from its first beat since it
+started or restarted) or waiting for a buffer, a buffer being corrected or fitted, or
+results not yet sent. Neither the discard after RUN is set nor the rest of a shot that is
+too long sets it on its own. Bit 2 names the buffer that the measurement in progress fills,
+or else the one that was filled last. A reset leaves it at 1 (buffer B), so the first
 measurement after a reset fills buffer A, and STATUS reads 0xC after a reset. A measurement
 that is dropped (by ABORT, by a wrong shot after RUN is cleared, or because RUN was cleared
 before its first beat) leaves bit 2 on its own buffer. A measurement with no fitted gate

@@ -171,12 +171,13 @@ cells, buffers and ties aside, against a planning estimate of 32,000 cells and 0
      - 0.025
      - 1,000
 
-The plan asked for ``NUM_CONTEXTS`` to be set within 1 to 3 to come nearest the planned size. The arithmetic
-units and the sequencer are about twice their estimates, and they do not scale with the context count. One
-context would save about 9,000 cells (one bank of 16 registers, one sample buffer and scratch, one context of the
-sequencer), which still leaves about 42,000 cells, and it would raise the fit to 2,544 cycles per gate (cycle
-model), which misses the throughput goal of 1,800 cycles. We therefore keep two contexts, at 1,580 cycles per
-gate. Three contexts would add about 9,000 cells for 1,547 cycles.
+The plan asked for ``NUM_CONTEXTS`` to be set within 1 to 3 to come nearest the planned size. The arithmetic units
+and the sequencer are about twice their estimates, and they do not scale with the context count. One context would
+save about 9,000 cells (one bank of 16 registers, one sample buffer and scratch, one context of the sequencer),
+which still leaves about 42,000 cells, and it would raise the fit to 2,549.9 cycles per gate (FIT_CYCLES on the
+cycle model's workload, :doc:`fit_engine`, Schedule), which misses the throughput goal of 1,800 cycles. We
+therefore keep two contexts, at 1,581.75 cycles per gate. Three contexts would add about 9,000 cells for 1,542.25
+cycles.
 
 The synthesized netlist stays below the sign-off bound of 1.5 times the planned cells of the limits (96,000).
 

@@ -239,7 +239,9 @@ never comes.
 
 A slower scoreboard or arbiter gives the same results later, so the workload run also bounds the cycles. It fails
 when FIT_CYCLES exceeds the cycle model's figure for two contexts (1,580 cycles per gate, :doc:`fit_engine`) by
-more than 1 %, which is 1,595.8 cycles per fitted gate or 25,532 cycles for its 16 gates. The design needs 1,581.
+more than 1 %, which is 1,595.8 cycles per fitted gate or 25,532 cycles for its 16 gates. The block needs 25,307
+cycles there, 1,581.7 cycles per gate (FIT_CYCLES of the third and last measurement, run w1). This run's workload
+differs from the cycle model's, on which the block gives 1,581.75 (:doc:`fit_engine`, Schedule).
 
 Run times
 ---------
@@ -304,9 +306,9 @@ check then leaves them out, and coverage and mutants repeat them with the other 
      - 223
      - 0.7
 
-The workload run prints ``FIGURE gate_cycles 1581`` with two contexts. It also prints ``workload_start_ns`` and
-``workload_end_ns``, the window from RUN to the last result, which the power analysis can use to leave out the
-setup writes.
+The workload run prints ``FIGURE gate_cycles 1581`` with two contexts, FIT_CYCLES over FIT_GATES rounded down. It
+also prints ``workload_start_ns`` and ``workload_end_ns``, the window from RUN to the last result, which the power
+analysis can use to leave out the setup writes.
 
 What is not covered
 -------------------
