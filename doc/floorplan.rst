@@ -62,10 +62,10 @@ stop at the halos, so the row area is that denominator. The target is 50% at the
      - 2.929 mm²
 
 With the width 1.5 times the height, a 40% notch and the core inset, the core of the L is about
-``1.26 H² - 0.076 H`` mm² for a height of H mm, so the core needs a height of 1.555 mm. We rounded to 411 rows
-of 3.78 um (1553.58 um), which give 50.1%. The netlist is mapped by ABC for delay with area recovery
-(``flow/abc.script``). An earlier area-oriented mapping broke wide multiplexers into small gates and gave
-80,300 cells (1.053 mm²) and a die of 429 rows.
+``1.26 H² - 0.076 H`` mm² for a height of H mm, so the core needs a height of 1.555 mm. We rounded to 411 rows of
+3.78 um (1553.58 um), which give 50.1%. The first placement of the current netlist measures 51.57% (run p6). The
+netlist is mapped by ABC for delay with area recovery (``flow/abc.script``). An earlier area-oriented mapping
+broke wide multiplexers into small gates and gave 80,300 cells (1.053 mm²) and a die of 429 rows.
 
 The planning estimate was 0.65 mm² of cells and a die of 1.9 x 1.3 mm. The synthesized RTL is 1.4 times
 that, mainly because the FMA and the multiplier (0.18 mm²), the sequencer (0.11 mm²) and the background stage
@@ -75,10 +75,10 @@ moves the utilization by about one point for every 22,900 um².
 Regions
 -------
 
-The floorplan is sized region by region. The table gives the units that the first placement put in each
+The floorplan is sized region by region. The table gives the units that the first placement of run p5 put in each
 region, the area of all cells placed there (scan flops and tie cells included) and the density over the rows
-there, counting each cell by its center as ``scripts/check_floorplan.py`` does. A unit is listed where most of
-its area lands.
+there, counting each cell by its center as ``scripts/check_floorplan.py`` does. A unit is listed where most of its
+area lands.
 
 .. list-table::
    :header-rows: 1
@@ -105,29 +105,27 @@ its area lands.
      - 0.378
      - 52.0%
 
-Outside the fence the global placer spreads the units freely, so the boundaries between the other regions
-are a guide. The lower channel runs east under ``u_acc1`` to the notch edge and is the largest free area, so
-the background stage and the configuration registers settle there, beside bank A and the front end. The
-densest 100 um square of the first placement holds 69% of its rows.
+Outside the fence the global placer spreads the units freely, so the boundaries between the other regions are a
+guide. The lower channel runs east under ``u_acc1`` to the notch edge and is the largest free area, so the
+background stage and the configuration registers settle there, beside bank A and the front end. The densest 100 um
+square of p5's first placement holds 69% of its rows (66.9% in run p6).
 
-The fit cluster is a fence whose size follows from its cell area (0.378 mm² with scan flops and tie cells)
-at 52% density. It fills the band between ``u_tbl`` and ``u_res`` from the east edge westward, 1242 um wide
-and 586 um tall. A 20 um strip stays free along the pin edges of ``u_res`` and ``u_tbl`` for their read
-registers. The placer takes a fence for its bounding box, so the fence is one rectangle that holds neither an
-SRAM nor a halo. An L-shaped fence that reached down beside ``u_tbl`` packed the FMA to 99% in places, because
-the placer spread cells over ``u_tbl`` that legalization then had to crowd back. The area west of the fence
-and west of ``u_tbl`` above the notch takes the sequencer, the sample buffers and wind mapping instead, next to
-the inner corner of the L. The fence's bounding box is 24.9% of the core (at most 40% is allowed), and its
-density at the first placement is 52.0% (at most 55%).
+The fit cluster is a fence whose size follows from its cell area (0.378 mm² with scan flops and tie cells) at 52%
+density. It fills the band between ``u_tbl`` and ``u_res`` from the east edge westward, 1242 um wide and 586 um
+tall. A 20 um strip stays free along the pin edges of ``u_res`` and ``u_tbl`` for their read registers. The placer
+takes a fence for its bounding box, so the fence is one rectangle that holds neither an SRAM nor a halo. An
+L-shaped fence that reached down beside ``u_tbl`` packed the FMA to 99% in places, because the placer spread cells
+over ``u_tbl`` that legalization then had to crowd back. The area west of the fence and west of ``u_tbl`` above
+the notch takes the sequencer, the sample buffers and wind mapping instead, next to the inner corner of the L. At
+the first placement of the current netlist (run p6) the fence's bounding box is 24.87% of the core (at most 40% is
+allowed), and its density is 52.0% (at most 55%).
 
 Every scan flop has a reset pin, so a flop without a reset comes out of synthesis with a tie cell of its own.
-In the fence that made 4,951 tie cells, one for each flop, in the region whose register file overflowed at
-global route. ``flow/global_place.tcl`` therefore shares them once the flops have places: each group of up to
-eight nearby reset pins in the fence gets one tie at its center (1,268 ties in run r5), and global placement
-then runs again, routability driven, from those positions. The fence's density falls from 52.0% to 48.3%
-and utilization from 50.1% to 48.9%. Outside the fence the ties stay one a pin. A fence sized for 45% instead
-(run r3) reached within 60 um of the SRAM column's east end and crowded the rest of the logic to 54%, and
-global routing then overflowed across the middle band, so the fence keeps its size.
+``flow/global_place.tcl`` runs one placement pass and keeps one tie per flop, in the fence too. Ties shared
+between up to eight nearby reset pins traded cell area for routed wires in the register file, and global routing
+then overflowed 488 times against 222 with a tie per flop (runs r7b and r7c). A fence sized for 45% instead (run
+r3) reached within 60 um of the SRAM column's east end and crowded the rest of the logic to 54%, and global
+routing then overflowed across the middle band, so the fence keeps its size.
 
 The fence holds only through global placement and scan stitching. ``flow/place.tcl`` releases it before the
 first repair, because legalization with the fence and its new repair cells moved every cell by 52 um on
@@ -221,33 +219,35 @@ Power grid
 
 ``flow/pdn.tcl`` builds the grid before placement. Metal1 rails (0.44 um) follow the rows and are fed by via
 stacks from vertical TopMetal1 straps, 3.2 um wide at a pitch of 100.32 um with VDD and VSS alternating. The
-straps are the block's supply pins. Over each SRAM a macro grid of horizontal Metal5 stripes (2.0 um, every
-6 um alternating VDD and VSS) crosses the SRAM's vertical Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and
-reaches up to the straps. ``VDDARRAY!`` joins VDD. Metal1 and Metal5 both run horizontally, so Metal5 straps
-over the logic would only double the rails and take tracks from the register file, and we keep Metal5 for the
-macro grids. The strap pitch is a first value. It will be set from the sign-off IR run, whose limit is a 3%
-static drop on each rail. The straps avoid the notch, because the core follows the L.
+straps are the block's supply pins. Over each SRAM a macro grid of horizontal Metal5 stripes (2.0 um, every 6 um
+alternating VDD and VSS) crosses the SRAM's vertical Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and reaches
+up to the straps. ``VDDARRAY!`` joins VDD. Metal1 and Metal5 both run horizontally, so Metal5 straps over the
+logic would only double the rails and take tracks from the register file, and we keep Metal5 for the macro grids.
+At this pitch the sign-off IR run (s16) gives a static drop of 0.146% on VDD and 0.083% on VSS, against a limit of
+3% on each rail. The straps avoid the notch, because the core follows the L.
 
 Clocking
 --------
 
-``clk`` enters on the top edge near the die's center line and reaches 9,288 flops, 96 clock gates (64 in the
-sample buffers and 32 in the register file) and the six SRAM clock pins. ``cmd_clk`` enters on the left edge
-beside the command link and reaches 147 flops of ``cmd_link`` and ``cmd_bridge``. The clocks are
-asynchronous, and every path between them goes through ``cmd_bridge`` with a bound of one core period.
+``clk`` enters on the top edge near the die's center line and reaches 9,954 scan flops (the seven ``clk`` chains
+of 1,422 in the final layout), 96 clock gates (64 in the sample buffers and 32 in the register file) and the six
+SRAM clock pins. ``cmd_clk`` enters on the left edge beside the command link and reaches 147 flops of ``cmd_link``
+and ``cmd_bridge``. The clocks are asynchronous, and every path between them goes through ``cmd_bridge`` with a
+bound of one core period.
 
-``flow/cts.tcl`` builds both trees in one call. Each clock gate first gets a clone for every group of
-eight of its flops, placed at their center, because the placer spreads a word of the register file or the
-sample buffers along the bit slices, up to 700 um wide, and a tree below one gate then had leaves across that
-span with up to 619 ps of slew (run r2). The 96 gates become 384, each beside its flops. The tree uses
-``sg13g2_buf_4``, ``sg13g2_buf_8`` and a ``sg13g2_buf_16`` root, with a buffer at least every 200 um, and the
-leaves are clusters of at most eight sinks within 60 um, since the kit limits every net to a fanout of eight.
-With a buffer every 100 um the path from the root to a leaf passed 17 buffers, 2.5 ns of the 3.4 ns of
-insertion at the slow corner. The builder takes the gates for macros, gives them a tree of their own with
-clusters of at most four gates within 100 um, and balances it against the register tree with delay buffers.
-``cmd_clk`` gets its own small tree, whose first-level buffers drove 16 sinks and are split after the build.
-Clock nets take the signal layers, Metal2 to Metal5. Held to Metal3 and above (run r5), every clock pin
-needed a via stack through Metal2 and the global-route overflow in the register file tripled.
+``flow/cts.tcl`` builds both trees in one call. Each clock gate first gets a clone for every group of eight of its
+flops, placed at their center, because the placer spreads a word of the register file or the sample buffers along
+the bit slices, up to 700 um wide, and a tree below one gate then had leaves across that span with up to 619 ps of
+slew (run r2). The 96 gates become 384, each beside its flops. The tree uses ``sg13g2_buf_4``, ``sg13g2_buf_8``
+and a ``sg13g2_buf_16`` root, with a buffer at least every 200 um, and the leaves are clusters of at most eight
+sinks within 60 um, since the kit limits every net to a fanout of eight. With a buffer every 100 um the path from
+the root to a leaf passed 17 buffers, 2.5 ns of the 3.4 ns of insertion at the slow corner. The builder takes the
+gates for macros and puts them on a tree of their own, in clusters of at most four gates within 100 um. After the
+build each gate is moved onto the register tree, to the net that drives the leaf buffer nearest to it, one level
+above the registers, and the emptied gate tree is removed. ``cmd_clk`` gets its own small tree, whose first-level
+buffers drove 16 sinks and are split after the build. Clock nets take the signal layers, Metal2 to Metal5. Held to
+Metal3 and above (run r5), every clock pin needed a via stack through Metal2 and the global-route overflow in the
+register file tripled.
 
 The SRAM clock pins are taken off the clock net before the build, because the builder would otherwise put
 the SRAMs on a separate macro tree with a latency of its own. After the build each SRAM joins the nearest leaf
@@ -256,14 +256,15 @@ registers beside it see the same clock. After the tree the SDC is read again wit
 so that the port budgets count from the mean clock arrival, and setup and hold are repaired with both
 corners loaded.
 
-The budgets for the tree follow from the port budgets. Every port is constrained against the mean clock
-arrival of its domain, so a port register whose clock arrives late by *d* loses *d* of its input hold margin,
-whose minimum input delay is 0 ns, and of its output setup budget. A port register may therefore stray by at
-most 0.5 ns on ``clk`` and 0.6 ns on ``cmd_clk``, the limits that sign-off applies, and the ECO stage moves
-any port register that strays by more than 0.3 ns on the extracted wires to a leaf of its own whose sinks
-arrive within 0.1 ns of the mean. Between registers inside the block, hold repair makes up for skew at the
-cost of buffers, so the tree aims at a small spread rather than a bound, and ``make port-clocks`` reports
-the spread and insertion of the port registers, SRAMs, register file, execution units and the rest.
+The budgets for the tree follow from the port budgets. Every port is constrained against the mean clock arrival of
+its domain, so a port register whose clock arrives late by *d* loses *d* of its input hold margin, whose minimum
+input delay is 0 ns, and of its output setup budget. A port register may therefore stray by at most 0.5 ns on
+``clk`` and 0.6 ns on ``cmd_clk``, the limits that sign-off applies, and the ECO stage gives every detector or
+result port register whose clock strays by more than 0.25 ns from the mean on the extracted wires a buffer of its
+own, on the tree net whose arrival brings it nearest the mean. Between registers inside the block, hold repair
+makes up for skew at the cost of buffers, so the tree aims at a small spread rather than a bound, and
+``make port-clocks`` reports the spread and insertion of the port registers, SRAMs, register file, execution units
+and the rest.
 
 Scan
 ----
