@@ -16,12 +16,13 @@ from one commit: its final database has r17n's MD5, and its GDS differs only in 
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`; it changes no flow input or RTL since ef97ecf, the commit its runs were judged at. Its run, r18, is `make signoff` in a fresh clone of commit
-1cf0186 with an empty `build/` on eight threads, brought up to commit ef97ecf (no flow input changed) before
-its sign-off step: synthesis, floorplan, tree, global and detailed routing, the nine ECO passes, the final
-database, GDS and hand-off views, the whole `signoff` run, and the own checks (`runs/r18_release.rst`). Every
-database it wrote, from the routed one through each ECO pass to `final.odb`, has the MD5 of r17n's. It was
-judged twice at commit ef97ecf:
+Release 1.0 is the commit tagged `v1.0`; it changes no flow input or RTL since ef97ecf, the commit its runs were
+judged at. Commits after the tag change documents and run records only (runs w1 and p6 measured figures for the
+documents and changed nothing). The release run, r18, is `make signoff` in a fresh clone of commit 1cf0186 with an
+empty `build/` on eight threads, brought up to commit ef97ecf (no flow input changed) before its sign-off step:
+synthesis, floorplan, tree, global and detailed routing, the nine ECO passes, the final database, GDS and hand-off
+views, the whole `signoff` run, and the own checks (`runs/r18_release.rst`). Every database it wrote, from the
+routed one through each ECO pass to `final.odb`, has the MD5 of r17n's. It was judged twice at commit ef97ecf:
 
 - s15, the `signoff` run inside `make signoff` (eight threads): **SIGNOFF PASS**, 31 groups passed. Its
   figures equal s14's but for branch coverage, 99.26% with every bench against 99.07% by the design's own bench
