@@ -66,10 +66,10 @@ those of s13 and s14 on r17n, the same layout. `runs/signoff.csv` holds s13's ma
 | command link clock | 20 ns | met at every corner | met |
 | hold | 50 ps uncertainty at the fast corner | +0.051 ns fast, +0.088 ns typical, +0.144 ns slow, in `func` and `shift` | met |
 | wind results bit-exact on a 16-gate workload | bit for bit | bench 16 of 16 (192 result beats), gatesim 24 of 24 on the final netlist | met |
-| fit-engine cycles per gate | at most 1,800 | 1,581.7 in the bench's workload run (FIT_CYCLES 25,307 over 16 gates, run w1; `FIGURE gate_cycles 1581` rounds it down), 1,581.75 on the cycle model's workload (`doc/fit_engine.rst`, Schedule) | met |
+| fit-engine cycles per gate | at most 1,800 | 1,581.7 in the bench's workload run (FIT_CYCLES 25,307 over 16 gates, run w1 at commit befe92b, `runs/w1_p6_document_figures.rst`; s16's `FIGURE gate_cycles 1581` rounds it down), 1,581.75 on the cycle model's workload (`doc/fit_engine.rst`, Schedule) | met |
 | size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis, 52,193 without buffers and ties (size item) | within the bound, above the estimate, see `doc/specification.rst` |
 | outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box (3,620,463 um²), notch 932.16 x 619.92 um, frozen | met |
-| utilization at first placement | 50% | 51.57% (`make check-floorplan` on r18's first placement, whose record is the same file as r17's) | met |
+| utilization at first placement | 50% | 51.57% (`make check-floorplan` on r18's first placement, whose record is the same file as r17's; run p6 at commit befe92b gives the same) | met |
 | fit-cluster bounding box | at most 40% of the core | 24.87% at first placement, 27.0% on r18's final layout (`make check-floorplan-final`) | met |
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC; setup met | met |
