@@ -36,14 +36,22 @@ in the third ECO pass and `make signoff` resumed from its stamps); s16 took 37 m
 
 ## Status
 
-The design is **signed off**: the release run r18 ended SIGNOFF PASS with the release bars (s16), with no
+The release layout r18 is **signed off**: the release run r18 ended SIGNOFF PASS with the release bars (s16), with no
 pending row (`signoff/pending` is removed), and the project's own checks pass on it. The same layout, built
 as r17n from two flow commits, passed s13 (`--record`, commit 1cf0186) and s14 (`--release`, commit d85f4fd)
 before it; the figures below come from those runs, and s16 gave the same.
 
-Closed: every target of the specification's sign-off, as the table below gives it.
+Closed: every target of the specification's sign-off on r18's layout, as the table below gives it.
 
-Open: nothing in `signoff/pending`. What the sign-off does not cover is listed in `doc/integration.rst`, Open
+Open, under run r19 (`runs/r19_host_rebuild.rst`): the flow's result depends on the host. Rebuilt from the same
+flow inputs on a host of another processor family, it gives r18's databases through the first ECO pass and
+other databases from the second pass on; and a clean build of commit 054494c on other hosts ends `make signoff`
+with one failed item, setup at the slow corner: -0.011 ns from `g_context[0].u_context/checks[1]` to
+`following[5]`, the path that reads +0.013 ns on r18. r19 is that rebuild here; it was still in its ECO passes
+when this was written. Until it ends and the item is closed, the sign-off holds for r18's layout, not for
+every build of the committed flow.
+
+`signoff/pending` has no row yet. What the sign-off does not cover is listed in `doc/integration.rst`, Open
 items: the capture mode is not timed, the chip's rules across the outline are not checked, there is no peak
 current or slow- and fast-corner power, and the timing models are optimistic at the inputs (up to 0.49 ns for
 setup at the slow corner), so a chip path with less slack than that
@@ -62,7 +70,7 @@ those of s13 and s14 on r17n, the same layout. `runs/signoff.csv` holds s13's ma
 
 | target | specification | result (s16 on r18, commit ef97ecf) | state |
 |---|---|---|---|
-| core clock | 7.5 ns at the slow corner | setup +0.013 ns slow (TNS 0), +1.665 ns typical, +2.260 ns fast | met |
+| core clock | 7.5 ns at the slow corner | setup +0.013 ns slow (TNS 0), +1.665 ns typical, +2.260 ns fast | met on r18; open for a build on another host (-0.011 ns, see Status) |
 | command link clock | 20 ns | met at every corner | met |
 | hold | 50 ps uncertainty at the fast corner | +0.051 ns fast, +0.088 ns typical, +0.144 ns slow, in `func` and `shift` | met |
 | wind results bit-exact on a 16-gate workload | bit for bit | bench 16 of 16 (192 result beats), gatesim 24 of 24 on the final netlist | met |
