@@ -1,6 +1,6 @@
 # Final database and DEF, then checks and extracted timing at both corners
 source $::env(FLOW_DIR)/libs.tcl
-read_db $build/eco9.odb
+read_db $build/eco10.odb
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints func
@@ -15,8 +15,8 @@ write_def $build/final.def
 check_placement
 check_antennas -report_file $build/reports/antennas.txt
 set violations 0
-if {[file exists $build/reports/eco9_drc.rpt]} {
-    set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $build/reports/eco9_drc.rpt]]]
+if {[file exists $build/reports/eco10_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $build/reports/eco10_drc.rpt]]]
 }
 puts "router violations: $violations"
 

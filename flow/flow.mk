@@ -17,7 +17,7 @@ FLOW_COMMON := $(FLOW_DIR)/libs.tcl $(FLOW_CONSTRAINTS)
 OPENROAD_STAGE = cd $(FLOW_ROOT) && $(2) openroad -no_init -exit $(FLOW_DIR)/$(1).tcl > $(FLOW_LOGS)/$(1)$(3).log 2>&1 \
 	|| { tail -20 $(FLOW_LOGS)/$(1)$(3).log; exit 1; }
 
-.PHONY: synth floorplan place cts groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 final gds picture place-picture ci-flow check-floorplan check-floorplan-final port-clocks FORCE
+.PHONY: synth floorplan place cts groute route eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 final gds picture place-picture ci-flow check-floorplan check-floorplan-final port-clocks FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -34,6 +34,7 @@ eco6: $(FLOW_BUILD)/eco6.odb
 eco7: $(FLOW_BUILD)/eco7.odb
 eco8: $(FLOW_BUILD)/eco8.odb
 eco9: $(FLOW_BUILD)/eco9.odb
+eco10: $(FLOW_BUILD)/eco10.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 picture: $(FLOW_BUILD)/layout.png
@@ -68,7 +69,8 @@ $(FLOW_STAMPS)/eco6.md5: $(FLOW_BUILD)/eco5.odb $(FLOW_DIR)/eco_detours.tcl $(FL
 $(FLOW_STAMPS)/eco7.md5: $(FLOW_BUILD)/eco6.odb $(FLOW_DIR)/eco_detours.tcl $(FLOW_DIR)/eco_guides.py $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/eco8.md5: $(FLOW_BUILD)/eco7.odb $(FLOW_DIR)/eco_detours.tcl $(FLOW_DIR)/eco_guides.py $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/eco9.md5: $(FLOW_BUILD)/eco8.odb $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_guides.py $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
-$(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/eco9.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/eco10.md5: $(FLOW_BUILD)/eco9.odb $(FLOW_DIR)/eco_skew.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/eco10.odb $(FLOW_DIR)/final.tcl $(FLOW_COMMON)
 $(FLOW_STAMPS)/gds.md5: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.py
 $(FLOW_STAMPS)/picture.md5: $(FLOW_BUILD)/final.gds $(FLOW_DIR)/picture.py
 
@@ -167,6 +169,15 @@ $(FLOW_BUILD)/eco9.odb: $(FLOW_STAMPS)/eco9.md5
 	cd $(FLOW_ROOT) && openroad -python -exit $(FLOW_DIR)/eco_guides.py $(FLOW_BUILD)/eco9_guided.odb $(FLOW_BUILD)/eco9_placed.odb 2 50 keep \
 		> $(FLOW_LOGS)/eco_guides9.log 2>&1 || { tail -20 $(FLOW_LOGS)/eco_guides9.log; exit 1; }
 	$(call OPENROAD_STAGE,eco_route,FLOW_ECO_PASS=9,9)
+
+# The tenth pass clocks registers with less than 0.1 ns of setup slack at the slow corner one buffer
+# later where the time after them and the hold slack at them allow (flow/eco_skew.tcl).
+$(FLOW_BUILD)/eco10.odb: $(FLOW_STAMPS)/eco10.md5
+	cd $(FLOW_ROOT) && FLOW_EXTRACT_DB=$(FLOW_BUILD)/eco9.odb FLOW_EXTRACT_SPEF=$(FLOW_BUILD)/eco9.spef \
+		openroad -no_init -exit $(FLOW_DIR)/extract.tcl > $(FLOW_LOGS)/extract_eco9.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/extract_eco9.log; exit 1; }
+	$(call OPENROAD_STAGE,eco_skew,,10)
+	$(call OPENROAD_STAGE,eco_route,FLOW_ECO_PASS=10,10)
 
 # The stream is made from final.def, which the final stage writes beside final.odb.
 $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.md5

@@ -62,4 +62,5 @@ s16,2026-12-24,"ef97ecf (signoff --release -j 6 on r18, beside s15)",signoff,+0.
 ci-v1.0,2026-12-24,"c3c6ab5 (tag v1.0; .ci/run in a fresh clone, empty HOME)",ci (through global placement),,,,,,,,"6 passed, 0 failed, 669 s; runs/r18_release.rst"
 w1,2026-12-25,"befe92b (sign-off testbench, NUM_CONTEXTS 1 to 3 in copies)",bench (workload),,,,,,,,"FIT_CYCLES 40,799 / 25,307 / 24,539 on the committed workload; 40,799 / 25,308 / 24,676 for the third measurement of the cycle model's workload; runs/w1_p6_document_figures.rst"
 p6,2026-12-25,befe92b (make check-floorplan; empty build folder; eight threads),global place and stitch,,,,,,1179102,51.57,"fit cluster 51.99% dense, box 24.87% of the core; channels 51.3% and 52.2%; densest 100 um square 66.9%; check PASS; runs/w1_p6_document_figures.rst"
-r19,2026-12-26,"054494c (make gds; empty build folder; eight threads; AMD EPYC host)",eco passes (in progress),-0.111,-0.569,+0.024 (flow; after the fifth pass),,,,,"route.odb and eco.odb equal r18 (MD5), eco2.odb differs; extracted figures as r17 through the fifth pass; signoff 1.6d slack on route.odb -0.92393 ns against the flow's -0.924 ns; runs/r19_host_rebuild.rst"
+r19,2026-12-26,054494c (make gds; empty build folder; eight threads; AMD EPYC host),final (make gds),+0.012908,0,+0.050861 (signoff 1.6d; fast),,0 (router),,,"route.odb and eco.odb equal r18 (MD5), eco2.odb to eco9.odb differ; final GDS equals r18's with record dates zeroed (23d5af95...); signoff 1.6d slack/clocks/electrical on the final database pass with r18's figures; on route.odb it reads -0.92393 ns against the flow's -0.924 ns; runs/r19_host_rebuild.rst"
+t10,2026-12-27,flow/eco_skew.tcl on r19's eco9.odb (eight threads; the committed script but for its comments),"eco10 route (signoff 1.6d --only slack,clocks,electrical,routing,antenna)",+0.098098,0,+0.050865 (signoff; fast),,0 (router),,,"62 endpoints under 0.1 ns, 48 skew buffers, 1 hold buffer; 49 cells new or moved, 98 nets routed again in 11 minutes; all five groups pass; runs/r19_host_rebuild.rst"

@@ -43,13 +43,15 @@ before it; the figures below come from those runs, and s16 gave the same.
 
 Closed: every target of the specification's sign-off on r18's layout, as the table below gives it.
 
-Open, under run r19 (`runs/r19_host_rebuild.rst`): the flow's result depends on the host. Rebuilt from the same
-flow inputs on a host of another processor family, it gives r18's databases through the first ECO pass and
-other databases from the second pass on; and a clean build of commit 054494c on other hosts ends `make signoff`
-with one failed item, setup at the slow corner: -0.011 ns from `g_context[0].u_context/checks[1]` to
-`following[5]`, the path that reads +0.013 ns on r18. r19 is that rebuild here; it was still in its ECO passes
-when this was written. Until it ends and the item is closed, the sign-off holds for r18's layout, not for
-every build of the committed flow.
+Open, under run r19 (`runs/r19_host_rebuild.rst`): a clean build of commit 054494c on other hosts ends
+`make signoff` with one failed item, setup at the slow corner: -0.011 ns from `g_context[0].u_context/checks[1]`
+to `following[5]`, the path that reads +0.013 ns on r18. r19 rebuilt that commit here on a host of another
+processor family: its databases differ from r18's from the second ECO pass on, but it draws r18's layout (the
+same GDS but for record dates) and `signoff` 1.6d reads +0.012908 ns on it, so the flow's result depends on the
+host and that path had 13 ps to spare. A tenth ECO pass (`flow/eco_skew.tcl`, `make eco10`) now clocks the
+registers under 0.1 ns of setup slack one buffer later; on r19 it leaves +0.098 ns at the slow corner, with
+slack, clocks, electrical, routing and antenna passing (trial t10). The whole sign-off of the flow with the
+pass has not ended yet; until it does, the sign-off below holds for r18's layout only.
 
 `signoff/pending` has no row yet. What the sign-off does not cover is listed in `doc/integration.rst`, Open
 items: the capture mode is not timed, the chip's rules across the outline are not checked, there is no peak
@@ -70,7 +72,7 @@ those of s13 and s14 on r17n, the same layout. `runs/signoff.csv` holds s13's ma
 
 | target | specification | result (s16 on r18, commit ef97ecf) | state |
 |---|---|---|---|
-| core clock | 7.5 ns at the slow corner | setup +0.013 ns slow (TNS 0), +1.665 ns typical, +2.260 ns fast | met on r18; open for a build on another host (-0.011 ns, see Status) |
+| core clock | 7.5 ns at the slow corner | setup +0.013 ns slow (TNS 0), +1.665 ns typical, +2.260 ns fast | met on r18; a build on other hosts reads -0.011 ns, and the tenth ECO pass gives +0.098 ns on r19 (trial t10, slack group only; see Status) |
 | command link clock | 20 ns | met at every corner | met |
 | hold | 50 ps uncertainty at the fast corner | +0.051 ns fast, +0.088 ns typical, +0.144 ns slow, in `func` and `shift` | met |
 | wind results bit-exact on a 16-gate workload | bit for bit | bench 16 of 16 (192 result beats), gatesim 24 of 24 on the final netlist | met |
@@ -151,7 +153,8 @@ Python 3.11, the IHP SG13G2 PDK in `$PDK_ROOT` and the `signoff` command, which 
 | `make eco6`, `make eco7` | the sixth and seventh ECO passes (`flow/eco_detours.tcl`): a register that misses setup, with more than 1 ns to spare after it and 0.3 ns of hold at its data input, clocked one buffer later; nets whose route guides reach more than 800 um beyond their pins routed again with guides held to their pins' box (`flow/eco_guides.py`), in the sixth pass only where that box misses the SRAMs, in the seventh round them; repair as in the fifth |
 | `make eco8` | the eighth ECO pass: the sixth pass's script with no net routed again of its own accord, so that its repair times the wires that the sixth and seventh passes laid after their own repair |
 | `make eco9` | the ninth ECO pass (`flow/eco_slew.tcl`): nets that still miss slew on extracted wires are split by a buffer at the SRAM keep-out corner of their shortest way round, and register-file clock leaves over 0.17 ns whose guides reach more than 200 um beyond their pins are routed again inside their pins' box; no repair follows |
-| `make signoff` | the flow to GDS through the nine ECO passes and the hand-off views, the whole `signoff` run, then the own checks: `make xcheck`, `make scan-check SCAN_DB=build/flow/final.odb`, `make check-floorplan-final`, `make port-clocks`, `make check-views` |
+| `make eco10` | the tenth ECO pass (`flow/eco_skew.tcl`): registers with less than 0.1 ns of setup slack at the slow corner, more than 1 ns after them and more than 0.15 ns of hold slack at their data input, are clocked one buf_2 later; hold repair only |
+| `make signoff` | the flow to GDS through the ten ECO passes and the hand-off views, the whole `signoff` run, then the own checks: `make xcheck`, `make scan-check SCAN_DB=build/flow/final.odb`, `make check-floorplan-final`, `make port-clocks`, `make check-views` |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at the slow and fast corners (one session each), netlists, SPEF, SDC of both modes, pin order of the notch and top edges |
 | `make handoff` | copies the LEF, both Liberty models and the pin order into `views/`, the committed hand-off set that the sign-off's `rebuilt` check compares with a fresh build |
 | `make views-compare` | port timing of the Liberty models against the final database at both corners (`build/flow/views_compare/table.txt`); `COMPARE_CASES="budgets mean ideal nominal"` splits the differences by cause |
