@@ -50,8 +50,13 @@ processor family: its databases differ from r18's from the second ECO pass on, b
 same GDS but for record dates) and `signoff` 1.6d reads +0.012908 ns on it, so the flow's result depends on the
 host and that path had 13 ps to spare. A tenth ECO pass (`flow/eco_skew.tcl`, `make eco10`) now clocks the
 registers under 0.1 ns of setup slack one buffer later; on r19 it leaves +0.098 ns at the slow corner, with
-slack, clocks, electrical, routing and antenna passing (trial t10). The whole sign-off of the flow with the
-pass has not ended yet; until it does, the sign-off below holds for r18's layout only.
+slack, clocks, electrical, routing and antenna passing (trial t10). r19 was taken on through the pass in
+its folder (final database MD5 5027d262..., the trial's) and judged by s17, `signoff run
+signoff/popa_fdp.toml --record -j 12` at commit de4d4d4 (views renewed by `make handoff`): every group that had
+ended by 04:20 on 2026-12-27 passed, slack, clocks, electrical, gatesim, power, IR, LVS, routing, antenna,
+bench, coverage, mutants and RTL equivalence among them; DRC was still running, so s17 has no verdict in this
+commit. The own checks passed on it: scan shift 9 passed, final fit cluster 27.0%, port clocks, four-state run
+8 passed, views check. Until s17 ends, the sign-off below holds for r18's layout only.
 
 `signoff/pending` has no row yet. What the sign-off does not cover is listed in `doc/integration.rst`, Open
 items: the capture mode is not timed, the chip's rules across the outline are not checked, there is no peak
