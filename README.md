@@ -75,6 +75,11 @@ slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a c
 those of s13 and s14 on r17n, the same layout. `runs/signoff.csv` holds s13's main figures, which s16's
 `record` item matched.
 
+The latest run is s17 on r19 with the tenth ECO pass (commit de4d4d4), which had not ended when this was
+written (DRC running): where its ended groups differ from s16, the row says so; its power, area, wire and IR
+figures are in its report and not yet copied here, and its `--record` has not renewed `runs/signoff.csv`. The
+layout picture above is r17n's, drawn before the tenth pass added 48 clock buffers, and is not renewed.
+
 | target | specification | result (s16 on r18, commit ef97ecf) | state |
 |---|---|---|---|
 | core clock | 7.5 ns at the slow corner | setup +0.013 ns slow (TNS 0), +1.665 ns typical, +2.260 ns fast | met on r18; a build on other hosts reads -0.011 ns, and the tenth ECO pass gives +0.098 ns on r19 (trial t10, slack group only; see Status) |
@@ -95,10 +100,10 @@ those of s13 and s14 on r17n, the same layout. `runs/signoff.csv` holds s13's ma
 | power on the workload | (no target) | 91.76 mW at the typical corner, 30.22 mW of it in the clock tree | recorded |
 | static IR drop | at most 3% per rail | 0.146% on VDD (1.75 mV), 0.083% on VSS (1.00 mV) | met |
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | met |
-| DRC | clean, no waiver | the kit's deck finds nothing (SRAMs black boxes; density is not checked by `signoff`) | met |
+| DRC | clean, no waiver | the kit's deck finds nothing on r18 (SRAMs black boxes; density is not checked by `signoff`); s17 on the tenth pass's layout not ended | met on r18; open for the tenth pass |
 | antennas | none | no net over the ratio | met |
-| hand-off views | equal to the final layout | `rebuilt` 4 of 4 in s13, s14, s15 and s16 | met |
-| figure record | renewed after the closing run | renewed by s13 (`runs/signoff.csv`); the `record` item of s14 and s16 passes against it, and r18 moved no figure | met |
+| hand-off views | equal to the final layout | `rebuilt` 4 of 4 in s13, s14, s15 and s16; renewed for the tenth pass (de4d4d4), `rebuilt` 4 of 4 in s17 | met |
+| figure record | renewed after the closing run | renewed by s13 (`runs/signoff.csv`); the `record` item of s14 and s16 passes against it, and r18 moved no figure; the tenth pass moves setup slack and is not yet recorded (s17 not ended) | open for the tenth pass |
 
 Clock arrivals by group at the slow corner on the flow's extraction (`make port-clocks` on r17n and r18): SRAM clock pins
 2.424 to 3.398 ns, register file 3.281 to 3.531 ns, execution units 2.587 to 3.171 ns, the rest 2.260 to 3.961
