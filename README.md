@@ -9,10 +9,10 @@ domains (core and command link).
 
 ![Routed layout](doc/layout.png)
 
-The final layout r17n, drawn by `flow/picture.py` from its final GDS at run s12: Metal2 to Metal5 and the
-TopMetal1 supply straps, the four accumulation SRAMs across the west column, the result SRAM at the top right,
-the table SRAM east of the centre, the notch at the lower right. The release run r18 rebuilt the same layout
-from one commit: its final database has r17n's MD5, and its GDS differs only in the dates of its records.
+The final layout of run r19 with the tenth ECO pass (final database MD5 5027d262...), drawn by `flow/picture.py`
+from its final GDS on 2026-12-27: Metal2 to Metal5 and the TopMetal1 supply straps, the four accumulation SRAMs
+across the west column, the result SRAM at the top right, the table SRAM east of the centre, the notch at the lower
+right.
 
 ## Release 1.0
 
@@ -75,10 +75,9 @@ slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a c
 those of s13 and s14 on r17n, the same layout. `runs/signoff.csv` holds s13's main figures, which s16's
 `record` item matched.
 
-The latest run is s17 on r19 with the tenth ECO pass (commit de4d4d4), which had not ended when this was
-written (DRC running): where its ended groups differ from s16, the row says so; its power, area, wire and IR
-figures are in its report and not yet copied here, and its `--record` has not renewed `runs/signoff.csv`. The
-layout picture above is r17n's, drawn before the tenth pass added 48 clock buffers, and is not renewed.
+The latest run is s17 on r19 with the tenth ECO pass (commit de4d4d4), which ended with its session during DRC;
+s18, the same command on the same layout, is running: where its ended groups differ from s16, the row says so; its power, area, wire and IR
+figures are in its report and not yet copied here, and its `--record` has not renewed `runs/signoff.csv`.
 
 | target | specification | result (s16 on r18, commit ef97ecf) | state |
 |---|---|---|---|
