@@ -7,27 +7,25 @@ places it beside the detector readout block, feeds it through TopMetal1 straps a
 resets and the test controls. The ports and registers are specified in :doc:`interface`, and the outline, grid
 and clock trees in :doc:`floorplan`.
 
-These notes describe release 1.0, whose run is r18: ``make signoff`` in a fresh clone of commit 1cf0186 with an
-empty ``build/`` on eight threads, the whole committed flow from one commit (``runs/r18_release.rst``). Its
-final database has the same MD5 as that of r17n, the layout on which the project's analyses were first made
-(``make signoff`` in a fresh clone of commit 766844c, run r17, taken on in the same folder through the ninth
-ECO pass of commit 2e5268e, whose flow inputs are those of 1cf0186; ``runs/r17_fresh_build.rst``), and so has
-every database between them, from the routed one through each ECO pass. The two GDS files differ only in the
-dates of their records. A figure below that names r17n is therefore r18's too.
+These notes describe the layout of run r19 with the tenth ECO pass: ``make gds`` of commit 054494c from an empty
+``build/`` on eight threads, taken on in its folder through the tenth ECO pass (``make eco10``) with the flow of
+commit de4d4d4 (``runs/r19_host_rebuild.rst``). Up to the ninth pass r19 draws the layout of release 1.0 (run
+r18, ``runs/r18_release.rst``; the same GDS but for the dates of its records), which in turn equals r17n, the
+layout on which the project's analyses were first made (``runs/r17_fresh_build.rst``). The tenth pass clocks 62
+registers of the sequencer and the multiply-add one buffer later (48 buffers, one hold buffer, 98 nets routed
+again). A figure below that names r17n comes from the layout before the tenth pass and was not measured again;
+the outline, pins, straps and chains are frozen and the same on both.
 
-Sign-off runs: s13 (with ``--record``, commit 1cf0186) and s14 (with ``--release``, commit d85f4fd) on r17n;
-s15 (the run inside ``make signoff``) and s16 (with ``--release``) on r18 at commit ef97ecf. s16's figures
-equal s14's in every entry of its report but the RTL simulation's wall-clock time. ``make views-compare`` and
-``make port-clocks`` ran on r17n at commit 1cf0186, and ``make port-clocks`` again on r18 inside
-``make signoff``. The committed hand-off views are r17n's (commit 8833b5d), and the ``rebuilt`` check of s13,
-s14, s15 and s16 found each equal to a fresh build (4 of 4).
+Sign-off run: s18 (``signoff run signoff/popa_fdp.toml --record -j 12`` at commit 0341d79, the flow and views of
+de4d4d4) on r19 with the tenth pass, 2026-12-27. ``make views-compare``, ``make port-clocks`` and ``make
+check-views`` ran on the same final database that day. The committed hand-off views are this layout's (commit
+de4d4d4), and the ``rebuilt`` check of s18 found each equal to a fresh build (4 of 4).
 
-The block is signed off for release 1.0: s16, the whole ``signoff`` run with the release bars
-(``signoff run signoff/popa_fdp.toml --release``) on r18, ended **SIGNOFF PASS** with 31 groups passed, DRC
-included, and no row in ``signoff/pending`` (the file is removed). Setup is met at every corner (+0.013 ns at
-the slow corner) and hold in both modes at every corner (+0.051 ns at the fast corner), the port registers lie
-within 0.19 ns of their clock's mean arrival at the slow corner, and no clock pin sees more than 110 ps of slew
-at the typical corner.
+The block is signed off on this layout: s18 ended **SIGNOFF PASS** with 30 groups passed, DRC included, and no
+row in ``signoff/pending`` (the file is removed). Setup is met at every corner (+0.098 ns at the slow corner)
+and hold in both modes at every corner (+0.051 ns at the fast corner), the port registers lie within 0.19 ns of
+their clock's mean arrival at the slow corner, and no clock pin sees more than 110 ps of slew at the typical
+corner. Release 1.0 (tag ``v1.0``) is r18's layout with nine ECO passes, signed off by s16 with the release bars.
 
 Hand-off views
 --------------
@@ -41,7 +39,7 @@ path, so two builds from one database give the same bytes in all four committed 
 are the same bytes as those of the first routed layout, because the outline, the pins and the straps are frozen;
 only the two timing models follow the layout.
 
-.. list-table:: Views (sizes of the r17n build)
+.. list-table:: Views (sizes of the build of r19 with the tenth ECO pass)
    :header-rows: 1
    :widths: 38 40 12 10
 
@@ -67,7 +65,7 @@ only the two timing models follow the layout.
      - committed
    * - ``build/flow/views/popa_fdp.gds``
      - layout
-     - 111.9 MB
+     - 112.0 MB
      - built
    * - ``build/flow/views/popa_fdp.v``, ``popa_fdp_pwr.v``
      - netlist without and with supply pins
@@ -75,14 +73,15 @@ only the two timing models follow the layout.
      - built
    * - ``build/flow/views/popa_fdp.spef``
      - parasitics, a copy of the final stage's nominal ``final.spef``
-     - 99.0 MB
+     - 99.1 MB
      - built
    * - ``build/flow/views/popa_fdp.func.sdc``, ``popa_fdp.shift.sdc``
      - constraints of each mode as read by the flow
-     - 49.6 kB, 54.0 kB
+     - 53.3 kB, 58.6 kB
      - built
 
-``make check-views`` holds the built set to the outline, to the pins and to each other, and passes on r17n's set.
+``make check-views`` holds the built set to the outline, to the pins and to each other, and passes on the set of
+r19 with the tenth ECO pass (2026-12-27).
 It also requires of each model a setup and a hold arc at every input (a setup arc alone at the two resets), a
 clock-to-output arc at every output, an insertion delay at both clock pins and a capacitance at every pin. The
 built SDC files name registers inside the block as reference pins, so they serve only for timing the netlist with
@@ -160,10 +159,10 @@ Power
 -----
 
 The sign-off limits the static IR drop to 3% on each rail for the block, measured from its TopMetal1 straps.
-The analysis of s14 on r17n held every strap at the supply over its whole length and drew the power of the
+The analysis of s18 held every strap at the supply over its whole length and drew the power of the
 workload run.
 
-.. list-table:: Static IR drop (s14 on r17n)
+.. list-table:: Static IR drop (s18 on r19 with the tenth ECO pass)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -172,26 +171,26 @@ workload run.
      - share
      - worst instance
    * - VDD
-     - 1.75 mV
+     - 1.76 mV
      - 0.146% of 3%
      - ``clkbuf_leaf_156_clk_regs``
    * - VSS
-     - 1.00 mV
+     - 0.99 mV
      - 0.083% of 3%
      - ``clkbuf_8_99_0_clk_regs``
 
-.. list-table:: Power on the workload at the typical corner, 1.20 V and 25 C (s14 on r17n)
+.. list-table:: Power on the workload at the typical corner, 1.20 V and 25 C (s18 on r19 with the tenth ECO pass)
    :header-rows: 1
    :widths: 50 50
 
    * - part
      - power
    * - total
-     - 91.76 mW, an average of 76 mA on each rail
+     - 91.93 mW, an average of 77 mA on each rail
    * - internal, switching, leakage
-     - 66.02 mW, 25.72 mW, 0.02 mW
+     - 66.14 mW, 25.76 mW, 0.02 mW
    * - clock network, registers, logic, SRAMs
-     - 30.22 mW, 45.48 mW, 16.01 mW, 0.05 mW
+     - 30.39 mW, 45.48 mW, 16.01 mW, 0.05 mW
 
 The workload is the bench run ``test=workload`` in functional mode at 7.5 ns and 20 ns, with activity counted
 from 104,433 ns to 683,261 ns and without glitches, since the run has no cell delays. No peak current and no
@@ -207,7 +206,7 @@ Clocks
 Both clocks enter through a root buffer and a tree inside the block. The insertion delay below is the mean
 arrival at the block's registers, from which the port budgets count.
 
-.. list-table:: Insertion delay and spread at the port registers (s14 on r17n, sign-off extraction, ``sg13g2_buf_4`` driving the pin)
+.. list-table:: Insertion delay and spread at the port registers (s18 on r19 with the tenth ECO pass, sign-off extraction, ``sg13g2_buf_4`` driving the pin)
    :header-rows: 1
    :widths: 16 14 20 50
 
@@ -229,21 +228,21 @@ arrival at the block's registers, from which the port budgets count.
      - 0.059 ns
    * - ``cmd_clk``
      - slow
-     - 1.818 ns
+     - 1.812 ns
      - 0.030 ns (``u_link/cmd_tx_data[13]``, 102 port registers, none over 0.6 ns)
    * - ``cmd_clk``
      - typical
-     - 1.315 ns
+     - 1.312 ns
      - 0.025 ns
    * - ``cmd_clk``
      - fast
-     - 1.007 ns
+     - 1.004 ns
      - 0.024 ns
 
-``make port-clocks`` on r17n (the flow's extraction, slow corner, the SDC's driver) gives the arrivals by
-group:
+``make port-clocks`` on r19's final database with the tenth ECO pass (the flow's extraction, slow corner, the
+SDC's driver; run on 2026-12-27 in r19's folder) gives the arrivals by group:
 
-.. list-table:: Clock arrival by group (r17n, ``make port-clocks``, slow corner)
+.. list-table:: Clock arrival by group (r19 with the tenth ECO pass, ``make port-clocks``, slow corner)
    :header-rows: 1
    :widths: 26 12 12 14 12 12 12
 
@@ -271,9 +270,9 @@ group:
    * - command port registers
      - ``cmd_clk``
      - 102
-     - 1.888 ns
-     - 1.898 ns
-     - 1.940 ns
+     - 1.883 ns
+     - 1.893 ns
+     - 1.935 ns
      - 0.052 ns
    * - SRAM clock pins
      - ``clk``
@@ -292,8 +291,8 @@ group:
    * - execution units
      - ``clk``
      - 1,129
-     - 2.587 ns
-     - 2.855 ns
+     - 2.586 ns
+     - 2.859 ns
      - 3.171 ns
      - 0.584 ns
    * - the rest
@@ -307,30 +306,30 @@ group:
      - ``clk``
      - 9,960
      - 2.260 ns
-     - 3.041 ns
+     - 3.042 ns
      - 3.961 ns
      - 1.701 ns
    * - every register
      - ``cmd_clk``
      - 147
-     - 1.888 ns
-     - 1.908 ns
-     - 1.954 ns
+     - 1.883 ns
+     - 1.903 ns
+     - 1.949 ns
      - 0.066 ns
 
 The spread inside the block is timed by sign-off with the layout's own wires, and setup and hold are met at every
 corner with it. For the chip only the port registers count: they lie within 0.2 ns of their clock's mean
 arrival on the flow's extraction.
 
-The clock pins load the chip's driver with 0.261 pF (``clk``) and 0.634 pF (``cmd_clk``) at the slow corner,
-0.217 pF and 0.521 pF at the fast one (r17n models). The models give the insertion delay from an ideal edge at the
-pin as a range over the registers: ``clk`` 1.817 to 3.437 ns slow and 0.819 to 1.680 ns fast, ``cmd_clk`` 1.203
-to 1.268 ns slow and 0.795 to 0.861 ns fast. The ``ideal`` case of ``make views-compare`` times the block from
-such an edge; the chip's clock driver adds its own delay into the pin's load and should be strong and close to the
-pins.
+The clock pins load the chip's driver with 0.261 pF (``clk``) and 0.632 pF (``cmd_clk``) at the slow corner, 0.217
+pF and 0.520 pF at the fast one (models of r19 with the tenth ECO pass). The models give the insertion delay from
+an ideal edge at the pin as a range over the registers: ``clk`` 1.817 to 3.436 ns slow and 0.819 to 1.680 ns fast,
+``cmd_clk`` 1.199 to 1.264 ns slow and 0.792 to 0.859 ns fast. The ``ideal`` case of ``make views-compare`` times
+the block from such an edge; the chip's clock driver adds its own delay into the pin's load and should be strong
+and close to the pins.
 
 In shift mode the tester drives both clock pins at 40 ns (25 MHz), and ``scan_mode`` holds every clock gate
-open. The trees are the same as in functional mode. In s14 the shift mode counts 168 ``clk`` port registers, the
+open. The trees are the same as in functional mode. In s18 the shift mode counts 168 ``clk`` port registers, the
 scan ports' included, which lie within 0.74 ns of the mean arrival at the slow corner (limit 1.2 ns), and 104
 ``cmd_clk`` port registers within 0.04 ns. The
 two clocks stay unrelated, and no scan chain crosses between them.
@@ -374,11 +373,11 @@ rises, and the ready outputs rise on the first rising edge of their clock.
 Timing at the pins
 ------------------
 
-The block is timed against these budgets at its pins in functional mode, counted from the mean clock arrival at
-its registers (``constraints/popa_fdp.func.sdc``). The neighbours must leave the block the rest of each period.
-On r17n every port group meets them at the slow, typical and fast corners (s14, and ``make views-compare`` at
-the slow and fast corners below). Counted from the clock edge at the macro's pin instead, an input budget grows
-and an output budget shrinks by the insertion delay of `Clocks`_.
+The block is timed against these budgets at its pins in functional mode, counted from the mean clock arrival at its
+registers (``constraints/popa_fdp.func.sdc``). The neighbours must leave the block the rest of each period. On r19
+with the tenth ECO pass every port group meets them at the slow, typical and fast corners (s18, and ``make
+views-compare`` at the slow and fast corners below). Counted from the clock edge at the macro's pin instead, an
+input budget grows and an output budget shrinks by the insertion delay of `Clocks`_.
 
 .. list-table:: Port budgets (SDC)
    :header-rows: 1
@@ -425,7 +424,8 @@ The scan ports carry the arcs of the chain ends in this mode too: a setup and ho
 (the first scan flop's scan input) and a clock-to-output arc at each ``scan_out``. They are the
 figures for ``shift`` only in so far as the chip times that mode with the same models.
 
-.. list-table:: Models by port group (r17n views, ``python3 scripts/check_views.py --summary build/flow/views``)
+.. list-table:: Models by port group (views of r19 with the tenth ECO pass, committed at de4d4d4;
+   ``python3 scripts/check_views.py --summary build/flow/views``)
    :header-rows: 1
    :widths: 24 36 20 20
 
@@ -435,48 +435,48 @@ figures for ``shift`` only in so far as the chip times that mode with the same m
      - fast
    * - ``clk``
      - insertion delay, pin capacitance
-     - 1.82 to 3.44 ns, 0.26 pF
-     - 0.82 to 1.68 ns, 0.22 pF
+     - 1.817 to 3.436 ns, 0.261 pF
+     - 0.819 to 1.680 ns, 0.217 pF
    * - ``cmd_clk``
      - insertion delay, pin capacitance
-     - 1.20 to 1.27 ns, 0.63 pF
-     - 0.80 to 0.86 ns, 0.52 pF
+     - 1.199 to 1.264 ns, 0.632 pF
+     - 0.792 to 0.859 ns, 0.520 pF
    * - detector inputs
      - setup, hold, capacitance
-     - 0.72 ns, 2.01 ns, 5 to 157 fF
-     - 0.17 ns, 0.87 ns, 5 to 129 fF
+     - 0.720 ns, 2.012 ns, 5 to 157 fF
+     - 0.168 ns, 0.872 ns, 5 to 129 fF
    * - ``det_ready``
      - clock to output at 10 fF, pin capacitance
-     - 4.31 to 4.37 ns, 41 fF
-     - 1.89 to 1.90 ns, 32 fF
+     - 4.305 to 4.367 ns, 41 fF
+     - 1.885 to 1.901 ns, 32 fF
    * - ``res_ready``
      - setup, hold, capacitance
-     - -0.13 ns, 1.75 ns, 6 fF
-     - -0.14 ns, 0.82 ns, 6 fF
+     - -0.134 ns, 1.749 ns, 6 fF
+     - -0.141 ns, 0.816 ns, 6 fF
    * - result outputs
      - clock to output at 20 fF, pin capacitance
-     - 3.58 to 3.95 ns, 5 to 121 fF
-     - 1.58 to 1.71 ns, 4 to 96 fF
+     - 3.581 to 3.953 ns, 5 to 121 fF
+     - 1.578 to 1.705 ns, 4 to 96 fF
    * - command inputs
      - setup, hold, capacitance
-     - 2.38 ns, 0.44 ns, 28 to 290 fF
-     - 0.70 ns, 0.43 ns, 28 to 234 fF
+     - 2.385 ns, 0.432 ns, 28 to 290 fF
+     - 0.704 ns, 0.425 ns, 28 to 234 fF
    * - command outputs
      - clock to output at 20 fF, pin capacitance
-     - 2.19 to 2.45 ns, 163 to 223 fF
-     - 1.28 to 1.37 ns, 128 to 175 fF
+     - 2.183 to 2.444 ns, 163 to 223 fF
+     - 1.279 to 1.365 ns, 128 to 175 fF
    * - ``rst_n``, ``cmd_rst_n``
      - setup, capacitance
-     - 0.34 ns, 6 to 144 fF
-     - 0.06 ns, 6 to 119 fF
+     - 0.339 ns, 6 to 144 fF
+     - 0.065 ns, 6 to 119 fF
    * - ``scan_in``
      - setup, hold, capacitance
-     - -0.58 ns, 1.97 ns, 3 to 302 fF
-     - -0.19 ns, 0.89 ns, 3 to 239 fF
+     - -0.577 ns, 1.971 ns, 3 to 302 fF
+     - -0.190 ns, 0.892 ns, 3 to 239 fF
    * - ``scan_out``
      - clock to output, pin capacitance
-     - 2.42 to 4.06 ns, 2 to 184 fF
-     - 1.35 to 1.78 ns, 2 to 146 fF
+     - 2.416 to 4.166 ns, 2 to 184 fF
+     - 1.345 to 1.827 ns, 2 to 146 fF
    * - ``scan_mode``, ``scan_en``
      - capacitance
      - 26 fF, 18 fF
@@ -491,9 +491,10 @@ root net ``clk`` inside its pins' box; the share of each pass in these changes w
 
 ``make views-compare`` times each port group twice at each corner with the same SDC: on the final database with
 its SPEF, and on the model inside a wrapper whose port delays are moved by the block's mean arrival. The table
-gives the worst slack of each group (r17n, ``build/flow/views_compare/table.txt``, case ``budgets``).
+gives the worst slack of each group (r19's final database with the tenth ECO pass and its views, run on 2026-12-27,
+``build/flow/views_compare/table.txt``, case ``budgets``).
 
-.. list-table:: Worst slack, block and model, at the port budgets (r17n, ``make views-compare``)
+.. list-table:: Worst slack, block and model, at the port budgets (r19 with the tenth ECO pass, ``make views-compare``)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -504,71 +505,71 @@ gives the worst slack of each group (r17n, ``build/flow/views_compare/table.txt`
      - fast model
      - model - block
    * - detector in, setup
-     - 0.805 ns
-     - 1.213 ns
+     - 0.804 ns
+     - 1.212 ns
      - 3.031 ns
      - 3.226 ns
      - +0.408, +0.195
    * - detector in, hold
      - 0.247 ns
-     - 0.570 ns
+     - 0.571 ns
      - 0.109 ns
      - 0.223 ns
-     - +0.324, +0.114
+     - +0.323, +0.114
    * - detector out, setup
-     - 2.459 ns
+     - 2.460 ns
      - 2.351 ns
      - 3.703 ns
      - 3.629 ns
      - -0.109, -0.074
    * - detector out, hold
-     - 1.795 ns
+     - 1.794 ns
      - 1.617 ns
      - 0.702 ns
      - 0.650 ns
      - -0.178, -0.052
    * - result in, setup
      - 0.621 ns
-     - 0.968 ns
+     - 0.967 ns
      - 2.260 ns
-     - 2.436 ns
+     - 2.435 ns
      - +0.346, +0.175
    * - result in, hold
      - 0.475 ns
-     - 0.787 ns
-     - 0.168 ns
+     - 0.788 ns
+     - 0.169 ns
      - 0.279 ns
      - +0.312, +0.110
    * - result out, setup
      - 1.809 ns
-     - 1.701 ns
+     - 1.702 ns
      - 2.813 ns
      - 2.740 ns
      - -0.107, -0.073
    * - result out, hold
-     - 0.945 ns
-     - 0.768 ns
+     - 0.944 ns
+     - 0.767 ns
      - 0.357 ns
-     - 0.306 ns
+     - 0.305 ns
      - -0.177, -0.052
    * - command in, setup
-     - 6.492 ns
+     - 6.493 ns
      - 6.985 ns
      - 8.972 ns
      - 9.187 ns
-     - +0.493, +0.216
+     - +0.492, +0.215
    * - command in, hold
-     - 0.714 ns
-     - 0.739 ns
-     - 0.294 ns
+     - 0.715 ns
+     - 0.740 ns
+     - 0.295 ns
      - 0.331 ns
      - +0.025, +0.037
    * - command out, setup
      - 9.386 ns
      - 9.187 ns
      - 10.145 ns
-     - 10.045 ns
-     - -0.200, -0.100
+     - 10.046 ns
+     - -0.199, -0.099
    * - command out, hold
      - 0.936 ns
      - 0.944 ns
@@ -582,10 +583,10 @@ optimistic wherever the difference is positive: at every input, for setup and ho
 
 Timing both sides again with ``COMPARE_CASES="budgets mean ideal nominal"`` removes one cause at each step and
 splits the differences by cause. The table gives, for each cause, the change in the difference from one case to
-the next, over the three port groups (r17n, both corners, from the same ``table.txt``; the worst port of a group
-may change between cases).
+the next, over the three port groups (r19 with the tenth ECO pass, both corners, from the same ``table.txt``; the
+worst port of a group may change between cases). Rounded to 10 ps, every range is the one that r17n gave.
 
-.. list-table:: Causes of the differences, model minus block (r17n, slow corner; fast corner in brackets)
+.. list-table:: Causes of the differences, model minus block (r19 with the tenth ECO pass, slow corner; fast corner in brackets)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -628,18 +629,18 @@ agree with the block, but not the setup and hold arcs, so the block's own 5% on 
 is missing at the inputs.
 
 What remains after these three is under 1 ps at the inputs and 1 to 2 ps at the stream outputs. At the command
-outputs the model's clock-to-output is 8 to 11 ps shorter, early and late. Timed again in the ``nominal`` case with every
-output load at 1 fF, the first point of the models' load tables (``FLOW_COMPARE_LOAD=0.001``, both sides run
+outputs the model's clock-to-output is 8 to 11 ps shorter, early and late. Timed again in the ``nominal`` case with
+every output load at 1 fF, the first point of the models' load tables (``FLOW_COMPARE_LOAD=0.001``, both sides run
 with ``flow/views_compare.tcl`` at commit 1cf0186), model and block agree within 1 ps at every output at both
-corners, so the model behaves as if the chip's load hung on
-the cell that drives the output, while in the block it hangs at the end of the output wire, whose resistance adds
-to the delay. The command outputs have the longest wires inside the block (163 to 223 fF of pin capacitance on
-r17n), so the chip should keep their load small or time them with the netlist and SPEF.
+corners, so the model behaves as if the chip's load hung on the cell that drives the output, while in the block it
+hangs at the end of the output wire, whose resistance adds to the delay. The command outputs have the longest wires
+inside the block (163 to 223 fF of pin capacitance on r17n and on r19 with the tenth ECO pass), so the chip should
+keep their load small or time them with the netlist and SPEF.
 
-The models of r17n are therefore optimistic at the inputs, by up to 0.49 ns for setup and 0.32 ns for hold at the
-slow corner (0.22 ns and 0.11 ns at the fast corner), and pessimistic for output setup by up to 0.20 ns and for
-output hold by up to 0.18 ns. A chip path into the block whose slack on the model is smaller than these figures
-is held to the port budgets above instead.
+The models of r19 with the tenth ECO pass, like r17n's, are therefore optimistic at the inputs, by up to 0.49 ns
+for setup and 0.32 ns for hold at the slow corner (0.22 ns and 0.11 ns at the fast corner), and pessimistic for
+output setup by up to 0.20 ns and for output hold by up to 0.18 ns. A chip path into the block whose slack on the
+model is smaller than these figures is held to the port budgets above instead.
 
 Scan
 ----
@@ -661,10 +662,10 @@ flops in seven horizontal bands, and chain 7 holds the ``cmd_clk`` flops.
      - ``cmd_clk``
      - 147
 
-``make scan-check`` shifted through all eight chains of r17n's final database (10,101 scan flops, none off a
-chain), in ``make signoff`` at the end of s12. The longest chain takes 1,422 shift cycles, 56.9 us at 25 MHz.
-That check shifts in a Verilator run without cell delays. s14 times the ``shift`` mode at the slow, typical and
-fast corners, and every setup and hold item of it passes, the chain links and the scan ports included.
+``make scan-check`` shifted through all eight chains of the final database of r19 with the tenth ECO pass (10,101
+scan flops, none off a chain) on 2026-12-27, as it had on r17n's. The longest chain takes 1,422 shift cycles, 56.9
+us at 25 MHz. That check shifts in a Verilator run without cell delays. s18 times the ``shift`` mode at the slow,
+typical and fast corners, and every setup and hold item of it passes, the chain links and the scan ports included.
 
 .. list-table:: Test controls by mode (SDC)
    :header-rows: 1
@@ -690,8 +691,9 @@ shifting. Capture with ``scan_mode`` high and ``scan_en`` low has no SDC of its 
 Open items
 ----------
 
-``signoff/pending`` has no row (the file is removed): s14 on r17n and s16 on r18 passed every check with the
-release bars. What the sign-off does not cover, and what these notes leave to the chip:
+``signoff/pending`` has no row (the file is removed): s18 passed every check on r19 with the tenth ECO pass, as s14
+on r17n and s16 on r18 did with the release bars. What the sign-off does not cover, and what these notes leave to
+the chip:
 
 - Capture mode (``scan_mode`` high, ``scan_en`` low) has no SDC and has not been timed.
 - The chip's rules across the outline, such as well spacing to its own cells, have not been checked.

@@ -2,8 +2,8 @@ r19: the committed flow rebuilt on another host
 ===============================================
 
 Run r19 is ``make gds`` at commit 054494c (flow inputs those of release 1.0) from an empty ``build/`` on eight
-threads, started 2026-12-26 at 20:41 on a host of another processor family (AMD EPYC) than the one that made
-r17n and r18. Its purpose: a ``make signoff`` of that commit from a clean checkout on other hosts ends with one failed
+threads, started 2026-12-26 at 20:41 on a host of another processor family (AMD EPYC) than the one that made r17n
+and r18. Its purpose: a ``make signoff`` of that commit from a clean checkout on other hosts ends with one failed
 item, setup at the slow corner: -0.011281 ns from ``u_fit/u_seq/g_context[0].u_context/checks[1]`` to
 ``following[5]``, where r18 reads +0.013 ns on the same path.
 
@@ -83,3 +83,50 @@ six threads) passed all five groups::
 The pass is the flow's tenth (``make eco10``); the final stage reads its result. In r19's build folder
 ``make gds`` runs it again from 02:59, with the script's present comments, for the final database, GDS,
 views and the whole sign-off run; nothing before it reran.
+
+The tenth pass in r19's folder, and its sign-off
+------------------------------------------------
+
+``make gds`` in r19's folder at commit 516aa5b ran the tenth pass (``eco10 inputs changed``), the final stage and
+the GDS, and nothing before them. The final database has the trial's MD5 (5027d262...). ``make views`` and
+``make handoff`` then renewed the committed views (commit de4d4d4): both Liberty files change by a few
+picoseconds and femtofarads in some arcs and pins; the LEF and the pin order are the same bytes.
+
+s17, ``signoff run signoff/popa_fdp.toml --record -j 12`` at commit de4d4d4 from 03:22 on 2026-12-27, passed every
+group up to LVS and was stopped with the machine's session during DRC; it gave no verdict and wrote no record.
+
+s18 is the same command at commit 0341d79 (no flow input, view or configuration changed since de4d4d4), started
+04:52 on 2026-12-27 on the same final database: **SIGNOFF PASS**, 30 groups passed; frozen, levels and faults not
+applicable; ``record`` wrote 16 figures to ``runs/signoff.csv`` (commit b8484c6). The run took 63 minutes at twelve
+jobs, DRC ending last (3,774 s after the start). Excerpts from its report::
+
+    setup/func/slow_1p08V_125C    0.098098 ns (at least 0), u_fit/u_seq/g_context[0].u_context/head[51]$_DFFE_PN0P_/Q to u_fit/u_seq/g_context[0].u_context/later[2]$_DFFE_PN0P_/D
+    setup/func/typ_1p20V_25C      1.6648 ns (at least 0), res_ready to u_result/ev_meas_done$_DFF_PN0_/D
+    setup/func/fast_1p32V_m40C    2.2598 ns (at least 0), res_ready to u_result/ev_meas_done$_DFF_PN0_/D
+    hold/func/fast_1p32V_m40C     0.050865 ns (at least 0), u_bank_b/u_sram_odd/rdata[36]$_DFF_P_/Q to u_fit/u_samples/g_word[16].sample_word[29]$_DFF_P_/SCD
+    hold/shift/fast_1p32V_m40C    0.050861 ns (at least 0), u_bank_b/u_sram_odd/rdata[36]$_DFF_P_/Q to u_fit/u_samples/g_word[16].sample_word[29]$_DFF_P_/SCD
+    port_skew/func/slow_1p08V_125C/clk   0.18351 ns (at most 0.5), u_result/res_data[26]$_DFFE_PN0P_/CLK at 3.08, mean 2.897; 0 of 156 port registers over
+    slew/func/typ_1p20V_25C       109.15 ps (at most 150), u_fit/u_regfile/entry[775]$_DFF_P_/CLK; 0 of 10101 pins over
+    total                         91.93 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    drop/VDD                      0.14642 % (at most 3), 1.76 mV at clkbuf_leaf_156_clk_regs (843.317, 653.487)
+    drop/VSS                      0.08275 % (at most 3), 0.993 mV at clkbuf_8_99_0_clk_regs (750.677, 929.577)
+    deck                          ran 862 KLayout rules
+    top/popa_fdp                  compared 175157 instances, 80824 nets and 132 ports
+    figures: cell_area_um2=1.475e+06 wire_length_um=6.0824e+06 power_mw=91.927 setup_slack_ns=0.098098 hold_slack_ns=0.050861
+    SIGNOFF PASS popa_fdp: 30 passed; not applicable: frozen, levels, faults, record
+
+Against s16 on r18, the tenth pass raised the worst slow-corner setup slack from +0.012908 to +0.098098 ns; the
+worst hold slack (+0.050861 ns) and the clock slew (109.15 ps) are r18's, the ``clk`` port skew went from 0.18423
+to 0.18351 ns and the ``cmd_clk`` mean arrival at the slow corner from 1.818 to 1.812 ns. Cell area grew by about
+450 um² (1.47452e6 to 1.47497e6), wire by 600 um and power on the workload by 0.17 mW (91.7567 to 91.927 mW), the
+clock network's share from 30.22 to 30.39 mW.
+
+Own checks and views on the same database
+-----------------------------------------
+
+On 2026-12-27, in r19's folder: ``make xcheck`` 8 passed; ``make scan-check SCAN_DB=build/flow/final.odb`` 9
+passed (seven ``clk`` chains of 1,422 and one ``cmd_clk`` chain of 147, 10,101 scan flops, none off a chain);
+``make check-floorplan-final`` PASS, cluster box 27.0% of the core (22,813 cells); ``make port-clocks`` (table in
+the integration notes, Clocks; command port registers 1.883 to 1.935 ns against r18's 1.888 to 1.940); ``make
+check-views`` PASS. ``make views-compare COMPARE_CASES="budgets mean ideal nominal"`` gives, rounded to 10 ps,
+the ranges by cause that r17n gave, and worst slacks within 1 ps of r17n's.

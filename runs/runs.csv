@@ -64,3 +64,5 @@ w1,2026-12-25,"befe92b (sign-off testbench, NUM_CONTEXTS 1 to 3 in copies)",benc
 p6,2026-12-25,befe92b (make check-floorplan; empty build folder; eight threads),global place and stitch,,,,,,1179102,51.57,"fit cluster 51.99% dense, box 24.87% of the core; channels 51.3% and 52.2%; densest 100 um square 66.9%; check PASS; runs/w1_p6_document_figures.rst"
 r19,2026-12-26,054494c (make gds; empty build folder; eight threads; AMD EPYC host),final (make gds),+0.012908,0,+0.050861 (signoff 1.6d; fast),,0 (router),,,"route.odb and eco.odb equal r18 (MD5), eco2.odb to eco9.odb differ; final GDS equals r18's with record dates zeroed (23d5af95...); signoff 1.6d slack/clocks/electrical on the final database pass with r18's figures; on route.odb it reads -0.92393 ns against the flow's -0.924 ns; runs/r19_host_rebuild.rst"
 t10,2026-12-27,flow/eco_skew.tcl on r19's eco9.odb (eight threads; the committed script but for its comments),"eco10 route (signoff 1.6d --only slack,clocks,electrical,routing,antenna)",+0.098098,0,+0.050865 (signoff; fast),,0 (router),,,"62 endpoints under 0.1 ns, 48 skew buffers, 1 hold buffer; 49 cells new or moved, 98 nets routed again in 11 minutes; all five groups pass; runs/r19_host_rebuild.rst"
+s17,2026-12-27,"de4d4d4 (signoff --record -j 12 on r19 with the tenth ECO pass)",signoff (stopped during DRC),,,,,,,,"every group up to LVS passed; stopped with the session during DRC, no verdict, no record written; runs/r19_host_rebuild.rst"
+s18,2026-12-27,"0341d79 (signoff --record -j 12 on r19 with the tenth ECO pass; flow and views of de4d4d4)",signoff,+0.098,0,"+0.144 slow, +0.051 fast",,0,1474969,,"SIGNOFF PASS, 30 passed; rebuilt 4 of 4; record written (16 figures, commit b8484c6); 63 min, DRC 3,774 s after the start; power 91.93 mW; own checks pass; runs/r19_host_rebuild.rst"

@@ -17,12 +17,14 @@ right.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`; it changes no flow input or RTL since ef97ecf, the commit its runs were
-judged at. Commits after the tag change documents and run records only (runs w1 and p6 measured figures for the
-documents and changed nothing). The release run, r18, is `make signoff` in a fresh clone of commit 1cf0186 with an
-empty `build/` on eight threads, brought up to commit ef97ecf (no flow input changed) before its sign-off step:
-synthesis, floorplan, tree, global and detailed routing, the nine ECO passes, the final database, GDS and hand-off
-views, the whole `signoff` run, and the own checks (`runs/r18_release.rst`). Every database it wrote, from the
-routed one through each ECO pass to `final.odb`, has the MD5 of r17n's. It was judged twice at commit ef97ecf:
+judged at. Commits after the tag change documents and run records (runs w1 and p6 measured figures for the
+documents and changed nothing), and from commit 516aa5b add the tenth ECO pass, whose layout is the one signed off
+in Status below; release 1.0 itself is r18's layout with nine ECO passes. The release run, r18, is `make signoff`
+in a fresh clone of commit 1cf0186 with an empty `build/` on eight threads, brought up to commit ef97ecf (no flow
+input changed) before its sign-off step: synthesis, floorplan, tree, global and detailed routing, the nine ECO
+passes, the final database, GDS and hand-off views, the whole `signoff` run, and the own checks
+(`runs/r18_release.rst`). Every database it wrote, from the routed one through each ECO pass to `final.odb`, has
+the MD5 of r17n's. It was judged twice at commit ef97ecf:
 
 - s15, the `signoff` run inside `make signoff` (eight threads): **SIGNOFF PASS**, 31 groups passed. Its
   figures equal s14's but for branch coverage, 99.26% with every bench against 99.07% by the design's own bench
@@ -36,77 +38,65 @@ in the third ECO pass and `make signoff` resumed from its stamps); s16 took 37 m
 
 ## Status
 
-The release layout r18 is **signed off**: the release run r18 ended SIGNOFF PASS with the release bars (s16), with no
-pending row (`signoff/pending` is removed), and the project's own checks pass on it. The same layout, built
-as r17n from two flow commits, passed s13 (`--record`, commit 1cf0186) and s14 (`--release`, commit d85f4fd)
-before it; the figures below come from those runs, and s16 gave the same.
+The present flow's layout, run r19 with the tenth ECO pass, is **signed off**: s18, `signoff run
+signoff/popa_fdp.toml --record -j 12` at commit 0341d79 (flow and views of de4d4d4; final database MD5
+5027d262...), ended **SIGNOFF PASS** on 2026-12-27 with 30 groups passed, DRC included (frozen, levels and faults
+not applicable; `record` writes `runs/signoff.csv` under `--record` and compares nothing). `signoff/pending` has
+no row. The own checks pass on the same database (Own checks, below).
 
-Closed: every target of the specification's sign-off on r18's layout, as the table below gives it.
+r19 is `make gds` of commit 054494c from an empty build folder on this machine (eight threads), taken on in its
+folder through the tenth ECO pass (`make eco10`, `flow/eco_skew.tcl`) with the flow of de4d4d4
+(`runs/r19_host_rebuild.rst`). The flow's databases depend on the host from the second ECO pass on, so the tenth
+pass clocks each register under 0.1 ns of slow-corner setup slack one buffer later, judged on the layout in hand:
+on r19 it took 62 endpoints and 48 buffers, and slow-corner setup went from +0.013 ns to +0.098 ns.
 
-Open, under run r19 (`runs/r19_host_rebuild.rst`): a clean build of commit 054494c on other hosts ends
-`make signoff` with one failed item, setup at the slow corner: -0.011 ns from `g_context[0].u_context/checks[1]`
-to `following[5]`, the path that reads +0.013 ns on r18. r19 rebuilt that commit here on a host of another
-processor family: its databases differ from r18's from the second ECO pass on, but it draws r18's layout (the
-same GDS but for record dates) and `signoff` 1.6d reads +0.012908 ns on it, so the flow's result depends on the
-host and that path had 13 ps to spare. A tenth ECO pass (`flow/eco_skew.tcl`, `make eco10`) now clocks the
-registers under 0.1 ns of setup slack one buffer later; on r19 it leaves +0.098 ns at the slow corner, with
-slack, clocks, electrical, routing and antenna passing (trial t10). r19 was taken on through the pass in
-its folder (final database MD5 5027d262..., the trial's) and judged by s17, `signoff run
-signoff/popa_fdp.toml --record -j 12` at commit de4d4d4 (views renewed by `make handoff`): every group that had
-ended by 04:20 on 2026-12-27 passed, slack, clocks, electrical, gatesim, power, IR, LVS, routing, antenna,
-bench, coverage, mutants and RTL equivalence among them; DRC was still running, so s17 has no verdict in this
-commit. The own checks passed on it: scan shift 9 passed, final fit cluster 27.0%, port clocks, four-state run
-8 passed, views check. Until s17 ends, the sign-off below holds for r18's layout only.
+Open:
 
-`signoff/pending` has no row yet. What the sign-off does not cover is listed in `doc/integration.rst`, Open
-items: the capture mode is not timed, the chip's rules across the outline are not checked, there is no peak
-current or slow- and fast-corner power, and the timing models are optimistic at the inputs (up to 0.49 ns for
-setup at the slow corner), so a chip path with less slack than that
-is held to the port budgets.
+- The cause of the host dependence inside the second ECO pass was not traced, and only this machine's host was
+  tried: whether the tenth pass closes the builds of other hosts, where the ninth pass left -0.011 ns from
+  `g_context[0].u_context/checks[1]` to `following[5]`, has not been run.
+- What the sign-off does not cover is listed in `doc/integration.rst`, Open items: the capture mode is not
+  timed, the chip's rules across the outline are not checked, there is no peak current or slow- and
+  fast-corner power, and the timing models are optimistic at the inputs (up to 0.49 ns for setup at the slow
+  corner), so a chip path with less slack than that is held to the port budgets.
 
 CI (`.ci/run`, which calls `make ci`) passed on release 1.0, a fresh clone of tag `v1.0` (commit c3c6ab5) with an
 empty HOME, in 669 s (6 of 6 groups) on 2026-12-24.
 
 ## Targets and results
 
-Figures are from s16, the sign-off run with the release bars on the release run r18 (`signoff run
-signoff/popa_fdp.toml --release` at commit ef97ecf; flow of commit 1cf0186; `runs/r18_release.rst`), at the
-slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a cell says otherwise. They equal
-those of s13 and s14 on r17n, the same layout. `runs/signoff.csv` holds s13's main figures, which s16's
-`record` item matched.
+Figures are from s18 on r19 with the tenth ECO pass (`signoff run signoff/popa_fdp.toml --record -j 12` at commit
+0341d79, 2026-12-27), at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a
+cell says otherwise. `runs/signoff.csv` holds its main figures (commit b8484c6).
 
-The latest run is s17 on r19 with the tenth ECO pass (commit de4d4d4), which ended with its session during DRC;
-s18, the same command on the same layout, is running: where its ended groups differ from s16, the row says so; its power, area, wire and IR
-figures are in its report and not yet copied here, and its `--record` has not renewed `runs/signoff.csv`.
-
-| target | specification | result (s16 on r18, commit ef97ecf) | state |
+| target | specification | result (s18 on r19 with the tenth ECO pass) | state |
 |---|---|---|---|
-| core clock | 7.5 ns at the slow corner | setup +0.013 ns slow (TNS 0), +1.665 ns typical, +2.260 ns fast | met on r18; a build on other hosts reads -0.011 ns, and the tenth ECO pass gives +0.098 ns on r19 (trial t10, slack group only; see Status) |
+| core clock | 7.5 ns at the slow corner | setup +0.098 ns slow (TNS 0; `head[51]` to `later[2]`), +1.665 ns typical, +2.260 ns fast | met |
 | command link clock | 20 ns | met at every corner | met |
 | hold | 50 ps uncertainty at the fast corner | +0.051 ns fast, +0.088 ns typical, +0.144 ns slow, in `func` and `shift` | met |
 | wind results bit-exact on a 16-gate workload | bit for bit | bench 16 of 16 (192 result beats), gatesim 24 of 24 on the final netlist | met |
-| fit-engine cycles per gate | at most 1,800 | 1,581.7 in the bench's workload run (FIT_CYCLES 25,307 over 16 gates, run w1 at commit befe92b, `runs/w1_p6_document_figures.rst`; s16's `FIGURE gate_cycles 1581` rounds it down), 1,581.75 on the cycle model's workload (`doc/fit_engine.rst`, Schedule) | met |
+| fit-engine cycles per gate | at most 1,800 | 1,581.7 in the bench's workload run (FIT_CYCLES 25,307 over 16 gates, run w1 at commit befe92b, `runs/w1_p6_document_figures.rst`; s18's `gate_cycles` 1581 rounds it down), 1,581.75 on the cycle model's workload (`doc/fit_engine.rst`, Schedule) | met |
 | size | about 32,000 cells (estimate), sign-off bound 96,000 | 54,918 cells after synthesis, 52,193 without buffers and ties (size item) | within the bound, above the estimate, see `doc/specification.rst` |
 | outline | L, 1.5:1, notch 40% x 40% | 2330.40 x 1553.58 um bounding box (3,620,463 um²), notch 932.16 x 619.92 um, frozen | met |
-| utilization at first placement | 50% | 51.57% (`make check-floorplan` on r18's first placement, whose record is the same file as r17's; run p6 at commit befe92b gives the same) | met |
-| fit-cluster bounding box | at most 40% of the core | 24.87% at first placement, 27.0% on r18's final layout (`make check-floorplan-final`) | met |
+| utilization at first placement | 50% | 51.57% (`make check-floorplan` on r18's first placement; run p6 at commit befe92b gives the same; r19's routed database equals r18's) | met |
+| fit-cluster bounding box | at most 40% of the core | 24.87% at first placement, 27.0% on the final layout (`make check-floorplan-final`) | met |
 | pin edges | detector on the notch edge, results on top, command link on the left | as specified | met |
 | register read plus bypass | one cycle, no multicycle path | no exception in the SDC; setup met | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routed on Metal2 to Metal5 with no router violation; grid passes | met |
 | electrical | kit limits, 0.75 ns transition in the flow; a buffer at each switching port | no slew, capacitance or fanout miss at any corner; every switching port buffered | met |
 | clock skew at port registers | near the mean arrival | port skew item passes: `clk` 0.184 ns, `cmd_clk` 0.030 ns from the mean arrival (limits 0.5 and 0.6 ns), 0 port registers over | met |
 | clock slew at register pins | 150 ps at the typical corner | 109 ps at worst, 0 of 10,101 pins over | met |
-| power on the workload | (no target) | 91.76 mW at the typical corner, 30.22 mW of it in the clock tree | recorded |
-| static IR drop | at most 3% per rail | 0.146% on VDD (1.75 mV), 0.083% on VSS (1.00 mV) | met |
+| power on the workload | (no target) | 91.93 mW at the typical corner, 30.39 mW of it in the clock tree | recorded |
+| static IR drop | at most 3% per rail | 0.146% on VDD (1.76 mV), 0.083% on VSS (0.99 mV) | met |
 | LVS | clean | pass (the SRAMs are the kit's black boxes) | met |
-| DRC | clean, no waiver | the kit's deck finds nothing on r18 (SRAMs black boxes; density is not checked by `signoff`); s17 on the tenth pass's layout not ended | met on r18; open for the tenth pass |
+| DRC | clean, no waiver | the kit's deck (862 rules) finds nothing (SRAMs black boxes; density is not checked by `signoff`) | met |
 | antennas | none | no net over the ratio | met |
-| hand-off views | equal to the final layout | `rebuilt` 4 of 4 in s13, s14, s15 and s16; renewed for the tenth pass (de4d4d4), `rebuilt` 4 of 4 in s17 | met |
-| figure record | renewed after the closing run | renewed by s13 (`runs/signoff.csv`); the `record` item of s14 and s16 passes against it, and r18 moved no figure; the tenth pass moves setup slack and is not yet recorded (s17 not ended) | open for the tenth pass |
+| hand-off views | equal to the final layout | renewed for the tenth pass (de4d4d4); `rebuilt` 4 of 4 in s18 | met |
+| figure record | renewed after the closing run | renewed by s18 (`runs/signoff.csv`, commit b8484c6) | met |
 
-Clock arrivals by group at the slow corner on the flow's extraction (`make port-clocks` on r17n and r18): SRAM clock pins
-2.424 to 3.398 ns, register file 3.281 to 3.531 ns, execution units 2.587 to 3.171 ns, the rest 2.260 to 3.961
-ns; detector port registers 2.991 to 3.169 ns, result 2.904 to 3.234 ns, command 1.888 to 1.940 ns
+Clock arrivals by group at the slow corner on the flow's extraction (`make port-clocks` on the final database):
+SRAM clock pins 2.424 to 3.398 ns, register file 3.281 to 3.531 ns, execution units 2.586 to 3.171 ns, the rest
+2.260 to 3.961 ns; detector port registers 2.991 to 3.169 ns, result 2.904 to 3.234 ns, command 1.883 to 1.935 ns
 (`doc/integration.rst`, Clocks). Global routing left 198 overflow markers before repair, which detailed routing
 cleared; the router ended with no violation.
 
@@ -114,17 +104,17 @@ cleared; the router ended with no violation.
 
 `signoff` makes every check of the sign-off. The project's own scripts cover what it does not, and each
 one is seen to fail on a broken input by its self-test. `make signoff` runs the first five after the
-`signoff` run. On r18 they ran at commit ef97ecf in its folder, once by hand while s15's DRC was still running
-and again inside `make signoff`; r17n gave the same results at commit 1cf0186.
+`signoff` run. On r19 with the tenth ECO pass they ran in its folder at commit de4d4d4 on 2026-12-27, and again
+after s18 with the same results.
 
 | check | command | result |
 |---|---|---|
-| four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed, self-test fails as it must (r18) |
-| scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed on r18: seven `clk` chains of 1,422 and one `cmd_clk` chain of 147, 10,101 scan flops, none off a chain |
+| four-state reset run (Icarus): no control output unknown after reset | `make xcheck` | 8 passed, self-test fails as it must |
+| scan shift through all eight chains of `final.odb` | `make scan-check SCAN_DB=build/flow/final.odb` | 9 passed: seven `clk` chains of 1,422 and one `cmd_clk` chain of 147, 10,101 scan flops, none off a chain |
 | floorplan targets at the first placement: outline, utilization, cluster box and density, halos, pin edges, macro orientation, chains, layers | `make check-floorplan` | pass (r18's first placement at commit 8a9d11d, the same record as r17's: utilization 51.57%, cluster box 24.87%) |
-| fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 27.0% of the core on r18 (limit 40%), 22,812 cells; its self-test rejects a spread cluster (106%) |
-| clock arrival by group | `make port-clocks` | r18, the same table as r17n's, see Targets and results |
-| hand-off views against the outline, pins and each other | `make check-views` | pass on r18's views; its self-test rejects each of nine broken copies |
+| fit cluster's box on the final layout (logic cells, repair buffers aside) | `make check-floorplan-final` | 27.0% of the core (limit 40%), 22,813 cells; its self-test rejects a spread cluster (106%) |
+| clock arrival by group | `make port-clocks` | see Targets and results |
+| hand-off views against the outline, pins and each other | `make check-views` | pass on the views of de4d4d4; its self-test rejects each of nine broken copies |
 | `accum_bank` equal to its frozen version at every output and SRAM port, across the first-shot change of b652529 (Yosys equivalence by induction) | `make equiv-accum` | 1,242 equivalences proven, only `sum_word` unmatched; the self-test with a wrong select fails (run on b652529) |
 | `fit_engine` equal to its version before the per-lane read selects of f21eaa3 | `make equiv-select` | proven (17,741 equivalences when first run at f21eaa3), and proven again at 60e0958 with both sides read from their commits; the self-test leaves 40 unproven and fails |
 
