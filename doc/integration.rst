@@ -21,11 +21,13 @@ de4d4d4) on r19 with the tenth pass, 2026-12-27. ``make views-compare``, ``make 
 check-views`` ran on the same final database that day. The committed hand-off views are this layout's (commit
 de4d4d4), and the ``rebuilt`` check of s18 found each equal to a fresh build (4 of 4).
 
-The block is signed off on this layout: s18 ended **SIGNOFF PASS** with 30 groups passed, DRC included, and no
-row in ``signoff/pending`` (the file is removed). Setup is met at every corner (+0.098 ns at the slow corner)
-and hold in both modes at every corner (+0.051 ns at the fast corner), the port registers lie within 0.19 ns of
-their clock's mean arrival at the slow corner, and no clock pin sees more than 110 ps of slew at the typical
-corner. Release 1.0 (tag ``v1.0``) is r18's layout with nine ECO passes, signed off by s16 with the release bars.
+The block is signed off on this layout: s18 ended **SIGNOFF PASS** with 30 groups passed, DRC included, and no row
+in ``signoff/pending`` (the file is removed), and s19 (the same with ``--release``, commit e0bb383) ended **SIGNOFF
+PASS** with the release bars, 31 groups passed, its ``record`` item matching s18's figures. Setup is met at every
+corner (+0.098 ns at the slow corner) and hold in both modes at every corner (+0.051 ns at the fast corner), the
+port registers lie within 0.19 ns of their clock's mean arrival at the slow corner, and no clock pin sees more than
+110 ps of slew at the typical corner. Release 1.0 (tag ``v1.0``) is r18's layout with nine ECO passes, signed off
+by s16 with the release bars.
 
 Hand-off views
 --------------

@@ -130,3 +130,11 @@ passed (seven ``clk`` chains of 1,422 and one ``cmd_clk`` chain of 147, 10,101 s
 the integration notes, Clocks; command port registers 1.883 to 1.935 ns against r18's 1.888 to 1.940); ``make
 check-views`` PASS. ``make views-compare COMPARE_CASES="budgets mean ideal nominal"`` gives, rounded to 10 ps,
 the ranges by cause that r17n gave, and worst slacks within 1 ps of r17n's.
+
+s19, ``signoff run signoff/popa_fdp.toml --release -j 12 --out build/signoff_rel`` at commit e0bb383 (documents and
+``runs/signoff.csv`` changed since s18) from 05:58 on the same database: **SIGNOFF PASS**, 31 groups passed;
+``record`` 18 of 18 against s18's figures; frozen, levels and faults not applicable. At a release of over 10,000
+cells it leaves out the kit's extra DRC rules, which s18 ran and passed. Its figures are s18's::
+
+    figures: ... cell_area_um2=1.475e+06 wire_length_um=6.0824e+06 power_mw=91.927 period_ns=7.5 setup_slack_ns=0.098098 hold_slack_ns=0.050861 ...
+    SIGNOFF PASS popa_fdp: 31 passed; not applicable: frozen, levels, faults

@@ -66,3 +66,4 @@ r19,2026-12-26,054494c (make gds; empty build folder; eight threads; AMD EPYC ho
 t10,2026-12-27,flow/eco_skew.tcl on r19's eco9.odb (eight threads; the committed script but for its comments),"eco10 route (signoff 1.6d --only slack,clocks,electrical,routing,antenna)",+0.098098,0,+0.050865 (signoff; fast),,0 (router),,,"62 endpoints under 0.1 ns, 48 skew buffers, 1 hold buffer; 49 cells new or moved, 98 nets routed again in 11 minutes; all five groups pass; runs/r19_host_rebuild.rst"
 s17,2026-12-27,"de4d4d4 (signoff --record -j 12 on r19 with the tenth ECO pass)",signoff (stopped during DRC),,,,,,,,"every group up to LVS passed; stopped with the session during DRC, no verdict, no record written; runs/r19_host_rebuild.rst"
 s18,2026-12-27,"0341d79 (signoff --record -j 12 on r19 with the tenth ECO pass; flow and views of de4d4d4)",signoff,+0.098,0,"+0.144 slow, +0.051 fast",,0,1474969,,"SIGNOFF PASS, 30 passed; rebuilt 4 of 4; record written (16 figures, commit b8484c6); 63 min, DRC 3,774 s after the start; power 91.93 mW; own checks pass; runs/r19_host_rebuild.rst"
+s19,2026-12-27,"e0bb383 (signoff --release -j 12 on r19 with the tenth ECO pass, own --out)",signoff,+0.098,0,"+0.144 slow, +0.051 fast",,0,1474969,,"SIGNOFF PASS with the release bars, 31 passed; record 18 of 18 against s18; kit extra DRC rules left out at a release (s18 ran them); runs/r19_host_rebuild.rst"

@@ -41,8 +41,10 @@ in the third ECO pass and `make signoff` resumed from its stamps); s16 took 37 m
 The present flow's layout, run r19 with the tenth ECO pass, is **signed off**: s18, `signoff run
 signoff/popa_fdp.toml --record -j 12` at commit 0341d79 (flow and views of de4d4d4; final database MD5
 5027d262...), ended **SIGNOFF PASS** on 2026-12-27 with 30 groups passed, DRC included (frozen, levels and faults
-not applicable; `record` writes `runs/signoff.csv` under `--record` and compares nothing). `signoff/pending` has
-no row. The own checks pass on the same database (Own checks, below).
+not applicable; `record` writes `runs/signoff.csv` under `--record` and compares nothing). `signoff/pending` has no
+row. s19, `signoff run signoff/popa_fdp.toml --release -j 12` at commit e0bb383 on the same database, ended
+**SIGNOFF PASS** with the release bars: 31 groups passed, `record` 18 of 18 against s18's figures; frozen, levels
+and faults not applicable. The own checks pass on the same database (Own checks, below).
 
 r19 is `make gds` of commit 054494c from an empty build folder on this machine (eight threads), taken on in its
 folder through the tenth ECO pass (`make eco10`, `flow/eco_skew.tcl`) with the flow of de4d4d4
