@@ -62,8 +62,8 @@ Open:
   fast-corner power, and the timing models are optimistic at the inputs (up to 0.49 ns for setup at the slow
   corner), so a chip path with less slack than that is held to the port budgets.
 
-CI (`.ci/run`, which calls `make ci`) passed on release 1.0, a fresh clone of tag `v1.0` (commit c3c6ab5) with an
-empty HOME, in 669 s (6 of 6 groups) on 2026-12-24.
+CI (`.ci/run`, which calls `make ci`) passed on a fresh clone of commit e944000 with an empty HOME, in 629 s (6 of
+6 groups) on 2026-12-27, as it had on release 1.0 (tag `v1.0`, commit c3c6ab5) in 669 s on 2026-12-24.
 
 ## Targets and results
 
