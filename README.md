@@ -57,6 +57,9 @@ Open:
 - The cause of the host dependence inside the second ECO pass was not traced, and only this machine's host was
   tried: whether the tenth pass closes the builds of other hosts, where the ninth pass left -0.011 ns from
   `g_context[0].u_context/checks[1]` to `following[5]`, has not been run.
+- `make signoff` of the present commit from an empty build folder has not been run (the flow takes about 6 h
+  10 min to the ninth pass here); r19's folder ran the stages that changed after 054494c (the tenth pass, the
+  final stage, GDS and views) from its stamps.
 - What the sign-off does not cover is listed in `doc/integration.rst`, Open items: the capture mode is not
   timed, the chip's rules across the outline are not checked, there is no peak current or slow- and
   fast-corner power, and the timing models are optimistic at the inputs (up to 0.49 ns for setup at the slow
