@@ -72,7 +72,11 @@ CI (`.ci/run`, which calls `make ci`) passed on a fresh clone of commit e944000 
 
 Figures are from s18 on r19 with the tenth ECO pass (`signoff run signoff/popa_fdp.toml --record -j 12` at commit
 0341d79, 2026-12-27), at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty unless a
-cell says otherwise. `runs/signoff.csv` holds its main figures (commit b8484c6).
+cell says otherwise. `runs/signoff.csv` holds its main figures (commit b8484c6). The latest run, s19 (`--release`
+at commit e0bb383, same database), gives the same figures in its report but for branch coverage (99.07% by the
+design's own bench, the release count, against 99.26% with every bench) and the RTL simulation's time; its
+`record` item matches all 18 of `runs/signoff.csv`. No item of either run failed or is waived: there is no
+`signoff/pending` and no `tb/pending`.
 
 | target | specification | result (s18 on r19 with the tenth ECO pass) | state |
 |---|---|---|---|
